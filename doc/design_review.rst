@@ -1,0 +1,173 @@
+=========================
+flatbill-mxu design review
+=========================
+
+1 Findings
+==========
+
+The architecture was reviewed against the requirements before any RTL was
+written, by working concrete cases through it: budgets, pin and area counts,
+corners, clocking, power and the design's own hazards. Each finding below
+gives the failing case, its severity, the fix now in the design and the test
+or run that covers it. A covering entry reads "open" until that test or run
+exists and has been run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With a register at each strip edge and strip p started 2p cycles
+       late, PE(0,2) multiplies A[0][k-1] by W[k][2], so 24 of 32 PEs are
+       wrong in every tile and block-end and weight scales slip by p cycles.
+     - serious
+     - No register at a strip edge, strip p started exactly 2p cycles after
+       strip 0, alignment stated as the array's invariant (interface
+       specification, section 11).
+     - Bench run ``test=pairing``
+   * - R2
+     - A registered ``res_ready`` shows beat B0 again in the second of two
+       ready cycles, so B0 is sent twice.
+     - serious
+     - ``res_ready`` drives the result output enable directly, and the other
+       streams use skid buffers with a registered ready.
+     - Bench run ``test=flow`` (random ``res_ready``, every beat once and in
+       order)
+   * - R3
+     - A K = 512 tile after a K = 64 tile waits about 268 cycles for its 264
+       weight beats, so alternating depths give about 23.6 MACs per cycle.
+     - serious
+     - The rate is stated for back-to-back tiles of equal K of 64 or more,
+       and whenever a tile's loads fit in the previous tile's compute time
+       (section 7.2).
+     - Bench runs ``test=workload``, ``test=k512`` and ``test=mixed``
+   * - R4
+     - The weight scale SRAM holds both banks on one port. At K = 128 two
+       scale beats need four writes in two cycles, a compute read can meet a
+       write, and a bank freed at the top's last read is rewritten while
+       ``u_strip3`` still reads it.
+     - serious
+     - Scale reads prefetched in free cycles with writes winning, weight
+       scale beats taken at most every second cycle and activation scale
+       beats every fourth, a weight bank freed only after ``u_strip3``'s last
+       read.
+     - Bench runs ``test=k32``, ``test=workload`` and ``test=flow``
+       (streams paused and resumed)
+   * - R5
+     - Facing the SRAM pins south needs R90, which leaves 0.4 um between
+       three macros in a 56 um strip, and every signal pin is on M4 at the
+       west edge with M1 to M4 blocked over it.
+     - serious
+     - Macros unrotated, weight SRAMs in the north corners with the western
+       one mirrored, pin edges facing a 22 um centre channel.
+     - Floorplan check in CI and the first placement picture: open
+   * - R6
+     - Eight 28 x 35 um PE regions fill the 56 um width, leave no gap for the
+       clock spine and push the north band to 59 to 73% utilization.
+     - serious
+     - PE regions of about 26 x 34 um with a 4 um channel between the
+       columns, about 1,500 um2 outside the regions.
+     - First placement run: open
+   * - R7
+     - After a ring write leaves request and acknowledge at 1, a core reset
+       alone clears the core side and the write is replayed on release. A
+       ring reset alone starts a request from cleared registers, and a long
+       core reset leaves an access unanswered.
+     - serious
+     - Each domain's reset synchronized into the other, handshake registers
+       held in reset while either domain is, an access to the core during its
+       reset answered with status ``0x01``, a partial packet dropped after a
+       ring reset.
+     - Bench runs ``test=core_reset`` and ``test=ring_reset``, unit bench of
+       the ring node
+   * - R8
+     - A clock-gated FP stage holds its valid bit through a reset, because a
+       gated register sees no edge, and writes a partial sum after release.
+     - serious
+     - Every gated register group that holds state has the reset in its gate
+       enable.
+     - Bench run ``test=core_reset`` (reset in mid-block of a K = 512 tile),
+       four-state simulation after reset: open
+   * - R9
+     - A rejected K = 48 command leaves its beats to the next tile, K = 0
+       resends old shadows and K = 544 wraps the banks.
+     - serious
+     - Depth given as a block count of 1 to 16, any other value or opcode
+       sets a sticky error bit and holds every ready low until a core reset.
+     - Bench run ``test=errors``
+   * - R10
+     - The 100 ps skew across the hierarchy was not shared out. Gated
+       branches gave 84 ps inside one block and a top balanced to an early
+       strip view was 40 ps off.
+     - serious
+     - Strip tree within 40 ps, top registers and SRAM pins within 40 ps of
+       the strips' mean arrival at SS and FF against routed views, 20 ps
+       margin.
+     - Clock tree reports and flat timing: open
+   * - R11
+     - Each SRAM view carries 1.345 pJ a clock edge and 129 uW of leakage,
+       about 2.3 mW ungated, three times the macro power first planned.
+     - serious
+     - SRAM clocks gated by their access enables in the wrappers, the IR
+       budget planned for Liberty power plus the specification's estimate.
+     - Sign-off power and IR checks at both levels: open
+   * - m1
+     - The drain writes win the output buffer port back to back and the last
+       K step is the second half of its word, so the latency is 33 cycles,
+       not 30.
+     - minor
+     - Latency budget corrected, now planned at 36 cycles against the limit
+       of 44 (section 7.3).
+     - Bench figure ``result_latency_cycles`` in ``test=workload``
+   * - m2
+     - An activation scale beat fills four 32x46 words, not two.
+     - minor
+     - Activation scale beats taken at most every fourth cycle.
+     - The R4 runs
+   * - m3
+     - The strips leave reset after the top's synchronizer, so a beat taken
+       at release can reach a strip still in reset.
+     - minor
+     - Readies held low until the strips' reset pipeline has released.
+     - Bench run ``test=core_reset`` (access in the first cycle after reset)
+   * - m4
+     - The ring clock mux switches between asynchronous clocks when
+       ``test_mode`` changes, and ring state keeps the last scan pattern.
+     - minor
+     - Test mode entered and left with both resets asserted and both clocks
+       running.
+     - Scan shift simulation: open
+   * - m5
+     - SRAM hold buffers add about 2,600 cells at the top, 29% over its
+       9,000-cell estimate.
+     - minor
+     - Counted at the first placement and reported against the estimate.
+     - First placement cell count: open
+   * - m6
+     - About 3,900 flops per strip make two chains of about 1,950, over the
+       planned 1,800.
+     - minor
+     - At most 2,000 flops a chain, counts set from the first synthesis.
+     - Scan chain report: open
+   * - m7
+     - The logic budget of 1.07 ns per cycle left out the flop overhead.
+     - minor
+     - About 1.0 ns of logic per cycle.
+     - First placed timing at SS: open
+   * - m8
+     - An unrepeated 130 um M5 spine gives about 85 ps of far-end delay and a
+       clock slew over 60 ps.
+     - minor
+     - Spine driven from its middle or repeated in the column channel.
+     - Clock tree report and clock slew at SS: open
+   * - m9
+     - The top clock crosses a strip on M7 alone, about 170 um without a
+       buffer.
+     - minor
+     - Top trunk in the north band with repeaters in the bands and channels.
+     - Top clock tree report and the clock-layer script: open

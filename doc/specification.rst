@@ -1,0 +1,317 @@
+==============================
+flatbill-mxu specification
+==============================
+
+1 Design
+========
+
+flatbill-mxu is an output-stationary systolic matrix tile for block-scaled
+MXINT8 operands, built on the ASAP7 kit for a core clock of 800 MHz with
+end-of-life timing. Each command computes a 4 x 8 tile of FP32 results
+C = A x W of depth K, where K is a multiple of 32 up to 512. The tile is one of
+8,192 on a training accelerator, rated for seven years of continuous service
+at high junction temperature.
+
+The array holds ROWS x 8 processing elements (PEs), with ROWS = 4. It is built
+as four identical hardened partitions ``mxu_strip`` (instances ``u_strip0`` to
+``u_strip3``, west to east) under the top level ``mxu_tile``. Strip p holds
+columns 2p and 2p + 1 of every row, its own weight SRAMs and its own weight
+scale SRAM, so weights never cross a partition edge. The top holds the
+activation and activation scale SRAMs, the output buffer, the load
+distribution, the row skew, the drain collection, the tile sequencer and the
+register ring node.
+
+The ports, formats, beat orders, arithmetic rules, register map and the
+behaviour at every port are given in the interface specification. This
+document gives the implementation plan behind them.
+
+2 Data flow
+===========
+
+2.1 Loads
+---------
+
+A command gives a tile's depth as a block count B. The activation loader
+writes the tile's activations and activation scales into the free bank of each
+ping-pong pair at the top. The weight distribution hands each strip its
+32-bit slice of every weight beat, and the strip writes its own weight and
+weight scale SRAMs. A tile is ready once both of its banks are loaded.
+
+2.2 Compute
+-----------
+
+The sequencer starts a tile once it is loaded, the previous tile has issued
+its last K step, and the output buffer has a free slot. The array never stalls
+once a tile has started, so no stall signal reaches a PE.
+
+The top reads one activation word (two K steps of four rows) every second
+cycle. The row skew delays row i by i cycles, so that activations enter the
+west edge of ``u_strip0`` as a skewed wavefront. Activations then move east by
+one PE register per column, with no extra register at a strip edge. Each strip
+reads one weight word (four K steps of its two columns) every fourth cycle and
+feeds its second column one cycle after its first. Weights move south by one
+PE register per row. The top starts strip p exactly 2p cycles after strip 0.
+
+PE(i, j) therefore holds A[i][k], W[k][j], the block-end and tile-end flags
+and the scales of the block in the same cycle. This alignment is the array's
+main invariant. The flags travel east with the activations, the activation
+scale with its row and the weight scale with its column.
+
+2.3 PE pipeline
+---------------
+
+Each PE registers its operands, registers the int8 product and adds it into a
+21-bit block sum. The add is alone in its one-cycle loop. At the block's last
+element the block sum and both scales enter the FP32 path, which runs at most
+once every 32 cycles and is pipelined in about seven stages: sign and
+leading-zero count, normalize, exponent compare, align with sticky, add,
+leading-zero count and normalize, round and specials. The accumulator is read
+in the compare stage and written in the round stage. The next block arrives 32
+cycles later, so no forwarding is needed.
+
+2.4 Drain and results
+---------------------
+
+At the tile's last block each PE copies its accumulator into a shadow
+register. The sequencer then shifts the shadows south in all four strips at
+once, one row per cycle. The top joins the four 64-bit slices into a 256-bit
+row, writes it into the output buffer, and the result stream sends each row
+as two 128-bit beats. The shadows are free again after four cycles, long
+before the next tile ends.
+
+3 Units
+=======
+
+Every unit is one module in its own file. The units and their levels are
+given in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Level
+     - Function
+   * - ``mxu_fp_convert``
+     - strip
+     - Scale add, sign and magnitude, leading-zero count, normalize
+   * - ``mxu_fp_accumulate``
+     - strip
+     - Align, add, normalize, round to nearest even, flush to zero, specials
+   * - ``mxu_pe_mac``
+     - strip
+     - Int8 product and 21-bit block sum
+   * - ``mxu_pe``
+     - strip
+     - Operand registers, MAC, FP path, accumulator, shadow and drain stage
+   * - ``mxu_wgt_bank``
+     - strip
+     - Weight gather, ping-pong weight SRAMs, scale SRAM, read-out, column
+       skew
+   * - ``mxu_strip``
+     - strip
+     - Eight PEs, weight bank, drain outputs, reset pipeline
+   * - ``mxu_cmd_queue``
+     - top
+     - Command intake, decode and checks, queue of four commands
+   * - ``mxu_act_load``
+     - top
+     - Activation intake and SRAM writes
+   * - ``mxu_wgt_dist``
+     - top
+     - Weight intake and fan-out of one slice per strip
+   * - ``mxu_sequencer``
+     - top
+     - Bank states, compute schedule, strip starts, drain schedule, credits
+   * - ``mxu_row_skew``
+     - top
+     - Activation read-out, byte select and per-row delay
+   * - ``mxu_drain_collect``
+     - top
+     - Four drain slices into 256-bit output buffer writes
+   * - ``mxu_result_out``
+     - top
+     - Output buffer reads, 256-to-128 split, result stream
+   * - ``mxu_ring_node``
+     - top
+     - Ring protocol, register map, crossings to and from the core
+   * - ``mxu_tile``
+     - top
+     - Top level
+   * - ``mxu_sram_*``, ``mxu_clock_gate``, ``mxu_clock_mux``, ``mxu_sync``,
+       ``mxu_reset_sync``
+     - both
+     - Wrappers of the SRAM macros, clock gate cells, the test clock mux and
+       synchronizers
+
+4 Memories
+==========
+
+The design holds 17 single-port SRAM macros of the kit. Each wrapper gates the
+macro's clock with its access enable, so that the macro's clock power follows
+its access rate. The macros are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Count
+     - Macro
+     - Word
+     - Access during compute
+   * - Weights, ping-pong
+     - 2 per strip
+     - ``fakeram7_128x64``
+     - Four K steps of two columns, address K / 4
+     - One read every 4 cycles
+   * - Weight scales
+     - 1 per strip
+     - ``fakeram7_64x21``
+     - Two column scales, address {bank, block}, 16 bits used
+     - One read every 32 cycles
+   * - Activations, ping-pong
+     - 2
+     - ``fakeram_256x64``
+     - Two K steps of four rows, address K / 2
+     - One read every 2 cycles
+   * - Activation scales, ping-pong
+     - 2
+     - ``fakeram_32x46``
+     - Four row scales, address block, 32 bits used
+     - One read every 32 cycles
+   * - Output buffer
+     - 1
+     - ``fakeram7_64x256``
+     - One row of eight FP32 results, 16 tiles deep
+     - Four writes and four reads per tile
+
+Unused bits are written as zero and never read. The kit ships no behavioural
+model for some of these macros, so the project's own models of all five stand
+in the testbench and in the sign-off configurations. Every macro view is
+typical-only, so SRAM timing is an estimate and is derated by 10% in place of
+5%. Every SRAM input needs about 50 ps of hold at every corner, so the
+floorplan leaves room for about five hold buffers on each input.
+
+5 Clocks, resets and test
+=========================
+
+5.1 Clocks
+----------
+
+``clk`` (1.25 ns) clocks everything except the ring node, which runs on
+``ring_clk`` (5.0 ns, asynchronous). In test mode the clock mux
+``mxu_clock_mux`` gives the ring node ``clk``, so that every register shifts on
+the ``clk`` pin. Scan shift runs at 10 ns. Clock gates are the kit's ICG cells
+behind ``mxu_clock_gate``, with their test enable on ``scan_en``. They gate the
+PE's FP stages, scale, accumulator and shadow registers, the weight read-out
+registers, the drain collection and every SRAM clock.
+
+5.2 Resets
+----------
+
+Each domain has one reset synchronizer, asynchronous in assertion and
+synchronous in release, built from the kit's set-reset flop and bypassed in
+test mode. Every other register resets synchronously from it, because the
+kit's scan flops have no asynchronous reset. A gated register group that holds
+state has the reset in its gate enable, so that it sees the reset edge. The
+strips take the synchronized core reset through a pipeline of two registers.
+The readies and ``ring_out_valid`` are gated by their domain's synchronized
+reset, and the readies stay low until the strips' pipeline has released.
+
+The ring-to-core and core-to-ring crossings are request and acknowledge
+toggles through two-flop synchronizers, with the data held stable while a
+toggle is in flight. Each domain's reset is synchronized into the other, and
+the handshake registers on both sides stay in reset until both domains have
+been released.
+
+5.3 Scan
+--------
+
+Scan is full scan with chains of at most 2,000 flops: three chains in each
+strip and two at the top, fourteen at the top's ports. Flops are swapped for
+their scan twins after the floorplan and stitched by location after the first
+global placement. The reset synchronizer flops are the only registers left off
+the chains. Test mode is entered and left with both resets asserted and both
+clocks running.
+
+6 Timing
+========
+
+6.1 Corners and derates
+-----------------------
+
+Sign-off times the SS (0.63 V, 100 C), TT and FF corners of the kit, with 5%
+OCV and the end-of-life terms on top of it. The cell derates by corner are
+given in the following table. Nets are derated by 0.95 early and 1.05 late at
+every corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Late cells
+     - Early data cells
+     - Early clock cells
+   * - SS
+     - 1.11
+     - 0.95
+     - 0.91
+   * - TT
+     - 1.05
+     - 0.95
+     - 0.95
+   * - FF
+     - 1.05
+     - 0.95
+     - 0.91
+
+SRAM instances take 10% in place of 5%, with the same end-of-life terms.
+Uncertainty is 40 ps for setup and 8 ps for hold on ``clk``, and 150 ps and
+8 ps on ``ring_clk``. The maximum transition at SS is 90 ps on data nets and
+60 ps on clock nets.
+
+6.2 Logic budget
+----------------
+
+At SS the late derate of 1.11 and the flop's clock-to-output and setup
+leave about 1.0 ns of logic in a 1.25 ns cycle. The tightest loops, the
+block-sum add and the accumulator, are kept inside one PE.
+
+6.3 Skew
+--------
+
+The 100 ps skew target across the hierarchy is shared out. The strip's own
+tree, gated branches included, stays within 40 ps at SS and FF. The top's
+registers and SRAM clock pins arrive within 40 ps of the strips' mean arrival
+at both corners, against routed strip views written one corner at a time. The
+remaining 20 ps is margin. The project's flat timing reports the skew across
+all levels.
+
+7 Floorplan
+===========
+
+The floorplan is derived in the floorplan document. In short, a strip is a
+tall rectangle of about 56 x 168 um (aspect 1:3) at 48% starting utilization,
+with the two weight SRAMs in its north corners facing a centre channel, eight
+PE regions below them and a 4 um channel between the PE columns for the clock
+spine. The top places the four strips in a row with plain 8 um channels, under
+a west band for the activation memories and control, a north band for the
+weight distribution and a south band for the drain collection, output buffer
+and result stream. A 40 x 40 um keep-out in the south-east corner, for the
+tile's aging and thermal monitor, holds no cells and no routing on M1 to M7.
+The strips route on M1 to M6 with a clock trunk on M5 and M6. The top routes
+signals on M1 to M7 with its trunk on M6 and M7, and M8 and M9 carry power.
+
+8 Power
+=======
+
+The static IR drop of 3% per rail is shared as 1.0% for the strip and 2.0%
+for the top, because the drops of the levels add. SRAM power is the macros'
+Liberty power plus the specification's estimate of 1.5 mW for each 256x64,
+128x64 and 64x256 macro and 0.4 mW for each smaller one.
+
+9 Size
+======
+
+The planned size is about 26,000 cells for each strip and 9,000 for the top,
+about 113,000 in all. ROWS may be 3 or 4 and sets the size, at 8 MACs a row
+a cycle.
