@@ -1,0 +1,12 @@
+// ============================================================================
+// INVx1_ASAP7_75t_L.v        Simulation model of the kit inverter
+// ============================================================================
+
+module INVx1_ASAP7_75t_L (
+  output wire Y,
+  input  wire A
+);
+
+  assign Y = ~A;
+
+endmodule

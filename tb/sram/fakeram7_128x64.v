@@ -1,0 +1,25 @@
+// ============================================================================
+// fakeram7_128x64.v  Behavioural model of the 128x64 macro
+// ============================================================================
+
+module fakeram7_128x64 (
+  output reg  [63:0] rd_out,
+  input  wire [6:0]  addr_in,
+  input  wire        we_in,
+  input  wire [63:0] wd_in,
+  input  wire        clk,
+  input  wire        ce_in
+);
+
+  reg [63:0] memory [0:127];
+
+  // Read before write, output held between accesses
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in)
+        memory[addr_in] <= wd_in;
+      rd_out <= memory[addr_in];
+    end
+  end
+
+endmodule
