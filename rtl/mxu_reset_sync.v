@@ -30,7 +30,21 @@ module mxu_reset_sync (
     .QN     (stage2_n)
   );
 
-  // Scan controls the reset directly from the pin
-  assign rst_n_out = test_mode ? rst_n_in : stage2_n;
+  // Bypass for scan, in fixed cells so that synthesis adds no consensus term
+  // that would let the raw reset past the synchronizer in functional mode
+  wire test_mode_n;
+
+  INVx1_ASAP7_75t_L u_bypass_inv (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_L u_bypass_mux (
+    .A1 (stage2_n),
+    .A2 (test_mode_n),
+    .B1 (rst_n_in),
+    .B2 (test_mode),
+    .Y  (rst_n_out)
+  );
 
 endmodule
