@@ -1,0 +1,326 @@
+======================================
+flatbill-mxu timing constraints
+======================================
+
+The tile is timed at two levels. ``constraints/mxu_strip.sdc`` constrains the
+hardened partition ``mxu_strip`` on its own, and ``constraints/mxu_tile.sdc``
+constrains the top level ``mxu_tile`` with its four strips ``u_strip0`` to
+``u_strip3``. Both files are in ps and fF, the units of the ASAP7 Liberty
+files. Each file serves every mode and corner. The mode is read from the Tcl
+or environment variable ``SIGNOFF_MODE`` and the corner from
+``SIGNOFF_ROLE`` (``slow``, ``typical`` or ``fast``).
+
+1 Modes
+=======
+
+The modes and the views that each file gives are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``SIGNOFF_MODE``
+     - Use
+     - ``scan_en``
+     - ``test_mode``
+     - ``clk`` period
+   * - ``func``
+     - Functional sign-off
+     - 0
+     - 0
+     - 1250 ps
+   * - ``shift``
+     - Scan shift sign-off
+     - 1
+     - 1
+     - 10000 ps
+   * - unset
+     - Layout flow
+     - free
+     - free
+     - 1250 ps
+
+The layout view leaves the test controls free, so that the placer and the
+repair steps see the shift paths as well as the functional ones, and it
+takes the slow corner's derates. Because nothing is held there, ``scan_en``
+and ``test_mode`` get an input delay of 20% of the period at the top and 40%
+at the strip in that view only.
+
+A timing view of the strip is written from an SDC without
+``set_driving_cell``, because the view would otherwise fold the driver of the
+clock port into every arc. Setting the Tcl or environment variable
+``SDC_WITHOUT_DRIVERS`` to 1 leaves those lines out.
+
+2 Clocks
+========
+
+The clocks are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``clk``
+     - port ``clk``
+     - 1250 ps (``func``), 10000 ps (``shift``)
+     - 40 ps
+     - 8 ps
+   * - ``ring_clk``
+     - port ``ring_clk``
+     - 5000 ps, both modes
+     - 150 ps
+     - 8 ps
+
+``ring_clk`` exists only at the top. The ring logic is clocked through the
+ring clock mux ``u_ring_clock_mux`` (an inverter and an AO22 cell). The case
+analysis is set on the ``test_mode`` port, so the mux cells are never named.
+With ``test_mode`` at 0 the mux passes ``ring_clk``. With ``test_mode`` at 1
+it passes ``clk``, and ``ring_clk`` then reaches no register. In the layout
+view both clocks pass the mux, so the ring registers are timed against both.
+
+3 Derates
+=========
+
+The derates add the 5% on-chip variation and the end-of-life terms of the
+specification. They are set for the whole design and, for the SRAM macros
+(``fakeram*``), whose views are typical-only, at 10% in place of 5%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Late cells
+     - Early data cells
+     - Early clock cells
+     - SRAM late, early data, early clock
+     - Nets early, late
+   * - slow (SS)
+     - 1.11
+     - 0.95
+     - 0.91
+     - 1.16, 0.90, 0.86
+     - 0.95, 1.05
+   * - typical (TT)
+     - 1.05
+     - 0.95
+     - 0.95
+     - 1.10, 0.90, 0.90
+     - 0.95, 1.05
+   * - fast (FF)
+     - 1.05
+     - 0.95
+     - 0.91
+     - 1.10, 0.90, 0.86
+     - 0.95, 1.05
+
+The late SS term is 1.05 for variation plus 0.06 for aging. The early clock
+term is 0.95 less 0.04 for aging at SS and FF.
+
+4 Electrical limits and port environment
+========================================
+
+The maximum transition is 90 ps on data nets and 60 ps on clock nets. Both
+limits are set at every corner, which is stricter than the specification
+asks away from SS. Every input, the clock ports included, is driven by a
+``BUFx4_ASAP7_75t_L`` and every output sees 10 fF.
+
+5 Top-level port budgets
+========================
+
+Every budget counts from the mean clock arrival at the port registers,
+through ``at_mean_arrival`` from the sign-off helper. The minimum delay of
+every port is 0. The budgets are the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Inputs
+     - Outputs
+     - Clock
+     - Budget
+   * - Activation load
+     - ``act_valid``, ``act_data``
+     - ``act_ready``
+     - ``clk``
+     - 500 ps
+   * - Command stream
+     - ``cmd_valid``, ``cmd_data``
+     - ``cmd_ready``
+     - ``clk``
+     - 625 ps
+   * - Weight load
+     - ``wgt_valid``, ``wgt_data``
+     - ``wgt_ready``
+     - ``clk``
+     - 560 ps
+   * - Result stream
+     - ``res_ready``
+     - ``res_valid``, ``res_data``
+     - ``clk``
+     - 560 ps
+   * - Register ring
+     - ``ring_in_valid``, ``ring_in_data``
+     - ``ring_out_valid``, ``ring_out_data``
+     - ``ring_clk`` (``clk`` in ``shift``)
+     - 2000 ps
+   * - Scan
+     - ``scan_in``
+     - ``scan_out``
+     - ``clk``
+     - 20% of the period (250 ps, 2000 ps in ``shift``)
+
+In ``shift`` the ring registers run on ``clk``, so the ring ports are timed
+against ``clk`` there with the same 2000 ps.
+
+6 Strip port budgets
+====================
+
+The strip's budgets are derived from the top floorplan. The other side of
+each strip port is either a neighbouring strip or a register in one of the
+top's bands. Its delay is estimated from the register overhead seen on the
+slow corner (clock to output about 60 ps, setup about 30 ps) and about
+0.6 ps per um of repeated wire on M4 to M6 at SS. The wire figure is an
+estimate until the first routed top gives a measured one.
+
+Each budget is chosen so that the strip's own share (1210 ps less the budget,
+after the 40 ps setup uncertainty) and the other side's share add up to less
+than the period with margin. The derivation is given in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Other side
+     - Route
+     - Other side's estimate
+     - Budget (max, min)
+     - Strip share
+   * - ``act_in_*``
+     - Column 1 registers of the west strip
+     - up to 26 um, the 8 um channel
+     - 80 ps
+     - 650 ps, -40 ps
+     - 560 ps
+   * - ``act_out_*``
+     - Column 0 registers of the east strip
+     - the 8 um channel, up to 26 um
+     - 50 ps
+     - 650 ps, 0
+     - 560 ps
+   * - ``wgt_load_*``
+     - Weight distribution, north band
+     - up to about 300 um
+     - 240 ps
+     - 500 ps, 0
+     - 710 ps
+   * - ``seq_start``, ``seq_bank``, ``seq_blocks``, ``rst_n``
+     - Sequencer and reset synchronizer, west band
+     - up to about 380 um (35 um band, three strips of 56 um and
+       channels of 8 um, half a strip, and the climb to the north edge)
+     - 290 ps
+     - 600 ps, 0
+     - 610 ps
+   * - ``seq_drain``
+     - Sequencer, west band, to the south edge
+     - up to about 330 um
+     - 260 ps
+     - 600 ps, 0
+     - 610 ps
+   * - ``drain_data``
+     - Drain collection, south band under strips 1 and 2
+     - up to about 160 um
+     - 130 ps
+     - 500 ps, 0
+     - 710 ps
+   * - ``scan_in``, ``scan_out``
+     - Scan ports of the top, west edge
+     - up to about 350 um
+     - top budget of 20% plus 210 ps
+     - 40% of the period, 0
+     - 60% less 40 ps
+
+Activations pass flop to flop between strips with no register at the edge.
+The two strip shares and the channel add up to 560 + 560 + 5 = 1125 ps, which
+leaves 85 ps of the 1210 ps for the clock skew between two strips.
+
+Hold is the risk on that edge. The minimum input delay of ``act_in_*`` is
+-40 ps, so each strip holds margin for the following: the launching register
+up to 20 ps early against its strip's mean (half the 40 ps strip tree
+spread), up to 20 ps between the two strips' means (the unallocated share of
+the 100 ps skew budget), and about 6 ps by which flat timing reads hold
+worse than the block alone. The 46 ps sum is reduced by the neighbour's own
+route to its edge. The strip repairs this hold inside itself. Inputs from the
+top's bands keep a minimum of 0, because the top repairs hold on its side
+against the strip's timing views.
+
+7 Resets and crossings
+======================
+
+Every exception is listed below with its reason. Each matches paths in at
+least one of the two sign-off modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Exception
+     - Modes
+     - Reason
+   * - both
+     - ``set_case_analysis`` on ``scan_en`` and ``test_mode``
+     - ``func`` (0), ``shift`` (1)
+     - The test controls are static within each mode.
+   * - top
+     - ``set_max_delay -ignore_clock_latency`` of one ``clk`` period from
+       ``rst_n`` and ``ring_rst_n``
+     - all
+     - Both resets assert asynchronously into the reset synchronizers
+       (``DFFASRHQNx1`` cells on ``RESETN`` and ``SETN``), so they are
+       bounded from the pin and not timed against a clock. The bound also
+       covers the asynchronous fall of the ready outputs and of
+       ``ring_out_valid`` with their reset, and the synchronizer bypass in
+       test mode.
+   * - top
+     - ``set_false_path -hold`` from ``rst_n`` and ``ring_rst_n``
+     - all
+     - The resets are asynchronous, so there is no hold or removal
+       relation to a clock edge.
+   * - top
+     - ``set_max_delay -ignore_clock_latency 1250`` between ``clk`` and
+       ``ring_clk``, both ways
+     - ``func``
+     - The request and acknowledge toggles pass two-flop synchronizers, and
+       the data that they qualify is held stable while a toggle is in
+       flight. One core period keeps each crossing bounded and well inside
+       the two destination cycles that a toggle takes.
+   * - top
+     - ``set_false_path -hold`` between ``clk`` and ``ring_clk``, both ways
+     - ``func``
+     - The synchronizers absorb any hold relation between the asynchronous
+       clocks.
+
+No clock groups and no full false paths are used, so every crossing keeps a
+bound. In ``shift`` the ring logic runs on ``clk``, so the crossings are
+ordinary ``clk`` paths and are timed in full.
+
+8 Checking
+==========
+
+``scripts/check_sdc.tcl`` reads a level's SDC on a netlist in every mode
+(``func`` and ``shift`` at each corner, and the layout view) with the ASAP7
+LVT Liberty files and the SRAM views. It fails on an unconstrained endpoint,
+an unclocked register, a port that neither a delay nor a bound constrains, a
+timing loop, and a query or pattern that matches nothing. The kit's ICG
+views disable the rising clock arc of a gate whose ``SE`` is held at 1, so
+the script reads a run-time copy of the sequential Liberty without that
+condition. Otherwise every register behind a clock gate would be unclocked
+in ``shift``.
+
+The script has been run on quick netlists of the strip RTL and of a stand-in
+top level. Both levels passed in every mode and corner, and a copy of the
+strip SDC with a misspelled port and no scan input delays failed as it
+should. It has not yet been run on the real top-level netlist.
