@@ -1,0 +1,281 @@
+=======================
+flatbill-mxu floorplan
+=======================
+
+1 Strip outline
+===============
+
+The strip ``mxu_strip`` is a tall rectangle whose width is set by its north
+row of SRAMs and whose height is set by the starting utilization of 48%. The
+first synthesis of the strip gives the cell area, and the scan flop swap
+adds 0.073 um2 to each of its flops. The figures that size the outline are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Cells after synthesis
+     - 16,665 (3,887 flops)
+   * - Cell area with scan flops
+     - 2,670 um2
+   * - Macro area (two ``fakeram7_128x64``, one ``fakeram7_64x21``)
+     - 784 um2
+   * - Tap cells
+     - 43 um2
+   * - Core area at 48%
+     - 7,290 um2
+
+The requirement's aspect ratio of at least 1:2.5 limits the die to about
+54 um in width at this area. The outline is 53.46 x 143.64 um (1:2.69), with
+a core margin of 1.08 um on every side, which gives a core of
+51.30 x 141.48 um (7,258 um2) and 48% at the floorplan. All sizes lie on the
+site grid (0.054 um) and the row grid (0.27 um).
+
+2 Strip macros
+==============
+
+Every signal pin of the kit's SRAMs is on M4 at the macro's west edge, and
+M1 to M4 are blocked over the macro, so no macro is rotated. The two weight
+SRAMs stand in the north corners against the core edges. The western one is
+mirrored about the y axis, so that both pin edges face the centre channel.
+The channel is 51.30 - 2 x 16.72 = 17.86 um wide. The scale SRAM stands at
+the foot of the channel, centred, which leaves 6.2 um in front of each
+weight SRAM's pin edge, and its outputs sit over PE row 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Size (um)
+     - Lower left (um)
+     - Orientation
+   * - Weight SRAM, bank 0
+     - 16.72 x 21.60
+     - 1.08, 120.96
+     - MY
+   * - Weight SRAM, bank 1
+     - 16.72 x 21.60
+     - 35.66, 120.96
+     - R0
+   * - Scale SRAM
+     - 5.51 x 11.20
+     - 23.98, 120.96
+     - R0
+
+The channel holds the weight gather, the read-out and column skew, and the
+SRAM hold buffers. At about five buffers on each of the 175 SRAM inputs, the
+hold buffers need some 90 um2 of the 430 um2 that the channel and the row
+gap below it leave free.
+
+3 PE regions
+============
+
+Each PE instance (``g_row[R].u_pe_west`` and ``g_row[R].u_pe_east``) has its
+own placement region. Row 0 lies at the north under the SRAMs and row 3 at
+the south, so that weights and the drain move south through the rows. The
+regions fill the core below the SRAM row, less a 2.16 um gap under the SRAMs,
+a 2.16 um margin above the south edge and a 4.32 um channel between the
+columns for the clock spine and its repeaters.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Region size
+     - 23.49 x 28.89 um (679 um2)
+   * - Columns (x)
+     - 1.08 to 24.57 um and 28.89 to 52.38 um
+   * - Rows (y, row 0 to row 3)
+     - 89.91, 61.02, 32.13 and 3.24 um (lower edges)
+   * - PE cell area after placement
+     - 331 to 334 um2 (49% to 50% of a region)
+   * - Core area outside the regions, less macros
+     - 1,045 um2
+
+The regions are inclusive. A PE's cells must stay inside its region, and
+buffers that repair adds may also stand there.
+
+4 Strip pins
+============
+
+Pins lie on M4 on the west and east edges and on M5 on the north and south
+edges, 0.192 um apart unless the table says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Place
+   * - ``act_in_*`` of row r
+     - West
+     - Centred on PE row r
+   * - ``act_out_*`` of row r
+     - East
+     - Same heights as ``act_in_*``
+   * - ``clk``
+     - North
+     - Over the clock spine, x = 26.73 um
+   * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``, ``rst_n``, ``seq_start``, ``seq_bank``, ``seq_blocks``
+     - North
+     - West of ``clk``, over the channel
+   * - ``wgt_load_*``
+     - North
+     - East of ``clk``, over the channel
+   * - ``drain_data``, ``seq_drain``
+     - South
+     - West half, 0.38 um apart
+
+The activation pins are at the same heights on both edges, so that the pins
+of neighbouring strips face each other across the top's channels.
+
+5 Strip power grid
+==================
+
+The strip's grid is built from the straps below. Its M6 straps are the
+block's supply pins, which the top reaches from M7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width (um)
+     - Pitch (um)
+   * - M1, M2
+     - Rails on every row
+     - 0.018
+     - 0.54
+   * - M5
+     - Vertical straps
+     - 0.12
+     - 5.4
+   * - M6
+     - Horizontal straps, pins
+     - 0.288
+     - 5.4
+
+The SRAMs' supply pins on M4 are joined to the M5 straps. Tap cells stand in
+every row at a distance of 25 um. Signals route on M2 to M6.
+
+6 Top outline
+=============
+
+The top ``mxu_tile`` places the four strips in a row, west to east, on the
+same rows. Its outline follows from the strip's size and the bands around
+the strips.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size (um)
+   * - Strip
+     - 53.46 x 143.64
+   * - Channel between strips
+     - 8.10
+   * - West band (die edge to ``u_strip0``)
+     - 36.72
+   * - East margin
+     - 2.16
+   * - South band (die edge to the strips)
+     - 51.30
+   * - North band (strips to die edge)
+     - 12.15
+   * - Die
+     - 277.02 x 207.09
+
+The south band is set by the 46.80 um height of the output buffer SRAM with
+its rows above and below. The keep-out is the 40 x 40 um square at the
+south-east corner, from (237.02, 0) to (277.02, 40). Its rows are cut back,
+so that no tap cell lands there, and it carries a placement blockage and
+routing obstructions on M1 to M7.
+
+7 Top macros
+============
+
+The top's SRAMs are placed unrotated, with their pin edges facing the logic
+that drives them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Place
+   * - Activation SRAMs (``fakeram_256x64``)
+     - West band, 6 um west of ``u_strip0``, stacked from 4 um above the south band
+   * - Activation scale SRAMs (``fakeram_32x46``)
+     - West band, above the activation SRAMs, right-aligned with them
+   * - Output buffer (``fakeram7_64x256``)
+     - South band, 4 um west of the keep-out
+
+The activation loader and the activation ports face the SRAMs' pin edges.
+The row skew outputs cross the SRAMs on M5 and M6 to the strip's west pins.
+The drain collection and the result stream stand west of the output buffer,
+under the middle strips, and the strips' drain pins in the west half of each
+south edge keep the eastmost drain clear of the keep-out.
+
+8 Top pins
+==========
+
+The top's pins are placed as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Place
+   * - ``act_*``
+     - West (M4)
+     - Below the activation SRAMs
+   * - ``cmd_*``, ``ring_*``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - West (M4)
+     - Above the SRAMs, down from the north-west corner
+   * - ``clk``
+     - North (M5)
+     - Over the middle of the strips
+   * - ``wgt_*``
+     - North (M5)
+     - West of ``clk``
+   * - ``res_*``
+     - South (M5)
+     - West of the output buffer and the keep-out
+
+9 Top power grid
+================
+
+The top's grid serves the bands with rails and M5/M6 straps, joins the
+strips from M7 and carries the supply on an M8/M9 mesh whose straps are the
+block's pins, for the feed points.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width (um)
+     - Pitch (um)
+   * - M1, M2
+     - Rails
+     - 0.018
+     - 0.54
+   * - M5, M6
+     - Straps in the bands
+     - 0.12, 0.288
+     - 5.4
+   * - M7
+     - Vertical straps over the strips, on their M6 pins
+     - 0.544
+     - 10.8
+   * - M8, M9
+     - Mesh, M9 straps as pins
+     - 1.6
+     - 21.6
+
+The vias from M6 to M7 use a cut pitch of 0.078 um and those from M8 to M9 a
+cut pitch of 0.114 um, because the kit's deck asks for wider cut spacing
+than the default arrays give. Signals route on M2 to M7.

@@ -1,0 +1,138 @@
+# ============================================================================
+# flow.mk   Synthesis, floorplan and placement rules by level
+# ============================================================================
+
+# Each stage depends on a stamp that holds the hash of its inputs' content
+# and of its command. The stamp is rewritten only when that hash changes, so
+# a stage reruns on a changed input and never on a changed date alone.
+
+PYTHON      ?= python3
+BUILD       ?= build
+PNR_THREADS ?= 4
+
+# Views of the strip that the top reads: from the placed database until the
+# strip is routed
+STRIP_VIEW_STAGE ?= 3_place
+
+# Pictures are drawn by OpenROAD from a DEF, wide enough that a cell
+# stays above one pixel
+VIEWER_CMD  ?= QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
+PICTURE_WIDTH_mxu_strip := 600
+PICTURE_WIDTH_mxu_tile  := 1400
+
+PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
+
+define content_stamp
+	@mkdir -p $(dir $@)
+	@{ echo '$(STAMP_COMMAND)'; sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
+endef
+
+design_files = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/$(1).json'))['files']))")
+
+.PHONY: synth floorplan place strip-views pictures
+
+# ----------------------------------------------------------------------------
+# Per-level stages
+# ----------------------------------------------------------------------------
+
+# $(1) level, $(2) short name of its floorplan and grid scripts,
+# $(3) further layout inputs, $(4) macro LEFs for the picture
+define level_rules
+
+$(BUILD)/$(1)/synth/inputs.sha: STAMP_COMMAND = $(SYNTH_CMD) $(1)
+$(BUILD)/$(1)/synth/inputs.sha: $(call design_files,$(1)) designs/$(1).json \
+    constraints/$(1).sdc $(SYNTH_SCRIPT) FORCE
+	$$(content_stamp)
+
+$(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/inputs.sha
+	@mkdir -p $(BUILD)/$(1)/logs
+	$(SYNTH_CMD) $(1) constraints/$(1).sdc $(BUILD)/$(1)/synth \
+	  > $(BUILD)/$(1)/logs/1_synth.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/logs/1_synth.log; exit 1; }
+	@cat $(BUILD)/$(1)/synth/counts.rpt
+
+$(BUILD)/$(1)/2_floorplan.sha: STAMP_COMMAND = $(PNR_CMD) $(2)_floorplan
+$(BUILD)/$(1)/2_floorplan.sha: $(BUILD)/$(1)/synth/$(1).v flow/settings.tcl \
+    flow/$(2)_floorplan.tcl flow/$(2)_pdn.tcl flow/scan_insert.tcl $(3) FORCE
+	$$(content_stamp)
+
+$(BUILD)/$(1)/2_floorplan.odb $(BUILD)/$(1)/2_floorplan.def &: $(BUILD)/$(1)/2_floorplan.sha
+	@mkdir -p $(BUILD)/$(1)/logs
+	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(PNR_THREADS) \
+	  $(PNR_CMD) flow/$(2)_floorplan.tcl > $(BUILD)/$(1)/logs/2_floorplan.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/logs/2_floorplan.log; exit 1; }
+
+$(BUILD)/$(1)/3_place.sha: STAMP_COMMAND = $(PNR_CMD) place
+$(BUILD)/$(1)/3_place.sha: $(BUILD)/$(1)/2_floorplan.odb flow/settings.tcl \
+    flow/place.tcl flow/scan_stitch.tcl constraints/$(1).sdc $(3) FORCE
+	$$(content_stamp)
+
+$(BUILD)/$(1)/3_place.odb $(BUILD)/$(1)/3_place.def &: $(BUILD)/$(1)/3_place.sha
+	@mkdir -p $(BUILD)/$(1)/logs
+	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(PNR_THREADS) \
+	  $(PNR_CMD) flow/place.tcl > $(BUILD)/$(1)/logs/3_place.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/logs/3_place.log; exit 1; }
+	@cat $(BUILD)/$(1)/reports/3_place_wns.rpt $(BUILD)/$(1)/reports/3_place_tns.rpt
+
+$(BUILD)/$(1)/3_place.png: $(BUILD)/$(1)/3_place.def scripts/layout_picture.tcl
+	DEF=$$< PICTURE=$$@ PICTURE_WIDTH=$(PICTURE_WIDTH_$(1)) \
+	  LEFS="$(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
+	    $(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+	    $(PLATFORM_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(4)" \
+	  $(VIEWER_CMD) scripts/layout_picture.tcl > $(BUILD)/$(1)/logs/3_place_picture.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/logs/3_place_picture.log; exit 1; }
+
+synth:     $(BUILD)/$(1)/synth/$(1).v
+floorplan: $(BUILD)/$(1)/2_floorplan.odb
+place:     $(BUILD)/$(1)/3_place.odb
+pictures:  $(BUILD)/$(1)/3_place.png
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place
+$(1)-synth:     $(BUILD)/$(1)/synth/$(1).v
+$(1)-floorplan: $(BUILD)/$(1)/2_floorplan.odb
+$(1)-place:     $(BUILD)/$(1)/3_place.odb $(BUILD)/$(1)/3_place.png
+
+endef
+
+# ----------------------------------------------------------------------------
+# Strip views for the top
+# ----------------------------------------------------------------------------
+
+STRIP_VIEWS := $(BUILD)/mxu_strip/mxu_strip.lef $(BUILD)/mxu_strip/mxu_strip.ss.lib
+
+$(BUILD)/mxu_strip/views.sha: STAMP_COMMAND = $(PNR_CMD) strip_views $(STRIP_VIEW_STAGE)
+$(BUILD)/mxu_strip/views.sha: $(BUILD)/mxu_strip/$(STRIP_VIEW_STAGE).odb \
+    flow/settings.tcl flow/strip_views.tcl constraints/mxu_strip.sdc FORCE
+	$(content_stamp)
+
+# The abstract comes with the SS model; TT and FF each take a session of
+# their own, because a model written with several corners loaded mixes them
+$(BUILD)/mxu_strip/mxu_strip.lef $(BUILD)/mxu_strip/mxu_strip.ss.lib &: $(BUILD)/mxu_strip/views.sha
+	@mkdir -p $(BUILD)/mxu_strip/logs
+	LEVEL=mxu_strip BUILD_DIR=$(BUILD)/mxu_strip THREADS=$(PNR_THREADS) CORNER=SS \
+	  VIEW_STAGE=$(STRIP_VIEW_STAGE) \
+	  $(PNR_CMD) flow/strip_views.tcl > $(BUILD)/mxu_strip/logs/views_ss.log 2>&1 \
+	  || { tail -20 $(BUILD)/mxu_strip/logs/views_ss.log; exit 1; }
+
+$(BUILD)/mxu_strip/mxu_strip.%.lib: $(BUILD)/mxu_strip/views.sha
+	@mkdir -p $(BUILD)/mxu_strip/logs
+	LEVEL=mxu_strip BUILD_DIR=$(BUILD)/mxu_strip THREADS=$(PNR_THREADS) \
+	  CORNER=$(shell echo $* | tr a-z A-Z) VIEW_STAGE=$(STRIP_VIEW_STAGE) \
+	  $(PNR_CMD) flow/strip_views.tcl > $(BUILD)/mxu_strip/logs/views_$*.log 2>&1 \
+	  || { tail -20 $(BUILD)/mxu_strip/logs/views_$*.log; exit 1; }
+
+strip-views: $(STRIP_VIEWS) $(BUILD)/mxu_strip/mxu_strip.tt.lib $(BUILD)/mxu_strip/mxu_strip.ff.lib
+
+# ----------------------------------------------------------------------------
+# Levels
+# ----------------------------------------------------------------------------
+
+$(eval $(call level_rules,mxu_strip,strip,,\
+  $(PLATFORM_LEF)/fakeram7_128x64.lef $(PLATFORM_LEF)/fakeram7_64x21.lef))
+
+$(eval $(call level_rules,mxu_tile,tile,$(STRIP_VIEWS),\
+  $(PLATFORM_LEF)/fakeram_256x64.lef $(PLATFORM_LEF)/fakeram_32x46.lef \
+  $(PLATFORM_LEF)/fakeram7_64x256.lef $(BUILD)/mxu_strip/mxu_strip.lef))
+
+FORCE:

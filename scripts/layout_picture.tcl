@@ -1,0 +1,31 @@
+# ============================================================================
+# layout_picture.tcl   Small PNG picture of a placed DEF
+# ============================================================================
+#
+# QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_picture.tcl
+# with DEF, PICTURE and LEFS (technology LEF first) in the environment
+
+foreach name {DEF PICTURE LEFS} {
+  if {![info exists ::env($name)]} {
+    error "layout_picture: $name is not set"
+  }
+}
+
+set lefs [regexp -all -inline {\S+} $::env(LEFS)]
+read_lef [lindex $lefs 0]
+foreach lef [lrange $lefs 1 end] {
+  read_lef $lef
+}
+read_def $::env(DEF)
+
+set width 800
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set width $::env(PICTURE_WIDTH)
+}
+
+# Cells, macros and regions without the grid, which hides them at this scale
+save_image -width $width \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  -display_option {Misc/Regions true} \
+  $::env(PICTURE)
