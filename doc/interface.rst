@@ -131,7 +131,8 @@ One command starts one tile. Its fields are given in the following table.
      - reserved
      - Ignored
 
-The command queue holds four commands. ``cmd_ready`` is low while it is full.
+The command queue holds four commands, counting the port's skid buffer.
+``cmd_ready`` is low while four commands are held.
 A tile's load beats are accepted only after its command has been accepted, so
 a sender must never hold back a command until the loads of the same tile have
 been taken.
@@ -170,9 +171,11 @@ of all rows, as the following table gives.
      - ``[32q+8r+7 : 32q+8r]``
      - A[r][4d+q] as int8 (q, r = 0 to 3)
 
-The activation loader accepts at most one data beat every second cycle and
+The activation loader takes at most one data beat every second cycle and
 one scale beat every fourth cycle, because a data beat fills two SRAM words
-and a scale beat four.
+and a scale beat four. The port's two-entry skid buffer may still accept two
+beats in consecutive cycles, so the rate holds over a tile, not beat by
+beat.
 
 4.2 Weight stream
 -----------------
@@ -194,9 +197,10 @@ A tile's weight beats are S\ :sub:`w` = ceil(B / 2) scale beats followed by
      - ``[64q+8j+7 : 64q+8j]``
      - W[2d+q][j] as int8 (q = 0 to 1, j = 0 to 7)
 
-The weight distribution accepts a data beat in every cycle and a scale beat
+The weight distribution takes a data beat in every cycle and a scale beat
 at most every second cycle, because a scale beat makes two writes into each
-strip's weight scale SRAM.
+strip's weight scale SRAM. A data beat may follow a scale beat in the next
+cycle.
 
 4.3 Banks
 ---------
@@ -250,6 +254,8 @@ C[i][j] is the accumulator after the tile's last block.
 =========
 
 A tile gives eight result beats, two for each row of C in row order 0 to 3.
+The result stream sends at most two beats in any four cycles, which is 16
+cycles a tile and enough for every K.
 Beat 2r + h carries C[r][4h+c] in bits ``[32c+31:32c]`` for c = 0 to 3. Tiles
 deliver their results in command order.
 
