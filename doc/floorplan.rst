@@ -279,3 +279,59 @@ block's pins, for the feed points.
 The vias from M6 to M7 use a cut pitch of 0.078 um and those from M8 to M9 a
 cut pitch of 0.114 um, because the kit's deck asks for wider cut spacing
 than the default arrays give. Signals route on M2 to M7.
+
+10 Strip clock tree
+===================
+
+The strip's clock trunk runs on M5 and M6 from ``clk`` to the last buffer
+stage. The root buffer stands under the clock pin, just below the SRAM row,
+so that the port sees a single input. It drives a buffer at the middle of
+the 4.32 um channel between the PE columns, which drives the M5 spine both
+ways. The spine ends at five branch buffers in the channel: one at the
+height of each PE row and one for the logic between the SRAMs. Each branch
+reaches its row on M6, and the tree builder adds the levels below the
+branches, clock gates included. The spine is about 87 um long, and driven
+from its middle no part is longer than 45 um, which keeps the slew at the
+branch buffers far under the 60 ps limit.
+
+The trunk cells are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Type
+     - Place (um)
+   * - ``clk_root``
+     - BUFx12f
+     - Spine channel, 0.6 above the PE rows
+   * - ``clk_spine``
+     - BUFx16f
+     - Spine channel, between rows 1 and 2
+   * - ``clk_branch_north``
+     - BUFx12f
+     - Spine channel, beside ``clk_root``
+   * - ``clk_branch_row0`` to ``clk_branch_row3``
+     - BUFx12f
+     - Spine channel, at each row's centre
+
+Every clock gate is the double-strength ICG cell, because the single one
+drove its longer branches past 60 ps. The tree builder balances the branches
+behind the gates only to about 55 ps, so each leaf driver whose registers
+arrive more than 28 ps before the latest ones gets a delay buffer at its
+input after the tree is built. Every clock net that drives a buffer of the
+tree is held to M5 and M6 for routing, and the final stage lists each wire
+or via of those nets that lies on another layer more than 1.5 um from the
+net's own pins. The stage fails if the list is not empty.
+
+11 Top clock tree
+=================
+
+The top's clock trunk runs on M6 and M7. The root buffer stands in the
+north band under the ``clk`` pin. It drives two branch buffers in the band,
+one midway between the clock pins of ``u_strip0`` and ``u_strip1`` and one
+midway between those of ``u_strip2`` and ``u_strip3``, so that the root
+reaches each strip pin over about 92 um of wire, the same for all four. A
+third branch buffer beside the root drives the top's own registers and SRAM
+clock gates, and the tree builder balances that branch against the strips'
+insertion delay, which it takes from the routed strip's timing views.

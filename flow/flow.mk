@@ -10,9 +10,9 @@ PYTHON      ?= python3
 BUILD       ?= build
 PNR_THREADS ?= 4
 
-# Views of the strip that the top reads: from the placed database until the
-# strip is routed
-STRIP_VIEW_STAGE ?= 3_place
+# Views of the strip that the top reads: from the routed database (3_place
+# gives early views for floorplan work)
+STRIP_VIEW_STAGE ?= 6_final
 
 # Pictures are drawn by OpenROAD from a DEF, wide enough that a cell
 # stays above one pixel
@@ -21,6 +21,10 @@ PICTURE_WIDTH_mxu_strip := 600
 PICTURE_WIDTH_mxu_tile  := 1400
 
 PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
+
+# GDS is streamed from the final DEF by KLayout with the platform's layer
+# map, the kit's cells and the strips kept as instances
+STREAM_CMD  ?= klayout -zz -r scripts/def2stream.py
 
 define content_stamp
 	@mkdir -p $(dir $@)
@@ -36,8 +40,21 @@ design_files = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open(
 # Per-level stages
 # ----------------------------------------------------------------------------
 
-# $(1) level, $(2) short name of its floorplan and grid scripts,
-# $(3) further layout inputs, $(4) macro LEFs for the picture
+# Clock tree and routing stages time SS and FF together
+LAYOUT_CORNERS ?= SS FF
+
+# $(1) level, $(2) stage script, $(3) stage name
+define layout_step
+	@mkdir -p $(BUILD)/$(1)/logs
+	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(PNR_THREADS) CORNERS="$(LAYOUT_CORNERS)" \
+	  $(PNR_CMD) flow/$(2).tcl > $(BUILD)/$(1)/logs/$(3).log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/logs/$(3).log; exit 1; }
+	@cat $(BUILD)/$(1)/reports/$(3)_summary.rpt
+endef
+
+# $(1) level, $(2) short name of its floorplan, grid and clock scripts,
+# $(3) further layout inputs, $(4) macro LEFs for the picture, $(5) GDS
+# of the hardened blocks
 define level_rules
 
 $(BUILD)/$(1)/synth/inputs.sha: STAMP_COMMAND = $(SYNTH_CMD) $(1)
@@ -83,15 +100,67 @@ $(BUILD)/$(1)/3_place.png: $(BUILD)/$(1)/3_place.def scripts/layout_picture.tcl
 	  $(VIEWER_CMD) scripts/layout_picture.tcl > $(BUILD)/$(1)/logs/3_place_picture.log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/logs/3_place_picture.log; exit 1; }
 
+$(BUILD)/$(1)/4_cts.sha: STAMP_COMMAND = $(PNR_CMD) cts $(LAYOUT_CORNERS)
+$(BUILD)/$(1)/4_cts.sha: $(BUILD)/$(1)/3_place.odb flow/settings.tcl flow/cts.tcl \
+    flow/$(2)_clock.tcl flow/stage_reports.tcl constraints/$(1).sdc $(3) FORCE
+	$$(content_stamp)
+
+$(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/4_cts.sha
+	$$(call layout_step,$(1),cts,4_cts)
+
+$(BUILD)/$(1)/5_groute.sha: STAMP_COMMAND = $(PNR_CMD) groute $(LAYOUT_CORNERS)
+$(BUILD)/$(1)/5_groute.sha: $(BUILD)/$(1)/4_cts.odb flow/settings.tcl flow/groute.tcl \
+    flow/stage_reports.tcl constraints/$(1).sdc $(3) FORCE
+	$$(content_stamp)
+
+$(BUILD)/$(1)/5_groute.odb: $(BUILD)/$(1)/5_groute.sha
+	$$(call layout_step,$(1),groute,5_groute)
+
+$(BUILD)/$(1)/5_route.sha: STAMP_COMMAND = $(PNR_CMD) route $(LAYOUT_CORNERS)
+$(BUILD)/$(1)/5_route.sha: $(BUILD)/$(1)/5_groute.odb flow/settings.tcl flow/route.tcl \
+    flow/stage_reports.tcl constraints/$(1).sdc $(3) FORCE
+	$$(content_stamp)
+
+$(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/5_route.sha
+	$$(call layout_step,$(1),route,5_route)
+
+$(BUILD)/$(1)/6_final.sha: STAMP_COMMAND = $(PNR_CMD) finish $(LAYOUT_CORNERS)
+$(BUILD)/$(1)/6_final.sha: $(BUILD)/$(1)/5_route.odb flow/settings.tcl flow/finish.tcl flow/clock_layers.tcl \
+    flow/stage_reports.tcl constraints/$(1).sdc $(3) FORCE
+	$$(content_stamp)
+
+$(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/final/$(1).def $(BUILD)/$(1)/final/$(1).v &: \
+    $(BUILD)/$(1)/6_final.sha
+	$$(call layout_step,$(1),finish,6_final)
+
+$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/$(1).def scripts/def2stream.py $(4) $(5)
+	$$(STREAM_CMD) -rd def=$$< -rd gds=$$@ -rd blocks="$(5)" -rd lefs="$(4)" \
+	  > $(BUILD)/$(1)/logs/7_gds.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/logs/7_gds.log; exit 1; }
+
+$(BUILD)/$(1)/%.png: $(BUILD)/$(1)/%.def scripts/layout_picture.tcl
+	DEF=$$< PICTURE=$$@ PICTURE_WIDTH=$(PICTURE_WIDTH_$(1)) \
+	  LEFS="$(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
+	    $(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+	    $(PLATFORM_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(4)" \
+	  $(VIEWER_CMD) scripts/layout_picture.tcl > $(BUILD)/$(1)/logs/$$*_picture.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/logs/$$*_picture.log; exit 1; }
+
 synth:     $(BUILD)/$(1)/synth/$(1).v
 floorplan: $(BUILD)/$(1)/2_floorplan.odb
 place:     $(BUILD)/$(1)/3_place.odb
 pictures:  $(BUILD)/$(1)/3_place.png
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-groute $(1)-route \
+  $(1)-final $(1)-gds
 $(1)-synth:     $(BUILD)/$(1)/synth/$(1).v
 $(1)-floorplan: $(BUILD)/$(1)/2_floorplan.odb
 $(1)-place:     $(BUILD)/$(1)/3_place.odb $(BUILD)/$(1)/3_place.png
+$(1)-cts:       $(BUILD)/$(1)/4_cts.odb
+$(1)-groute:    $(BUILD)/$(1)/5_groute.odb
+$(1)-route:     $(BUILD)/$(1)/5_route.odb
+$(1)-final:     $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.png
+$(1)-gds:       $(BUILD)/$(1)/final/$(1).gds
 
 endef
 
@@ -99,7 +168,7 @@ endef
 # Strip views for the top
 # ----------------------------------------------------------------------------
 
-STRIP_VIEWS := $(BUILD)/mxu_strip/mxu_strip.lef $(BUILD)/mxu_strip/mxu_strip.ss.lib
+STRIP_VIEWS := $(BUILD)/mxu_strip/final/mxu_strip.lef $(BUILD)/mxu_strip/final/mxu_strip.ss.lib
 
 $(BUILD)/mxu_strip/views.sha: STAMP_COMMAND = $(PNR_CMD) strip_views $(STRIP_VIEW_STAGE)
 $(BUILD)/mxu_strip/views.sha: $(BUILD)/mxu_strip/$(STRIP_VIEW_STAGE).odb \
@@ -108,21 +177,22 @@ $(BUILD)/mxu_strip/views.sha: $(BUILD)/mxu_strip/$(STRIP_VIEW_STAGE).odb \
 
 # The abstract comes with the SS model; TT and FF each take a session of
 # their own, because a model written with several corners loaded mixes them
-$(BUILD)/mxu_strip/mxu_strip.lef $(BUILD)/mxu_strip/mxu_strip.ss.lib &: $(BUILD)/mxu_strip/views.sha
+$(STRIP_VIEWS) &: $(BUILD)/mxu_strip/views.sha
 	@mkdir -p $(BUILD)/mxu_strip/logs
 	LEVEL=mxu_strip BUILD_DIR=$(BUILD)/mxu_strip THREADS=$(PNR_THREADS) CORNER=SS \
 	  VIEW_STAGE=$(STRIP_VIEW_STAGE) \
 	  $(PNR_CMD) flow/strip_views.tcl > $(BUILD)/mxu_strip/logs/views_ss.log 2>&1 \
 	  || { tail -20 $(BUILD)/mxu_strip/logs/views_ss.log; exit 1; }
 
-$(BUILD)/mxu_strip/mxu_strip.%.lib: $(BUILD)/mxu_strip/views.sha
+$(BUILD)/mxu_strip/final/mxu_strip.%.lib: $(BUILD)/mxu_strip/views.sha
 	@mkdir -p $(BUILD)/mxu_strip/logs
 	LEVEL=mxu_strip BUILD_DIR=$(BUILD)/mxu_strip THREADS=$(PNR_THREADS) \
 	  CORNER=$(shell echo $* | tr a-z A-Z) VIEW_STAGE=$(STRIP_VIEW_STAGE) \
 	  $(PNR_CMD) flow/strip_views.tcl > $(BUILD)/mxu_strip/logs/views_$*.log 2>&1 \
 	  || { tail -20 $(BUILD)/mxu_strip/logs/views_$*.log; exit 1; }
 
-strip-views: $(STRIP_VIEWS) $(BUILD)/mxu_strip/mxu_strip.tt.lib $(BUILD)/mxu_strip/mxu_strip.ff.lib
+strip-views: $(STRIP_VIEWS) $(BUILD)/mxu_strip/final/mxu_strip.tt.lib \
+  $(BUILD)/mxu_strip/final/mxu_strip.ff.lib
 
 # ----------------------------------------------------------------------------
 # Levels
@@ -133,6 +203,7 @@ $(eval $(call level_rules,mxu_strip,strip,,\
 
 $(eval $(call level_rules,mxu_tile,tile,$(STRIP_VIEWS),\
   $(PLATFORM_LEF)/fakeram_256x64.lef $(PLATFORM_LEF)/fakeram_32x46.lef \
-  $(PLATFORM_LEF)/fakeram7_64x256.lef $(BUILD)/mxu_strip/mxu_strip.lef))
+  $(PLATFORM_LEF)/fakeram7_64x256.lef $(BUILD)/mxu_strip/final/mxu_strip.lef,\
+  $(BUILD)/mxu_strip/final/mxu_strip.gds))
 
 FORCE:

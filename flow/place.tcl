@@ -76,3 +76,6 @@ check_power_grid -net VSS
 
 write_db  $build_dir/3_place.odb
 write_def $build_dir/3_place.def
+
+# Placed netlist, tap cells left out
+write_verilog -remove_cells [list $tap_master] $build_dir/3_place.v

@@ -41,23 +41,35 @@ set netlist    $build_dir/synth/$level.v
 # Libraries
 # ----------------------------------------------------------------------------
 
-# One corner a session: SS for every stage, TT and FF for block views
+# One corner a session for placement and block views (SS unless CORNER
+# says otherwise). The clock tree and routing stages load SS and FF
+# together, so that hold is repaired at the fast corner too.
 set corner SS
 if {[info exists ::env(CORNER)]} {
   set corner $::env(CORNER)
 }
+set corners [list $corner]
+if {[info exists ::env(CORNERS)]} {
+  set corners $::env(CORNERS)
+}
 
-set lib_dir     $platform/lib/NLDM
-set corner_libs {}
-foreach vt {LVT SLVT} {
-  lappend corner_libs {*}[lsort [glob $lib_dir/asap7sc7p5t_*_${vt}_${corner}_*.lib*]]
+set lib_dir $platform/lib/NLDM
+
+proc libraries_of {corner} {
+  global lib_dir macros blocks block_dir
+  set libs {}
+  foreach vt {LVT SLVT} {
+    lappend libs {*}[lsort [glob $lib_dir/asap7sc7p5t_*_${vt}_${corner}_*.lib*]]
+  }
+  foreach macro $macros {
+    lappend libs $lib_dir/$macro.lib
+  }
+  foreach block $blocks {
+    lappend libs $block_dir/final/$block.[string tolower $corner].lib
+  }
+  return $libs
 }
-foreach macro $macros {
-  lappend corner_libs $lib_dir/$macro.lib
-}
-foreach block $blocks {
-  lappend corner_libs $block_dir/$block.[string tolower $corner].lib
-}
+set corner_libs [libraries_of $corner]
 
 set tech_lef   $platform/lef/asap7_tech_1x_201209.lef
 set cell_lefs  [list \
@@ -68,7 +80,7 @@ foreach macro $macros {
   lappend macro_lefs $platform/lef/$macro.lef
 }
 foreach block $blocks {
-  lappend macro_lefs $block_dir/$block.lef
+  lappend macro_lefs $block_dir/final/$block.lef
 }
 
 set dont_use_cells {
@@ -77,13 +89,22 @@ set dont_use_cells {
 }
 
 proc read_libraries {} {
-  global tech_lef cell_lefs macro_lefs corner_libs
+  global tech_lef cell_lefs macro_lefs corners
   read_lef -tech $tech_lef
   foreach lef [concat $cell_lefs $macro_lefs] {
     read_lef -library $lef
   }
-  foreach lib $corner_libs {
-    read_liberty $lib
+  if {[llength $corners] == 1} {
+    foreach lib [libraries_of [lindex $corners 0]] {
+      read_liberty $lib
+    }
+    return
+  }
+  define_corners {*}$corners
+  foreach name $corners {
+    foreach lib [libraries_of $name] {
+      read_liberty -corner $name $lib
+    }
   }
 }
 
@@ -166,3 +187,76 @@ set clock_layers  [dict get {mxu_strip M4-M6 mxu_tile M4-M7} $level]
 
 set scan_chain_count [dict get {mxu_strip 3 mxu_tile 2} $level]
 set scan_chain_limit 2000
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+set clock_ports   [dict get {mxu_strip {clk} mxu_tile {clk ring_clk}} $level]
+set trunk_layers  [dict get {mxu_strip M5-M6 mxu_tile M6-M7} $level]
+set trunk_rc_layer [dict get {mxu_strip M5 mxu_tile M6} $level]
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set delay_buffer  BUFx2_ASAP7_75t_L
+
+# Skew aim of the tree at placement; routing adds some 10 ps
+set skew_aim      28.0
+set hold_margin   [dict get {mxu_strip 10 mxu_tile 5} $level]
+
+proc is_tree_cell {inst} {
+  return [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]
+}
+
+proc output_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# Clock nets above the last buffer stage: nets that drive a buffer or an
+# inverter of the tree, or the clock pin of a hardened block. Clock gates
+# and the clock mux are followed but do not make a net a trunk net.
+proc clock_trunk_nets {} {
+  global clock_ports blocks
+  set block [ord::get_db_block]
+  set trunk {}
+  set queue {}
+  foreach port $clock_ports {
+    set bterm [$block findBTerm $port]
+    if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+      lappend queue [$bterm getNet]
+    }
+  }
+  set seen {}
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$net getId]]} continue
+    dict set seen [$net getId] 1
+    set is_trunk 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] && [$iterm getIoType] ne "INPUT"} continue
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {$master in $blocks} {
+        set is_trunk 1
+        continue
+      }
+      if {[is_tree_cell $inst]} {
+        set is_trunk 1
+      } elseif {![string match ICG* $master] && ![string match AO22* $master]} {
+        continue
+      }
+      set out [output_of $inst]
+      if {$out ne "NULL"} {
+        lappend queue $out
+      }
+    }
+    if {$is_trunk} {
+      lappend trunk $net
+    }
+  }
+  return $trunk
+}

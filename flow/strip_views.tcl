@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] settings.tcl]
 
 set view_stage $::env(VIEW_STAGE)
 set view_name  [string tolower $corner]
+file mkdir $build_dir/final
 
 read_libraries
 read_db $build_dir/$view_stage.odb
@@ -14,10 +15,19 @@ read_db $build_dir/$view_stage.odb
 # otherwise fold into every arc from the clock port
 set ::env(SDC_WITHOUT_DRIVERS) 1
 set ::env(SIGNOFF_ROLE) [dict get {SS slow TT typical FF fast} $corner]
+set routed [expr {$view_stage ni {3_place}}]
+if {$routed} {
+  set ::clock_tree_built 1
+}
 read_sdc $sdc_file
 
 source $rc_file
-estimate_parasitics -placement
+if {$routed} {
+  set_propagated_clock [all_clocks]
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 
 # ----------------------------------------------------------------------------
 # Abstract
@@ -32,11 +42,11 @@ if {$view_name eq "ss"} {
     odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer_name] \
       [$die xMin] [$die yMin] [$die xMax] [$die yMax]
   }
-  write_abstract_lef -bloat_occupied_layers $build_dir/$level.lef
+  write_abstract_lef -bloat_occupied_layers $build_dir/final/$level.lef
 }
 
 # ----------------------------------------------------------------------------
 # Timing model
 # ----------------------------------------------------------------------------
 
-write_timing_model -library_name ${level}_$view_name $build_dir/$level.$view_name.lib
+write_timing_model -library_name ${level}_$view_name $build_dir/final/$level.$view_name.lib

@@ -1,0 +1,120 @@
+# ============================================================================
+# cts.tcl   Clock trunk, tree, skew trim and timing repair
+# ============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+
+read_libraries
+read_db $build_dir/3_place.odb
+read_sdc $sdc_file
+
+source $rc_file
+set_wire_rc -clock -layer $trunk_rc_layer
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $trunk_layers
+
+set report_dir $build_dir/reports
+file mkdir $report_dir
+set block [ord::get_db_block]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+source $flow_dir/stage_reports.tcl
+
+# ----------------------------------------------------------------------------
+# Trunk
+# ----------------------------------------------------------------------------
+
+set trunk_cells {}
+source $flow_dir/[dict get {mxu_strip strip mxu_tile tile} $level]_clock.tcl
+detailed_placement
+set_dont_touch [get_cells $trunk_cells]
+
+# The single-strength gate's output edge runs past 60 ps on the longer
+# gated branches, so every clock gate takes the double-strength cell
+set gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_L]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_L"} {
+    $inst swapMaster $gate_master
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Tree below the trunk
+# ----------------------------------------------------------------------------
+
+# Small sink clusters keep the slew at the registers near 40 ps; without
+# them the leaf buffers drove whole PE columns at 85 ps
+clock_tree_synthesis -buf_list $clock_buffers \
+  -sink_clustering_size 24 -sink_clustering_max_diameter 16 \
+  -max_slew 40 -max_sink_slew 50 -max_skew 20
+detailed_placement
+
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Skew trim
+# ----------------------------------------------------------------------------
+
+# The tree builder balances the branches behind the clock gates coarsely
+# (about 55 ps in this design). Each leaf driver whose registers arrive
+# more than the aim before the latest ones gets a delay buffer at its input.
+set first_scene [[lindex [sta::scenes] 0] name]
+for {set round 1} {$round <= 4} {incr round} {
+  set arrivals [leaf_driver_arrivals $first_scene]
+  set latest -1e9
+  dict for {driver entry} $arrivals {
+    set latest [expr {max($latest, [tcl::mathfunc::max {*}[lindex $entry 1]])}]
+  }
+  set delayed 0
+  dict for {driver entry} $arrivals {
+    lassign $entry input times
+    if {[mean $times] >= $latest - $skew_aim} continue
+    set iterm [sta::sta_to_db_pin $input]
+    lassign [[$iterm getInst] getLocation] x y
+    insert_buffer -buffer_cell $delay_buffer -load_pins [list $input] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name clk_trim -net_name clk_trim_net
+    incr delayed
+  }
+  puts "clock: trim round $round, latest arrival [format %.1f $latest] ps, $delayed drivers delayed"
+  if {$delayed == 0} break
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------------
+# Trunk layers
+# ----------------------------------------------------------------------------
+
+set trunk_nets [clock_trunk_nets]
+foreach net $trunk_nets {
+  set_net_routing -layers $trunk_layers [get_nets [$net getName]]
+}
+puts "clock: [llength $trunk_nets] trunk nets on $trunk_layers"
+
+# ----------------------------------------------------------------------------
+# Repair against the built tree
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+stage_reports 4_cts
+
+# ----------------------------------------------------------------------------
+# Save
+# ----------------------------------------------------------------------------
+
+write_db  $build_dir/4_cts.odb
+write_def $build_dir/4_cts.def
