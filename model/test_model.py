@@ -1,0 +1,537 @@
+#!/usr/bin/env python3
+# ============================================================================
+# test_model.py : self-checks of the MXU reference model
+# ============================================================================
+
+import os
+import struct
+import sys
+import unittest
+from unittest import mock
+from fractions import Fraction
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import gen_cases
+import mxu_model as mx
+from gen_cases import Random
+
+CASE_DIR = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))),
+                        "tests", "cases")
+
+
+# ----------------------------------------------------------------------------
+# Reference arithmetic on fractions
+# ----------------------------------------------------------------------------
+
+NAN = "nan"
+
+
+def power_of_two(n):
+    return Fraction(2) ** n
+
+
+def decode(bits):
+    """Value of an FP32 pattern as a Fraction, +-inf as a string, or NAN."""
+    sign = -1 if bits >> 31 else 1
+    exponent = (bits >> 23) & 0xFF
+    fraction = bits & 0x7FFFFF
+    if exponent == 0xFF:
+        return NAN if fraction else ("-inf" if sign < 0 else "+inf")
+    if exponent == 0:
+        return sign * fraction * power_of_two(-149)
+    return sign * (0x800000 + fraction) * power_of_two(exponent - 150)
+
+
+def floor_log2(x):
+    e = x.numerator.bit_length() - x.denominator.bit_length()
+    while power_of_two(e) > x:
+        e -= 1
+    while power_of_two(e + 1) <= x:
+        e += 1
+    return e
+
+
+def encode_exact(negative, x):
+    """Bits of a value already representable as a normal FP32 number."""
+    e = floor_log2(x)
+    significand = x / power_of_two(e - 23)
+    assert significand.denominator == 1 and 2 ** 23 <= significand < 2 ** 24
+    return (negative << 31) | ((e + 127) << 23) | (int(significand) - 2 ** 23)
+
+
+def round_nearest_even(x):
+    """FP32 value nearest to x > 0 with ties to even, None beyond the range."""
+    e = max(floor_log2(x), -126)
+    quantum = power_of_two(e - 23)
+    scaled = x / quantum
+    whole = scaled.numerator // scaled.denominator
+    rest = scaled - whole
+    if rest > Fraction(1, 2) or (rest == Fraction(1, 2) and whole % 2 == 1):
+        whole += 1
+    value = whole * quantum
+    return None if value >= power_of_two(128) else value
+
+
+def reference_from_value(x, zero_sign):
+    if x == 0:
+        return 0x80000000 if zero_sign else 0
+    negative = 1 if x < 0 else 0
+    rounded = round_nearest_even(abs(x))
+    if rounded is None:
+        return 0xFF800000 if negative else 0x7F800000
+    if rounded < power_of_two(-126):
+        return 0x80000000 if negative else 0
+    return encode_exact(negative, rounded)
+
+
+def reference_add(a, b):
+    x, y = decode(a), decode(b)
+    if x == NAN or y == NAN:
+        return 0x7FC00000
+    if isinstance(x, str) and isinstance(y, str):
+        return 0x7FC00000 if x != y else (0xFF800000 if x == "-inf" else 0x7F800000)
+    for side in (x, y):
+        if isinstance(side, str):
+            return 0xFF800000 if side == "-inf" else 0x7F800000
+    both_negative_zero = a == 0x80000000 and b == 0x80000000
+    return reference_from_value(x + y, both_negative_zero)
+
+
+def reference_block_value(s, ea, ew):
+    if ea == 0xFF or ew == 0xFF:
+        return 0x7FC00000
+    x = s * power_of_two(ea - 127) * power_of_two(ew - 127) * power_of_two(-12)
+    if x == 0:
+        return 0
+    negative = 1 if x < 0 else 0
+    if abs(x) >= power_of_two(128):
+        return 0xFF800000 if negative else 0x7F800000
+    if abs(x) < power_of_two(-126):
+        return 0x80000000 if negative else 0
+    return encode_exact(negative, abs(x))
+
+
+def add_with_host_float(a, b):
+    """Host-float result where the double sum is exact, else None."""
+    x = struct.unpack("<f", struct.pack("<I", a))[0]
+    y = struct.unpack("<f", struct.pack("<I", b))[0]
+    total = x + y
+    if Fraction(total) != Fraction(x) + Fraction(y):
+        return None
+    try:
+        bits = struct.unpack("<I", struct.pack("<f", total))[0]
+    except OverflowError:
+        return 0x7F800000 if total > 0 else 0xFF800000
+    if mx.is_subnormal(bits):
+        bits &= 0x80000000
+    if total == 0 and bits == 0x80000000 and not (a == b == 0x80000000):
+        return None
+    return bits
+
+
+def mismatches(add, pairs, limit=5):
+    """Pairs on which add disagrees with the reference."""
+    found = []
+    for a, b in pairs:
+        if add(a, b) != reference_add(a, b):
+            found.append((a, b))
+            if len(found) >= limit:
+                break
+    return found
+
+
+def random_fp32(rng):
+    kind = rng.below(16)
+    if kind == 0:
+        return rng.choice([0, 0x80000000, 0x7F800000, 0xFF800000, 0x7FC00000,
+                           0x7F800001, 0xFFC00000])
+    if kind == 1:
+        return (rng.bits(1) << 31) | rng.int(1, 0x7FFFFF)
+    return (rng.bits(1) << 31) | (rng.int(1, 254) << 23) | rng.bits(23)
+
+
+def read_hex(path):
+    words = []
+    with open(path) as handle:
+        for line in handle:
+            line = line.strip()
+            if line and not line.startswith("//"):
+                words.append(int(line, 16))
+    return words
+
+
+def tie_pairs():
+    """Pairs whose exact sum is halfway between two FP32 numbers."""
+    pairs = []
+    for mantissa in (0x800000, 0x800001, 0xABCDEF, 0xABCDF0, 0xFFFFFE, 0xFFFFFF):
+        for exponent in (100, 127, 200):
+            a = (exponent << 23) | (mantissa & 0x7FFFFF)
+            for sign in (0, 1):
+                pairs.append((a, (sign << 31) | ((exponent - 24) << 23)))
+    return pairs
+
+
+# ----------------------------------------------------------------------------
+# Addition
+# ----------------------------------------------------------------------------
+
+class AddTest(unittest.TestCase):
+
+    def test_specials(self):
+        cases = [
+            (0x00000000, 0x00000000, 0x00000000),
+            (0x80000000, 0x80000000, 0x80000000),
+            (0x00000000, 0x80000000, 0x00000000),
+            (0x80000000, 0x00000000, 0x00000000),
+            (0x3F800000, 0xBF800000, 0x00000000),
+            (0xBF800000, 0x3F800000, 0x00000000),
+            (0x7F800000, 0xFF800000, 0x7FC00000),
+            (0xFF800000, 0x7F800000, 0x7FC00000),
+            (0x7F800000, 0x7F800000, 0x7F800000),
+            (0xFF800000, 0x3F800000, 0xFF800000),
+            (0x7FC00000, 0x3F800000, 0x7FC00000),
+            (0xFFC00001, 0x7F800000, 0x7FC00000),
+            (0x7F800001, 0x00000000, 0x7FC00000),
+            (0x7F7FFFFF, 0x73000000, 0x7F800000),
+            (0x7F7FFFFF, 0x72FFFFFF, 0x7F7FFFFF),
+            (0x00800001, 0x80800000, 0x00000000),
+            (0x80800001, 0x00800000, 0x80000000),
+            (0x3F800000, 0x33800000, 0x3F800000),
+            (0x3F800001, 0x33800000, 0x3F800002),
+            (0x3F800000, 0x33800001, 0x3F800001),
+            (0x3F800000, 0xB3000000, 0x3F800000),
+            (0x3F800000, 0xB3000001, 0x3F7FFFFF),
+            (0x3F800000, 0x3F800000, 0x40000000),
+            (0x00000001, 0x00000001, 0x00000000),
+            (0x00400000, 0x00400000, 0x00800000),
+        ]
+        for a, b, expected in cases:
+            with self.subTest(a=hex(a), b=hex(b)):
+                self.assertEqual(mx.fp32_add(a, b), expected)
+
+    def test_random_against_fractions(self):
+        rng = Random(0x7E57_0001)
+        pairs = []
+        for _ in range(6000):
+            a = random_fp32(rng)
+            b = random_fp32(rng)
+            if rng.chance(1, 2) and not mx.is_nan(a) and not mx.is_inf(a):
+                shift = rng.int(-30, 30)
+                exponent = min(254, max(1, mx.fp32_exponent(a) + shift))
+                b = (rng.bits(1) << 31) | (exponent << 23) | rng.bits(23)
+            pairs.append((a, b))
+        self.assertEqual(mismatches(mx.fp32_add, pairs), [])
+
+    def test_ties_against_fractions(self):
+        self.assertEqual(mismatches(mx.fp32_add, tie_pairs()), [])
+
+    def test_host_float(self):
+        rng = Random(0x7E57_0002)
+        compared = 0
+        for _ in range(20000):
+            a = (rng.bits(1) << 31) | (rng.int(1, 254) << 23) | rng.bits(23)
+            exponent = min(254, max(1, mx.fp32_exponent(a) + rng.int(-28, 28)))
+            b = (rng.bits(1) << 31) | (exponent << 23) | rng.bits(23)
+            expected = add_with_host_float(a, b)
+            if expected is None:
+                continue
+            compared += 1
+            self.assertEqual(mx.fp32_add(a, b), expected, (hex(a), hex(b)))
+        self.assertGreater(compared, 15000)
+
+    def test_commutes(self):
+        rng = Random(0x7E57_0003)
+        for _ in range(3000):
+            a, b = random_fp32(rng), random_fp32(rng)
+            self.assertEqual(mx.fp32_add(a, b), mx.fp32_add(b, a))
+
+    def test_wrong_rounding_is_caught(self):
+        def ties_away(sign, magnitude):
+            shift = magnitude.bit_length() - 24
+            if shift > 0:
+                magnitude = (magnitude + (1 << (shift - 1))) >> shift << shift
+            return right(sign, magnitude)
+
+        right = mx._round_to_fp32
+        with mock.patch.object(mx, "_round_to_fp32", ties_away):
+            self.assertNotEqual(mismatches(mx.fp32_add, tie_pairs()), [])
+        self.assertEqual(mismatches(mx.fp32_add, tie_pairs()), [])
+
+    def test_vector_file(self):
+        words = read_hex(os.path.join(CASE_DIR, "fp_add.hex"))
+        self.assertGreater(len(words), 2000)
+        for word in words:
+            a, b, total = word >> 64, (word >> 32) & mx.MASK32, word & mx.MASK32
+            self.assertEqual(reference_add(a, b), total, (hex(a), hex(b)))
+            self.assertFalse(mx.is_subnormal(a) or mx.is_subnormal(b))
+            self.assertEqual(b & 0xF if mx.fp32_exponent(b) not in (0, 0xFF) else 0, 0)
+
+
+# ----------------------------------------------------------------------------
+# Block value
+# ----------------------------------------------------------------------------
+
+class BlockValueTest(unittest.TestCase):
+
+    def test_directed(self):
+        cases = [
+            (1, 127, 139, 0x3F800000),
+            (-1, 127, 139, 0xBF800000),
+            (0, 127, 139, 0x00000000),
+            (0, 0xFF, 127, 0x7FC00000),
+            (5, 127, 0xFF, 0x7FC00000),
+            (524288, 254, 121, 0x7F800000),
+            (-520192, 254, 121, 0xFF7E0000),
+            (262143, 254, 121, 0x7EFFFFC0),
+            (1, 0, 140, 0x00800000),
+            (1, 0, 139, 0x00000000),
+            (-1, 0, 139, 0x80000000),
+            (-1, 0, 0, 0x80000000),
+            (3, 254, 254, 0x7F800000),
+        ]
+        for s, ea, ew, expected in cases:
+            with self.subTest(s=s, ea=ea, ew=ew):
+                self.assertEqual(mx.block_value(s, ea, ew), expected)
+
+    def test_random_against_fractions(self):
+        rng = Random(0x7E57_0004)
+        for _ in range(6000):
+            s = rng.int(mx.BLOCK_SUM_MIN, mx.BLOCK_SUM_MAX)
+            if rng.chance(1, 4):
+                s = rng.int(-40, 40)
+            ea, ew = rng.int(0, 255), rng.int(0, 255)
+            self.assertEqual(mx.block_value(s, ea, ew), reference_block_value(s, ea, ew),
+                             (s, ea, ew))
+
+    def test_range_checked(self):
+        with self.assertRaises(ValueError):
+            mx.block_value(524289, 127, 127)
+        with self.assertRaises(ValueError):
+            mx.block_value(-520193, 127, 127)
+
+    def test_vector_file(self):
+        words = read_hex(os.path.join(CASE_DIR, "fp_convert.hex"))
+        self.assertGreater(len(words), 2000)
+        for word in words:
+            self.assertEqual(word >> 69, 0)
+            s = (word >> 48) & 0x1FFFFF
+            s = s - (1 << 21) if s >> 20 else s
+            ea, ew, value = (word >> 40) & 0xFF, (word >> 32) & 0xFF, word & mx.MASK32
+            self.assertEqual(reference_block_value(s, ea, ew), value, (s, ea, ew))
+
+
+# ----------------------------------------------------------------------------
+# Streams
+# ----------------------------------------------------------------------------
+
+def small_tile():
+    a = [[32 * r + k for k in range(32)] for r in range(4)]
+    a[3][31] = -128
+    w = [[(8 * k + j) - 256 if 8 * k + j >= 128 else 8 * k + j for j in range(8)]
+         for k in range(32)]
+    a_scale = [[0x7C + r] for r in range(4)]
+    w_scale = [[0x70 + j for j in range(8)]]
+    return a, w, a_scale, w_scale
+
+
+class StreamTest(unittest.TestCase):
+
+    def test_command(self):
+        self.assertEqual(mx.command_word(1), 0x101)
+        self.assertEqual(mx.command_word(16), 0x1001)
+        self.assertEqual(mx.command_word(3, reserved=1), 0x2301)
+        self.assertEqual(mx.command_error(0x1001), 0)
+        self.assertEqual(mx.command_error(0xFFFFFFFFFFFFE101), 0)
+        self.assertEqual(mx.command_error(0x1101), 2)
+        self.assertEqual(mx.command_error(0x0001), 2)
+        self.assertEqual(mx.command_error(0x0202), 1)
+        self.assertEqual(mx.command_error(0x0000), 3)
+        for word, error in mx.malformed_commands():
+            self.assertNotEqual(error, 0, hex(word))
+            self.assertLess(word, 1 << 64)
+
+    def test_activation_beats(self):
+        a, w, a_scale, w_scale = small_tile()
+        beats = mx.activation_beats(a, a_scale)
+        self.assertEqual(len(beats), 9)
+        self.assertEqual(beats[0], 0x7F7E7D7C)
+        self.assertEqual(beats[1], 0x63432303624222026141210160402000)
+        self.assertEqual(beats[8], 0x805F3F1F7E5E3E1E7D5D3D1D7C5C3C1C)
+        padded = mx.activation_beats(a, a_scale, pad=0xFF)
+        self.assertEqual(padded[0], 0xFFFFFFFFFFFFFFFFFFFFFFFF7F7E7D7C)
+
+    def test_weight_beats(self):
+        a, w, a_scale, w_scale = small_tile()
+        beats = mx.weight_beats(w, w_scale)
+        self.assertEqual(len(beats), 17)
+        self.assertEqual(beats[0], 0x7776757473727170)
+        self.assertEqual(beats[1], 0x0F0E0D0C0B0A09080706050403020100)
+        self.assertEqual(beats[16], 0xFFFEFDFCFBFAF9F8F7F6F5F4F3F2F1F0)
+        padded = mx.weight_beats(w, w_scale, pad=0xA5)
+        self.assertEqual(padded[0], 0xA5A5A5A5A5A5A5A57776757473727170)
+
+    def test_result_beats(self):
+        c = [[0x3F800000 + 16 * r + j for j in range(8)] for r in range(4)]
+        beats = mx.result_beats(c)
+        self.assertEqual(len(beats), 8)
+        self.assertEqual(beats[0], 0x3F8000033F8000023F8000013F800000)
+        self.assertEqual(beats[1], 0x3F8000073F8000063F8000053F800004)
+        self.assertEqual(beats[7], 0x3F8000373F8000363F8000353F800034)
+        self.assertEqual(mx.decode_result_beats(beats), c)
+
+    def test_beat_counts(self):
+        self.assertEqual(mx.beat_counts(1), (9, 17, 8))
+        self.assertEqual(mx.beat_counts(5), (42, 83, 8))
+        self.assertEqual(mx.beat_counts(16), (132, 264, 8))
+
+
+# ----------------------------------------------------------------------------
+# Tile
+# ----------------------------------------------------------------------------
+
+def reference_tile(a, w, a_scale, w_scale):
+    blocks = len(a[0]) // 32
+    c = []
+    for i in range(4):
+        row = []
+        for j in range(8):
+            accumulator = 0
+            for b in range(blocks):
+                s = sum(a[i][k] * w[k][j] for k in range(32 * b, 32 * b + 32))
+                value = reference_block_value(s, a_scale[i][b], w_scale[b][j])
+                accumulator = reference_add(accumulator, value)
+            row.append(accumulator)
+        c.append(row)
+    return c
+
+
+class TileTest(unittest.TestCase):
+
+    def test_small_tile(self):
+        a, w, a_scale, w_scale = small_tile()
+        c = mx.tile(a, w, a_scale, w_scale)
+        self.assertEqual(c, reference_tile(a, w, a_scale, w_scale))
+        s = sum(a[0][k] * w[k][0] for k in range(32))
+        self.assertEqual(s, -12928)
+        self.assertEqual(c[0][0], encode_exact(1, Fraction(12928) * power_of_two(0x7C + 0x70 - 266)))
+
+    def test_random_tiles(self):
+        rng = Random(0x7E57_0005)
+        for _ in range(6):
+            blocks = rng.int(1, 5)
+            depth = 32 * blocks
+            a = [[rng.int(-128, 127) for _ in range(depth)] for _ in range(4)]
+            w = [[rng.int(-128, 127) for _ in range(8)] for _ in range(depth)]
+            a_scale = [[rng.int(100, 150) for _ in range(blocks)] for _ in range(4)]
+            w_scale = [[rng.int(100, 150) for _ in range(8)] for _ in range(blocks)]
+            self.assertEqual(mx.tile(a, w, a_scale, w_scale),
+                             reference_tile(a, w, a_scale, w_scale))
+
+    def test_shape_checked(self):
+        a, w, a_scale, w_scale = small_tile()
+        with self.assertRaises(ValueError):
+            mx.tile(a[:3], w, a_scale, w_scale)
+        with self.assertRaises(ValueError):
+            mx.tile(a, w[:16], a_scale, w_scale)
+
+
+# ----------------------------------------------------------------------------
+# Case files
+# ----------------------------------------------------------------------------
+
+CASES = ["workload", "k512", "mixed", "k32", "pairing", "arith", "random"]
+
+
+def signed_byte(word, lane):
+    value = (word >> (8 * lane)) & 0xFF
+    return value - 256 if value & 0x80 else value
+
+
+def decode_case(name):
+    """Tiles of a case as (A, W, scales, C), read back from its streams."""
+    path = os.path.join(CASE_DIR, name)
+    lengths = read_hex(path + ".len.hex")
+    commands = read_hex(path + ".cmd.hex")
+    activations = read_hex(path + ".act.hex")
+    weights = read_hex(path + ".wgt.hex")
+    results = read_hex(path + ".res.hex")
+    assert lengths == [len(commands), len(activations), len(weights), len(results)]
+
+    tiles = []
+    for command in commands:
+        assert command & 0xFF == 1
+        blocks = (command >> 8) & 0x1F
+        assert 1 <= blocks <= 16
+        depth = 32 * blocks
+
+        scale_beats, activations = activations[:-(-blocks // 4)], activations[-(-blocks // 4):]
+        data_beats, activations = activations[:8 * blocks], activations[8 * blocks:]
+        a_scale = [[(scale_beats[b // 4] >> (32 * (b % 4) + 8 * r)) & 0xFF
+                    for b in range(blocks)] for r in range(4)]
+        a = [[signed_byte(data_beats[k // 4], 4 * (k % 4) + r) for k in range(depth)]
+             for r in range(4)]
+
+        scale_beats, weights = weights[:-(-blocks // 2)], weights[-(-blocks // 2):]
+        data_beats, weights = weights[:16 * blocks], weights[16 * blocks:]
+        w_scale = [[(scale_beats[b // 2] >> (64 * (b % 2) + 8 * j)) & 0xFF
+                    for j in range(8)] for b in range(blocks)]
+        w = [[signed_byte(data_beats[k // 2], 8 * (k % 2) + j) for j in range(8)]
+             for k in range(depth)]
+
+        beats, results = results[:8], results[8:]
+        c = [[(beats[2 * r + j // 4] >> (32 * (j % 4))) & mx.MASK32 for j in range(8)]
+             for r in range(4)]
+        tiles.append((a, w, a_scale, w_scale, c))
+    assert not activations and not weights and not results
+    return tiles
+
+
+class CaseTest(unittest.TestCase):
+
+    def test_results(self):
+        for name in CASES:
+            for number, (a, w, a_scale, w_scale, c) in enumerate(decode_case(name)):
+                with self.subTest(case=name, tile=number):
+                    self.assertEqual(c, reference_tile(a, w, a_scale, w_scale))
+
+    def test_headers(self):
+        names = ["fp_add.hex", "fp_convert.hex"]
+        for name in CASES:
+            names += [name + suffix for suffix in
+                      (".len.hex", ".cmd.hex", ".act.hex", ".wgt.hex", ".res.hex")]
+        for name in names:
+            with open(os.path.join(CASE_DIR, name)) as handle:
+                lines = handle.read().splitlines()
+            self.assertEqual(lines[0], gen_cases.HEADER, name)
+            for line in lines:
+                self.assertRegex(line, r"^(//.*|[0-9a-f]+)$", name)
+
+    def test_up_to_date(self):
+        for name, text in gen_cases.all_files().items():
+            with open(os.path.join(CASE_DIR, name)) as handle:
+                self.assertEqual(handle.read(), text, name + " is stale")
+
+    def test_pairing_isolates_each_pe(self):
+        for a, w, a_scale, w_scale, c in decode_case("pairing"):
+            steps = {}
+            for i in range(4):
+                for j in range(8):
+                    nonzero = [k for k in range(len(w)) if a[i][k] * w[k][j]]
+                    self.assertEqual(len(nonzero), 1)
+                    steps[(i, j)] = nonzero[0]
+            self.assertEqual(len(set(steps.values())), 32)
+            item = gen_cases.Tile(a, w, a_scale, w_scale)
+            self.assertEqual(gen_cases.pairing_escapes(item, steps), [])
+
+            # The same check must see a scale shared by two rows.
+            for b in range(item.blocks):
+                a_scale[1][b] = a_scale[0][b]
+            broken = gen_cases.Tile(a, w, a_scale, w_scale)
+            self.assertTrue(any("a scale row 0" in escape
+                                for escape in gen_cases.pairing_escapes(broken, steps)))
+            break
+
+
+if __name__ == "__main__":
+    unittest.main()
