@@ -13,3 +13,10 @@ PNR_CMD        = $(PNR_TOOL) -exit
 
 # Threads of one layout run
 PNR_THREADS   ?= 4
+
+# Repair on extracted parasitics after detailed routing, in the layout
+# tool's own command
+ROUTED_REPAIR_HOOK := tools/hooks/routed_repair.tcl
+
+# Equivalence of netlist and RTL
+include tools/equiv.mk
