@@ -20,3 +20,6 @@ ROUTED_REPAIR_HOOK := tools/hooks/routed_repair.tcl
 
 # Equivalence of netlist and RTL
 include tools/equiv.mk
+
+# Simulation checks of the RTL and netlists
+include tools/sim.mk
