@@ -131,3 +131,28 @@ scan-shift-selftest-$(1): $$(SCAN_DEPS_$(1))
 endef
 
 $(foreach level,mxu_strip mxu_tile,$(eval $(call scan_rules,$(level))))
+
+# ----------------------------------------------------------------------------
+# Unit benches: FP path, ring node, strip
+# ----------------------------------------------------------------------------
+
+STRIP_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/mxu_strip.json'))['files']))")
+
+# Passes only on a zero exit and a line that starts with PASS
+define unit_run
+	@mkdir -p $(SIM_DIR)/unit
+	@$(1) > $(SIM_DIR)/unit/$(2).log 2>&1; status=$$?; \
+	tail -2 $(SIM_DIR)/unit/$(2).log; \
+	[ $$status -eq 0 ] && grep -q '^PASS' $(SIM_DIR)/unit/$(2).log
+
+endef
+
+.PHONY: unit
+unit:
+	$(call unit_run,$(SIM_CMD) tb/cells/ICGx1_ASAP7_75t_L.v rtl/mxu_clock_gate.v \
+	  rtl/mxu_fp_convert.v rtl/mxu_fp_accumulate.v tests/unit/mxu_fp_unit_tb.sv \
+	  --top mxu_fp_unit_tb,fp)
+	$(call unit_run,$(SIM_CMD) rtl/mxu_ring_node.v rtl/mxu_sync.v \
+	  tests/unit/mxu_ring_node_tb.sv --top tb,ring_node)
+	$(call unit_run,$(SIM_CMD) $(STRIP_FILES) $(MODEL_FILES) tests/unit/mxu_strip_tb.v \
+	  --top mxu_strip_tb,strip)
