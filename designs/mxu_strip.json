@@ -67,7 +67,10 @@
   },
   "spec": "doc/interface.rst",
   "model": "model/mxu_model.py",
-  "macros": [],
+  "macros": [
+    "fakeram7_128x64",
+    "fakeram7_64x21"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/flow.mk",

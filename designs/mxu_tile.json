@@ -78,7 +78,14 @@
   },
   "spec": "doc/interface.rst",
   "model": "model/mxu_model.py",
-  "macros": [],
+  "macros": [
+    "mxu_strip",
+    "fakeram_256x64",
+    "fakeram_32x46",
+    "fakeram7_64x256",
+    "fakeram7_128x64",
+    "fakeram7_64x21"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/flow.mk",
