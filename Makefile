@@ -12,6 +12,7 @@ LEVELS  := mxu_strip mxu_tile
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/own_checks.mk
 
 .PHONY: all test model-test cases cases-check bench check-sdc signoff clean
 
@@ -37,7 +38,7 @@ cases-check:
 bench: $(LEVELS:%=$(BUILD)/signoff/%.function/done)
 
 $(BUILD)/signoff/%.function/done: FORCE
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench -j $(JOBS) --out $(BUILD)/signoff/$*.function
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants,coverage -j $(JOBS) --out $(BUILD)/signoff/$*.function
 	touch $@
 
 # ----------------------------------------------------------------------------

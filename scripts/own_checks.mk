@@ -1,0 +1,154 @@
+# ============================================================================
+# own_checks.mk   Project checks beside the sign-off command
+# ============================================================================
+
+OWN_OPENROAD  ?= openroad -no_splash -exit
+OWN_STA       ?= sta -no_splash -threads 4 -exit
+OWN_DIR       ?= $(BUILD)/owncheck
+SIGNOFF_OUT   ?= $(BUILD)/signoff
+
+KIT_LEF       := $(FLOW_HOME)/platforms/asap7/lef
+KIT_LEFS      := $(KIT_LEF)/asap7_tech_1x_201209.lef \
+                 $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+                 $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
+                 $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef
+STRIP_ABSTRACT ?= $(BUILD)/mxu_strip/mxu_strip.lef
+
+LEFS_mxu_strip := $(KIT_LEFS) $(KIT_LEF)/fakeram7_128x64.lef $(KIT_LEF)/fakeram7_64x21.lef
+LEFS_mxu_tile  := $(KIT_LEFS) $(KIT_LEF)/fakeram_256x64.lef $(KIT_LEF)/fakeram_32x46.lef \
+                  $(KIT_LEF)/fakeram7_64x256.lef $(STRIP_ABSTRACT)
+
+FINAL_DEF_mxu_strip ?= $(BUILD)/mxu_strip/final/mxu_strip.def
+FINAL_DEF_mxu_tile  ?= $(BUILD)/mxu_tile/final/mxu_tile.def
+
+.PHONY: own-checks own-checks-faults check-clock-layers flat-timing check-vt-util ir-summary
+
+own-checks: check-clock-layers flat-timing check-vt-util ir-summary
+
+# ----------------------------------------------------------------------------
+# Clock trunk layers
+# ----------------------------------------------------------------------------
+
+TRUNK_LAYERS_mxu_strip := M5-M6
+TRUNK_LAYERS_mxu_tile  := M6-M7
+CLOCK_PORTS_mxu_strip  := clk
+CLOCK_PORTS_mxu_tile   := clk ring_clk
+PIN_ACCESS_UM          ?= 1.0
+
+# $(1) level, $(2) DEF
+define trunk_layer_check
+DEF=$(2) LEFS="$(LEFS_$(1))" TRUNK_LAYERS=$(TRUNK_LAYERS_$(1)) \
+  CLOCK_PORTS="$(CLOCK_PORTS_$(1))" BLOCK_MASTERS=mxu_strip PIN_ACCESS_UM=$(PIN_ACCESS_UM) \
+  $(OWN_OPENROAD) scripts/check_clock_layers.tcl
+endef
+
+check-clock-layers:
+	@mkdir -p $(OWN_DIR)
+	@status=0; \
+	for level in mxu_strip mxu_tile; do \
+	  echo "== clock layers: $$level"; \
+	  if [ $$level = mxu_strip ]; then \
+	    $(call trunk_layer_check,mxu_strip,$(FINAL_DEF_mxu_strip)) > $(OWN_DIR)/clock_layers_$$level.log 2>&1; \
+	  else \
+	    $(call trunk_layer_check,mxu_tile,$(FINAL_DEF_mxu_tile)) > $(OWN_DIR)/clock_layers_$$level.log 2>&1; \
+	  fi || status=1; \
+	  grep -v '^\[' $(OWN_DIR)/clock_layers_$$level.log | tail -40; \
+	done; exit $$status
+
+# ----------------------------------------------------------------------------
+# Flat timing across the hierarchy
+# ----------------------------------------------------------------------------
+
+# CORNER in a parasitics path stands for SS or FF; 'none' reads no SPEF
+FLAT_TOP_NETLIST   ?= $(SIGNOFF_OUT)/mxu_tile/layout/final.v
+FLAT_STRIP_NETLIST ?= $(SIGNOFF_OUT)/mxu_strip/layout/final.v
+FLAT_TOP_SPEF      ?= $(SIGNOFF_OUT)/mxu_tile/parasitics/CORNER.spef
+FLAT_STRIP_SPEF    ?= $(SIGNOFF_OUT)/mxu_strip/parasitics/CORNER.spef
+FLAT_SDC           ?= constraints/mxu_tile.sdc
+FLAT_CORNERS       ?= SS FF
+FLAT_MODES         ?= func shift
+SKEW_LIMIT_PS      ?= 100
+
+# $(1) corner, $(2) mode, $(3) SDC, $(4) report folder
+define flat_run
+top_spef='$(FLAT_TOP_SPEF)'; strip_spef='$(FLAT_STRIP_SPEF)'; \
+CORNER=$(1) MODE=$(2) SDC=$(3) REPORT_DIR=$(4) SKEW_LIMIT_PS=$(SKEW_LIMIT_PS) \
+  TOP_NETLIST=$(FLAT_TOP_NETLIST) STRIP_NETLIST=$(FLAT_STRIP_NETLIST) \
+  TOP_SPEF="$${top_spef//CORNER/$(1)}" STRIP_SPEF="$${strip_spef//CORNER/$(1)}" \
+  $(OWN_STA) scripts/flat_timing.tcl > $(4)/$(1)_$(2).log 2>&1
+endef
+
+flat-timing:
+	@mkdir -p $(OWN_DIR)/flat_timing
+	@status=0; \
+	for corner in $(FLAT_CORNERS); do for mode in $(FLAT_MODES); do \
+	  echo "== flat timing: $$corner $$mode"; \
+	  $(call flat_run,$${corner},$${mode},$(FLAT_SDC),$(OWN_DIR)/flat_timing) || status=1; \
+	  grep -v '^Warning' $(OWN_DIR)/flat_timing/$${corner}_$$mode.log | tail -16; \
+	done; done; exit $$status
+
+# ----------------------------------------------------------------------------
+# Vt mix, utilization, channels and keep-out
+# ----------------------------------------------------------------------------
+
+START_DEF_mxu_strip ?= $(BUILD)/mxu_strip/2_floorplan.def
+
+# $(1) level, $(2) DEF, $(3) summary folder, $(4) further settings
+define vt_util
+LEVEL=$(1) DEF=$(2) LEFS="$(LEFS_$(1))" SUMMARY_DIR=$(3) $(4) $(OWN_OPENROAD) scripts/check_vt_util.tcl
+endef
+
+check-vt-util:
+	@mkdir -p $(OWN_DIR)/vt_util
+	@status=0; \
+	{ $(call vt_util,mxu_strip,$(FINAL_DEF_mxu_strip),$(OWN_DIR)/vt_util,FLOORPLAN_DEF=$(START_DEF_mxu_strip)) || status=1; \
+	  $(call vt_util,mxu_strip,$(FINAL_DEF_mxu_strip),$(OWN_DIR)/vt_util) || status=1; \
+	  $(call vt_util,mxu_tile,$(FINAL_DEF_mxu_tile),$(OWN_DIR)/vt_util) || status=1; \
+	} > $(OWN_DIR)/vt_util.log 2>&1; \
+	grep -v '^\[' $(OWN_DIR)/vt_util.log | grep -v '^$$'; exit $$status
+
+# ----------------------------------------------------------------------------
+# Static IR drop per rail
+# ----------------------------------------------------------------------------
+
+IR_STRIP_OUT ?= $(SIGNOFF_OUT)/mxu_strip
+IR_TOP_OUT   ?= $(SIGNOFF_OUT)/mxu_tile
+
+ir-summary:
+	$(PYTHON) scripts/ir_summary.py --strip $(IR_STRIP_OUT) --top $(IR_TOP_OUT)
+
+# ----------------------------------------------------------------------------
+# Each check on its deliberate fault
+# ----------------------------------------------------------------------------
+
+# Every check must fail here. A pass is reported and fails the target.
+OWN_FAULT_DIR     := $(OWN_DIR)/faults
+FAULT_CLOCK_NET   ?= clk_root_net
+FAULT_FLAT_CORNER ?= SS
+
+define expect_failure
+if $(1); then echo "fault not found: $(2)"; exit 1; else echo "fault found: $(2)"; fi
+endef
+
+own-checks-faults:
+	@mkdir -p $(OWN_FAULT_DIR)/flat_timing $(OWN_FAULT_DIR)/vt_util
+	$(PYTHON) tests/faults/clock_trunk_on_m3.py $(FINAL_DEF_mxu_strip) \
+	  $(OWN_FAULT_DIR)/mxu_strip_trunk_m3.def $(FAULT_CLOCK_NET) M5,M6
+	@$(call expect_failure,$(call trunk_layer_check,mxu_strip,$(OWN_FAULT_DIR)/mxu_strip_trunk_m3.def) \
+	  > $(OWN_FAULT_DIR)/clock_layers.log 2>&1,clock trunk wire on M3)
+	@grep '^off-trunk' $(OWN_FAULT_DIR)/clock_layers.log | grep -F '$(FAULT_CLOCK_NET) ' \
+	  || { echo "the moved wire was not listed"; exit 1; }
+	@$(call expect_failure,$(call flat_run,$(FAULT_FLAT_CORNER),func,tests/faults/mxu_tile_tight_clock.sdc,$(OWN_FAULT_DIR)/flat_timing),tight clock in flat timing)
+	@grep -v '^Warning' $(OWN_FAULT_DIR)/flat_timing/$(FAULT_FLAT_CORNER)_func.log | tail -10
+	$(PYTHON) tests/faults/floorplan_violations.py $(FINAL_DEF_mxu_strip) $(OWN_FAULT_DIR)/mxu_strip_slvt.def
+	$(PYTHON) tests/faults/floorplan_violations.py $(FINAL_DEF_mxu_tile) $(OWN_FAULT_DIR)/mxu_tile_floorplan.def
+	@$(call vt_util,mxu_strip,$(OWN_FAULT_DIR)/mxu_strip_slvt.def,$(OWN_FAULT_DIR)/vt_util) > $(OWN_FAULT_DIR)/vt_util.log 2>&1
+	@$(call expect_failure,$(call vt_util,mxu_tile,$(OWN_FAULT_DIR)/mxu_tile_floorplan.def,$(OWN_FAULT_DIR)/vt_util) \
+	  >> $(OWN_FAULT_DIR)/vt_util.log 2>&1,SLVT share with channel and keep-out)
+	@grep -E 'FAIL|keep-out  ' $(OWN_FAULT_DIR)/vt_util.log
+	$(PYTHON) tests/faults/ir_over_budget.py tests/cases/ir_summary $(OWN_FAULT_DIR)/ir
+	@$(call expect_failure,$(PYTHON) scripts/ir_summary.py --strip $(OWN_FAULT_DIR)/ir/over_budget/mxu_strip \
+	  --top $(OWN_FAULT_DIR)/ir/over_budget/mxu_tile,IR drop over budget)
+	@$(call expect_failure,$(PYTHON) scripts/ir_summary.py --strip $(OWN_FAULT_DIR)/ir/missing_file/mxu_strip \
+	  --top $(OWN_FAULT_DIR)/ir/missing_file/mxu_tile,IR current file missing)
+	$(PYTHON) scripts/ir_summary.py --strip tests/cases/ir_summary/mxu_strip --top tests/cases/ir_summary/mxu_tile
