@@ -188,8 +188,15 @@ the strips.
    * - Die
      - 277.02 x 207.09
 
+Each strip is then snapped onto the top's M4 and M5 tracks (0.048 um pitch),
+because its pins lie on the strip's own tracks and the router reaches no pin
+that is off the top's. This moves a strip by at most 0.024 um, so the
+channels are 8.076 to 8.124 um wide and the strips' lower edge is at
+51.312 um.
+
 The south band is set by the 46.80 um height of the output buffer SRAM with
-its rows above and below. The keep-out is the 40 x 40 um square at the
+its rows above and below. Rows stop 0.54 um short of the north and south
+edges of every macro and 2 um short of the east and west edges. The keep-out is the 40 x 40 um square at the
 south-east corner, from (237.02, 0) to (277.02, 40). Its rows are cut back,
 so that no tap cell lands there, and it carries a placement blockage and
 routing obstructions on M1 to M7.
@@ -327,11 +334,67 @@ net's own pins. The stage fails if the list is not empty.
 11 Top clock tree
 =================
 
-The top's clock trunk runs on M6 and M7. The root buffer stands in the
-north band under the ``clk`` pin. It drives two branch buffers in the band,
-one midway between the clock pins of ``u_strip0`` and ``u_strip1`` and one
-midway between those of ``u_strip2`` and ``u_strip3``, so that the root
-reaches each strip pin over about 92 um of wire, the same for all four. A
-third branch buffer beside the root drives the top's own registers and SRAM
-clock gates, and the tree builder balances that branch against the strips'
-insertion delay, which it takes from the routed strip's timing views.
+The top's clock trunk runs on M6 and M7 in the north band. The root buffer
+stands in the top row under the ``clk`` pin, and the tree builder adds two
+repeaters beside it. Their output net runs both ways along the band to two
+branch buffers, one midway between the clock pins of ``u_strip0`` and
+``u_strip1`` and one midway between those of ``u_strip2`` and ``u_strip3``,
+about 61 um each way. Each branch drives two strip drivers over about 31 um.
+A strip driver stands in the first row above its strip, right over the
+strip's clock pin, so that the M5 pin is reached by pin access alone and no
+clock wire crosses a strip. Every strip pin is thus reached over the same
+length of wire through the same cells.
+
+The trunk cells are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Type
+     - Place
+   * - ``clk_root``
+     - BUFx16f
+     - North band, top row, under ``clk``
+   * - ``clk_branch_west``, ``clk_branch_east``
+     - BUFx12f
+     - North band, midway between the strip pins of each pair
+   * - ``clk_strip0`` to ``clk_strip3``
+     - BUFx12f
+     - First row above each strip, over its clock pin
+   * - ``clk_branch_core``
+     - BUFx12f
+     - North band, under the root
+
+The core branch drives the top's own registers and the clock gates in front
+of the SRAMs, so that the SRAM clock pins hang on the register tree and not
+on a tree of their own. The tree builder balances the branch against the
+insertion delay that the routed strip's timing views give
+(``min_clock_tree_path`` and ``max_clock_tree_path``, one view for each
+corner). The strips' mean arrival is taken as the arrival at each strip pin
+plus the middle of those two delays. After the tree is built, the core
+branch is delayed with buffers at its input while the top's own sinks arrive
+earlier than that mean by more than half a buffer's delay at every corner.
+The top's registers and SRAM clock pins must arrive within 40 ps of the
+strips' mean arrival at SS and FF, and every stage report gives that
+spread.
+
+12 Routing and hold
+===================
+
+After detailed routing, timing is repaired on extracted parasitics, and each
+round of repair is routed and extracted again. The hold aim is 10 ps in the
+strip and 8 ps at the top, on top of the 8 ps hold uncertainty. The strip
+keeps the larger margin because flat timing across the hierarchy reads a
+strip's hold some 4 to 6 ps worse than the strip alone.
+
+The top's layout constraints hold ``test_mode`` low, so that the ring node
+stays on ``ring_clk``. In scan shift the ring node is clocked from ``clk``
+through the ring clock mux, and its ring ports are timed against ``clk``.
+The routing and final stages of the top therefore add the shift mode as
+scenes of its own at both corners, and the repair after routing covers
+both modes.
+
+The final stage writes the DEF and netlist before extraction, writes the
+SPEF, and reads that SPEF back for its reports, so that the reports time the
+parasitics that are handed over.

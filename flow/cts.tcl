@@ -85,6 +85,61 @@ for {set round 1} {$round <= 4} {incr round} {
 }
 
 # ----------------------------------------------------------------------------
+# Balance to the hardened blocks
+# ----------------------------------------------------------------------------
+
+# The level's own sinks are delayed as one, a buffer at a time at the core
+# branch's input, while that brings their mean arrival nearer the blocks'
+# mean at the worse corner. A buffer's delay at each corner is taken from
+# the one before it.
+proc arrival_gaps {} {
+  set gaps {}
+  foreach scene [sta::scenes] {
+    set name [$scene name]
+    set own {}
+    foreach pin [clock_sink_pins] {
+      set time [clock_pin_arrival $pin $name]
+      if {$time ne ""} {
+        lappend own $time
+      }
+    }
+    lappend gaps [expr {[mean [block_clock_arrivals $name]] - [mean $own]}]
+  }
+  return $gaps
+}
+
+proc largest_gap {gaps} {
+  return [tcl::mathfunc::max {*}[lmap gap $gaps {expr {abs($gap)}}]]
+}
+
+if {[llength $blocks] > 0} {
+  unset_dont_touch [get_cells $core_branch]
+  set core_input [get_pins $core_branch/A]
+  lassign [[$block findInst $core_branch] getLocation] x y
+  set gaps  [arrival_gaps]
+  set steps [lmap gap $gaps {expr {10.0}}]
+  for {set round 1} {$round <= 24} {incr round} {
+    puts "clock: blocks' mean arrival less own mean [join [lmap gap $gaps {format %.1f $gap}] { }] ps"
+    set expected [lmap gap $gaps step $steps {expr {$gap - $step}}]
+    if {[largest_gap $expected] >= [largest_gap $gaps]} break
+    insert_buffer -buffer_cell $delay_buffer -load_pins [list $core_input] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name clk_delay -net_name clk_delay_net
+    detailed_placement
+    estimate_parasitics -placement
+    set previous $gaps
+    set gaps  [arrival_gaps]
+    set steps [lmap old $previous new $gaps {expr {$old - $new}}]
+  }
+  foreach inst [$block getInsts] {
+    if {[string match clk_delay* [$inst getName]]} {
+      lappend trunk_cells [$inst getName]
+    }
+  }
+  set_dont_touch [get_cells $trunk_cells]
+}
+
+# ----------------------------------------------------------------------------
 # Trunk layers
 # ----------------------------------------------------------------------------
 

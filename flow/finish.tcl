@@ -6,9 +6,7 @@ source [file join [file dirname [info script]] settings.tcl]
 
 read_libraries
 read_db $build_dir/5_route.odb
-set ::clock_tree_built 1
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
+read_constraints
 
 source $rc_file
 set_routing_layers -signal $signal_layers -clock $trunk_layers
@@ -57,9 +55,12 @@ set off_layer [clock_segments_off_layers $trunk_layers $report_dir/6_final_clock
 # Extracted timing
 # ----------------------------------------------------------------------------
 
+# The extraction goes to the timer only through the SPEF, so the reports
+# below time the same parasitics that are handed over
 set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $final_dir/$level.spef
+read_spef  $final_dir/$level.spef
 stage_reports 6_final
 
 set faults {}

@@ -47,6 +47,7 @@ LAYOUT_CORNERS ?= SS FF
 define layout_step
 	@mkdir -p $(BUILD)/$(1)/logs
 	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(PNR_THREADS) CORNERS="$(LAYOUT_CORNERS)" \
+	  ROUTED_REPAIR_HOOK=$(ROUTED_REPAIR_HOOK) \
 	  $(PNR_CMD) flow/$(2).tcl > $(BUILD)/$(1)/logs/$(3).log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/logs/$(3).log; exit 1; }
 	@cat $(BUILD)/$(1)/reports/$(3)_summary.rpt
@@ -118,7 +119,7 @@ $(BUILD)/$(1)/5_groute.odb: $(BUILD)/$(1)/5_groute.sha
 
 $(BUILD)/$(1)/5_route.sha: STAMP_COMMAND = $(PNR_CMD) route $(LAYOUT_CORNERS)
 $(BUILD)/$(1)/5_route.sha: $(BUILD)/$(1)/5_groute.odb flow/settings.tcl flow/route.tcl \
-    flow/stage_reports.tcl constraints/$(1).sdc $(3) FORCE
+    $(ROUTED_REPAIR_HOOK) flow/stage_reports.tcl constraints/$(1).sdc $(3) FORCE
 	$$(content_stamp)
 
 $(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/5_route.sha

@@ -30,6 +30,14 @@ global_placement -timing_driven -density $placement_density
 source $flow_dir/scan_stitch.tcl
 
 # ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# A port that met a logic gate directly failed the sign-off port check, so
+# every port gets a buffer of its own, which later repairs keep
+buffer_ports
+
+# ----------------------------------------------------------------------------
 # Repair and legalization
 # ----------------------------------------------------------------------------
 

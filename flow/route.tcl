@@ -6,9 +6,7 @@ source [file join [file dirname [info script]] settings.tcl]
 
 read_libraries
 read_db $build_dir/5_groute.odb
-set ::clock_tree_built 1
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
+read_constraints
 
 source $rc_file
 set_dont_use $dont_use_cells
@@ -32,6 +30,14 @@ set top_layer    [lindex [split $signal_layers -] 1]
 detailed_route -output_drc $report_dir/5_route_drc.rpt \
   -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
   -droute_end_iter 64 -verbose 1
+
+# ----------------------------------------------------------------------------
+# Repair on extracted parasitics
+# ----------------------------------------------------------------------------
+
+set_extraction_rules_file $platform/rcx_patterns.rules
+source $root_dir/$::env(ROUTED_REPAIR_HOOK)
+
 set markers [finish_route]
 puts "detailed route: $markers markers left"
 
@@ -44,7 +50,9 @@ puts "detailed route: $markers markers left"
 write_db  $build_dir/5_route.odb
 write_def $build_dir/5_route.def
 
-estimate_parasitics -global_routing
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build_dir/5_route.spef
+read_spef  $build_dir/5_route.spef
 stage_reports 5_route
 
 if {$markers > 0} {

@@ -37,6 +37,11 @@ if {[info exists ::env(SDC_FILE)]} {
 }
 set netlist    $build_dir/synth/$level.v
 
+# The top's layout view holds test_mode low, so scan shift, which clocks
+# the ring node from clk, is timed in a mode of its own after routing. The
+# strip's layout view leaves the test controls free and needs no other.
+set extra_modes [dict get {mxu_strip {} mxu_tile {shift}} $level]
+
 # ----------------------------------------------------------------------------
 # Libraries
 # ----------------------------------------------------------------------------
@@ -106,6 +111,26 @@ proc read_libraries {} {
       read_liberty -corner $name $lib
     }
   }
+}
+
+# Constraints of the built tree in the layout mode, and a scene at every
+# corner for each further mode
+proc read_constraints {} {
+  global sdc_file corners extra_modes
+  set ::clock_tree_built 1
+  read_sdc -mode layout $sdc_file
+  set_propagated_clock [all_clocks]
+  foreach mode $extra_modes {
+    set ::SIGNOFF_MODE $mode
+    read_sdc -mode $mode $sdc_file
+    unset ::SIGNOFF_MODE
+    foreach name $corners {
+      define_scene ${name}_$mode -mode $mode -liberty [libraries_of $name]
+    }
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+  }
+  set_mode layout
 }
 
 # ----------------------------------------------------------------------------
@@ -260,3 +285,12 @@ proc clock_trunk_nets {} {
   }
   return $trunk
 }
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Hold aim on extracted parasitics after detailed routing. Flat timing
+# across the hierarchy reads a strip's hold some 4 to 6 ps worse than the
+# strip alone, so the strip keeps more than the 8 ps uncertainty asks.
+set routed_hold_margin [dict get {mxu_strip 10 mxu_tile 8} $level]

@@ -60,6 +60,57 @@ proc leaf_driver_arrivals {scene} {
   return $arrivals
 }
 
+# {min max} clock tree delay inside a hardened block at an input slew, as
+# its timing view gives it for the rising edge
+proc block_tree_delay {lib_file slew} {
+  set channel [open $lib_file]
+  set text [read $channel]
+  close $channel
+  set delays {}
+  foreach kind {min max} {
+    set start [string first "timing_type : ${kind}_clock_tree_path" $text]
+    if {$start < 0} {
+      error "block_tree_delay: no ${kind}_clock_tree_path in $lib_file"
+    }
+    regexp -start $start {cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)} $text -> template values
+    regexp [format {lu_table_template\(%s\)\s*\{[^\}]*index_1\("([^"]+)"\)} $template] \
+      $text -> index
+    lappend delays [interpolate [split $index ,] [split $values ,] $slew]
+  }
+  return $delays
+}
+
+proc interpolate {points values at} {
+  set last [expr {[llength $points] - 1}]
+  for {set i 0} {$i < $last} {incr i} {
+    if {$at <= [lindex $points [expr {$i + 1}]]} break
+  }
+  set i [expr {min($i, $last - 1)}]
+  lassign [lrange $points $i [expr {$i + 1}]] x0 x1
+  lassign [lrange $values $i [expr {$i + 1}]] y0 y1
+  return [expr {$y0 + ($y1 - $y0) * ($at - $x0) / ($x1 - $x0)}]
+}
+
+# Mean arrival at the registers of every hardened block: the arrival at its
+# clock pin plus the middle of its view's clock tree delays
+proc block_clock_arrivals {scene} {
+  global blocks block_dir
+  set times {}
+  foreach block_name $blocks {
+    set corner_name [lindex [split $scene _] 0]
+    set lib_file $block_dir/final/$block_name.[string tolower $corner_name].lib
+    foreach cell [get_cells -quiet -filter "ref_name == $block_name" *] {
+      set pin [get_pins [get_full_name $cell]/clk]
+      set time [clock_pin_arrival $pin $scene]
+      if {$time eq ""} continue
+      set slew [get_property $pin slew_max]
+      lassign [block_tree_delay $lib_file $slew] early late
+      lappend times [expr {$time + ($early + $late) / 2.0}]
+    }
+  }
+  return $times
+}
+
 proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
@@ -116,6 +167,16 @@ proc stage_reports {stage} {
     if {[llength $sram_times] > 0} {
       lappend summary [format "%s clock SRAM pins %d arrival %.1f to %.1f ps" $name \
         [llength $sram_times] [tcl::mathfunc::min {*}$sram_times] [tcl::mathfunc::max {*}$sram_times]]
+    }
+    set block_times [block_clock_arrivals $name]
+    if {[llength $block_times] > 0} {
+      set block_mean [mean $block_times]
+      set own [concat $times $sram_times]
+      set early [expr {[tcl::mathfunc::min {*}$own] - $block_mean}]
+      set late  [expr {[tcl::mathfunc::max {*}$own] - $block_mean}]
+      lappend summary [format "%s clock blocks %d arrival %.1f to %.1f mean %.1f, own sinks %+.1f to %+.1f ps from it" \
+        $name [llength $block_times] [tcl::mathfunc::min {*}$block_times] \
+        [tcl::mathfunc::max {*}$block_times] $block_mean $early $late]
     }
   }
 

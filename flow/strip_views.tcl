@@ -25,6 +25,8 @@ source $rc_file
 if {$routed} {
   set_propagated_clock [all_clocks]
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build_dir/${view_stage}_$view_name.spef
+  read_spef  $build_dir/${view_stage}_$view_name.spef
 } else {
   estimate_parasitics -placement
 }

@@ -27,8 +27,9 @@ set strips_top 0
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
   if {[[$inst getMaster] getName] ne "mxu_strip"} continue
-  lassign [$iterm getAvgXY] found x y
-  lappend strip_pins [list [expr {$x / double($dbu)}] $iterm]
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  lappend strip_pins [list $x $iterm]
   set strips_top [expr {max($strips_top, [[$inst getBBox] yMax] / double($dbu))}]
 }
 set strip_pins [lsort -real -index 0 $strip_pins]
@@ -45,28 +46,39 @@ set pin_x    [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
 # Trunk
 # ----------------------------------------------------------------------------
 
-# The root stands in the north band under the clock pin. Two branch
-# buffers midway between strips 0 and 1 and between strips 2 and 3 each
-# drive two strip pins, so that every strip is reached over the same length
-# of wire in the band. The top's own registers hang on a core branch beside
-# the root, which the tree builder balances to the strips' insertion delay.
-set root_net [add_trunk_buffer clk_root BUFx16f_ASAP7_75t_L $pin_x $band_y $clock_net]
+# The root stands under the clock pin. Two branch buffers, midway between
+# strips 0 and 1 and between strips 2 and 3, each drive two strip drivers
+# over the same length of M6 in the band. A strip driver stands on the
+# strip's edge right over its clock pin, so that the strip pin is reached by
+# pin access alone and no clock wire crosses a strip.
+set root_y [expr {$core_top - 0.27}]
+set root_net [add_trunk_buffer clk_root BUFx16f_ASAP7_75t_L $pin_x $root_y $clock_net]
 
+set driver_y [expr {$strips_top + 0.3}]
 set trunk_cells {clk_root}
+set index 0
 foreach {side first second} {west 0 1 east 2 3} {
   lassign [lindex $strip_pins $first]  first_x  first_iterm
   lassign [lindex $strip_pins $second] second_x second_iterm
   set x [expr {($first_x + $second_x) / 2.0}]
-  set net [add_trunk_buffer clk_branch_$side BUFx12f_ASAP7_75t_L $x $band_y $root_net]
-  foreach iterm [list $first_iterm $second_iterm] {
-    $iterm disconnect
-    $iterm connect $net
-  }
+  set branch_net [add_trunk_buffer clk_branch_$side BUFx12f_ASAP7_75t_L $x $band_y $root_net]
   lappend trunk_cells clk_branch_$side
   puts [format "clock: branch %-5s at %7.2f %6.2f to strips at %7.2f and %7.2f" \
     $side $x $band_y $first_x $second_x]
+
+  foreach strip_x [list $first_x $second_x] iterm [list $first_iterm $second_iterm] {
+    set name clk_strip$index
+    set net [add_trunk_buffer $name BUFx12f_ASAP7_75t_L [expr {$strip_x - 0.6}] $driver_y $branch_net]
+    $iterm disconnect
+    $iterm connect $net
+    lappend trunk_cells $name
+    incr index
+  }
 }
 
+# The level's own registers, SRAMs and clock gates hang on a core branch
+# beside the root. The tree below it is built by the tree builder and then
+# delayed as a whole to the strips' mean arrival.
 set core_net [add_trunk_buffer clk_branch_core BUFx12f_ASAP7_75t_L $pin_x $band_y $root_net]
 foreach iterm [$clock_net getITerms] {
   if {[$iterm getInst] eq [$block findInst clk_root]} continue
@@ -74,3 +86,4 @@ foreach iterm [$clock_net getITerms] {
   $iterm connect $core_net
 }
 lappend trunk_cells clk_branch_core
+set core_branch clk_branch_core

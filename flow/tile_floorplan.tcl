@@ -84,13 +84,14 @@ foreach layer_name {M1 M2 M3 M4 M5 M6 M7} {
 # ----------------------------------------------------------------------------
 
 # Four strips west to east, on the same rows, so that activation pins of
-# neighbours face each other across the plain channels
+# neighbours face each other across the plain channels. Each strip is
+# snapped onto the top's tracks, because its pins lie on its own tracks and
+# the router reaches none that is off the top's.
 set strip_bottom $south_band
 set index 0
 foreach name $strips {
   set left [expr {$west_band + $index * $strip_pitch}]
-  place_macro -macro_name $name -location [list $left $strip_bottom] \
-    -orientation R0 -exact
+  place_macro -macro_name $name -location [list $left $strip_bottom] -orientation R0
   [$block findInst $name] setPlacementStatus FIRM
   incr index
 }
@@ -174,8 +175,10 @@ check_pins_placed
 # Taps and grid
 # ----------------------------------------------------------------------------
 
+# Rows stop two rows short of a macro's north and south edges, so that the
+# strip clock drivers stand within pin access of the strips' clock pins
 tapcell -distance $tap_distance -tapcell_master $tap_master \
-  -endcap_master $tap_master -halo_width_x 2 -halo_width_y 2
+  -endcap_master $tap_master -halo_width_x 2 -halo_width_y 0.54
 
 source $flow_dir/tile_pdn.tcl
 

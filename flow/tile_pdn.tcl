@@ -46,7 +46,7 @@ add_pdn_connect -grid strips -layers {M6 M7} -cut_pitch 0.078
 # ----------------------------------------------------------------------------
 
 define_pdn_grid -name sram -voltage_domains CORE -macro -default \
-  -halo {2.0 2.0 2.0 2.0}
+  -halo {2.0 0.54 2.0 0.54}
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen

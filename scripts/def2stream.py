@@ -1,5 +1,5 @@
 # ============================================================================
-# def2stream.py   Stream a routed DEF to GDS with KLayout
+# def2stream.py   Stream a routed DEF and its blocks to GDS
 # ============================================================================
 #
 # klayout -zz -r scripts/def2stream.py -rd def=IN.def -rd gds=OUT.gds
@@ -76,12 +76,46 @@ for cell in layout.each_cell():
 cell_gds = [
     os.path.join(gds_dir, "asap7sc7p5t_28_L_220121a.gds"),
     os.path.join(gds_dir, "asap7sc7p5t_28_SL_220121a.gds"),
-] + [os.path.abspath(block) for block in words("blocks")]
+]
+kit_cells = set()
 for library in cell_gds:
     if not os.path.exists(library):
         fail(f"no GDS {library}")
     layout.read(library)
+    library_layout = pya.Layout()
+    library_layout.read(library)
+    kit_cells.update(cell.name for cell in library_layout.each_cell())
     print(f"def2stream: merged {library}")
+
+# ----------------------------------------------------------------------------
+# Hardened blocks
+# ----------------------------------------------------------------------------
+
+# A block's GDS holds the kit's cells too, and via cells whose names can
+# equal the top's. Every cell of the block other than kit cells and SRAM
+# views is renamed under the block's name, and the block then replaces its
+# cleared abstract, so that kit cells stay shared instances.
+for path in [os.path.abspath(block) for block in words("blocks")]:
+    if not os.path.exists(path):
+        fail(f"no GDS {path}")
+    block_layout = pya.Layout()
+    block_layout.read(path)
+    block_top = block_layout.top_cell()
+    target = layout.cell(block_top.name)
+    if target is None or target.cell_index() not in top.called_cells():
+        fail(f"{path}: block {block_top.name} is not placed in {def_path}")
+    for index in block_top.called_cells():
+        cell = block_layout.cell(index)
+        if cell.name not in kit_cells and not allowed_empty.match(cell.name):
+            cell.name = f"{block_top.name}_{cell.name}"
+
+    renamed = gds_path + f".{block_top.name}.tmp.gds"
+    block_layout.write(renamed)
+    block_options = pya.LoadLayoutOptions()
+    block_options.cell_conflict_resolution = pya.LoadLayoutOptions.OverwriteCell
+    layout.read(renamed, block_options)
+    os.remove(renamed)
+    print(f"def2stream: merged block {block_top.name} from {path}")
 
 # ----------------------------------------------------------------------------
 # Checks and output
