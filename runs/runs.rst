@@ -1,0 +1,71 @@
+=================
+flatbill-mxu runs
+=================
+
+Every run that decided something has a record beside this table. Setup and
+hold are the worst slacks at SS for setup and over SS and FF for hold, with
+the specification's derates and uncertainty. Area is the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - Router markers
+     - Area (um2)
+   * - r01
+     - ``db81596``
+     - strip
+     - placement
+     - +21.6 ps
+     - 0
+     - -48 ps (ideal clock)
+     - n/a
+     - n/a
+     - 7,679
+   * - r01
+     - ``db81596``
+     - top
+     - placement
+     - -1,071 ps, then +217 ps
+     - n/a
+     - not repaired
+     - n/a
+     - n/a
+     - 57,368
+   * - r02
+     - ``17cf634``
+     - strip
+     - GDS
+     - +72.7 ps
+     - 0
+     - -5.6 ps (not parasitized)
+     - 0
+     - 0
+     - 7,679
+   * - r03
+     - ``fc50dce``
+     - strip
+     - GDS
+     - +73.6 ps
+     - 0
+     - +10.0 ps
+     - 0
+     - 0
+     - 7,679
+   * - r03
+     - ``fc50dce``
+     - top
+     - GDS
+     - +52.7 ps
+     - 0
+     - +10.4 ps
+     - 0
+     - 0
+     - 57,368
