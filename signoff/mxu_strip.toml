@@ -86,3 +86,12 @@ output_pct = [0, 40]
 name    = "*"
 driver  = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["seq_blocks[4]", "test_mode"]
+reason = "the strip counts blocks from seq_blocks - 1, which fits in four bits for every legal count of 1 to 16; test_mode is in the partition's test port set but the strip holds no reset synchronizer or clock mux to use it"
