@@ -14,9 +14,12 @@ PNR_CMD        = $(PNR_TOOL) -exit
 # Threads of one layout run
 PNR_THREADS   ?= 4
 
-# Repair on extracted parasitics after detailed routing, in the layout
-# tool's own command
+# Steps in the layout tool's own commands, sourced by the layout scripts
+CLOCK_TREE_HOOK    := tools/hooks/clock_tree.tcl
+TRUNK_ROUTING_HOOK := tools/hooks/trunk_routing.tcl
 ROUTED_REPAIR_HOOK := tools/hooks/routed_repair.tcl
+ROUTE_CLEANUP_HOOK := tools/hooks/route_cleanup.tcl
+WIRING_CHECK_HOOK  := tools/hooks/wiring_check.tcl
 
 # Equivalence of netlist and RTL
 include tools/equiv.mk
