@@ -53,6 +53,33 @@ check-sdc: $(BUILD)/mxu_strip/3_place.v
 	  CHECK_LIBS="$(SLVT_LIBS)" sta -no_init -exit scripts/check_sdc.tcl
 
 # ----------------------------------------------------------------------------
+# Sign-off of every level from a clean checkout, then the project's checks
+# ----------------------------------------------------------------------------
+
+FINAL_NETLISTS := NETLIST_mxu_strip=$(BUILD)/mxu_strip/final/mxu_strip.v \
+                  NETLIST_mxu_tile=$(BUILD)/mxu_tile/final/mxu_tile.v
+
+.PHONY: signoff-strip signoff-tile scan-shift-final xcheck-final
+
+signoff-strip: mxu_strip-gds strip-views
+	$(SIGNOFF) run signoff/mxu_strip.toml -j $(JOBS) --out $(BUILD)/signoff/mxu_strip
+
+signoff-tile: mxu_tile-gds
+	$(SIGNOFF) run signoff/mxu_tile.toml -j $(JOBS) --out $(BUILD)/signoff/mxu_tile
+
+scan-shift-final: mxu_strip-final mxu_tile-final
+	$(MAKE) --no-print-directory scan-shift $(FINAL_NETLISTS)
+
+xcheck-final: mxu_strip-final mxu_tile-final
+	$(MAKE) --no-print-directory xcheck-netlist $(FINAL_NETLISTS)
+
+SIGNOFF_CHECKS := signoff-strip signoff-tile check-clock-layers flat-timing \
+                  check-vt-util ir-summary scan-shift-final xcheck xcheck-final
+
+signoff:
+	scripts/run_checks.sh $(SIGNOFF_CHECKS)
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 

@@ -326,10 +326,17 @@ Every clock gate is the double-strength ICG cell, because the single one
 drove its longer branches past 60 ps. The tree builder balances the branches
 behind the gates only to about 55 ps, so each leaf driver whose registers
 arrive more than 28 ps before the latest ones gets a delay buffer at its
-input after the tree is built. Every clock net that drives a buffer of the
-tree is held to M5 and M6 for routing, and the final stage lists each wire
-or via of those nets that lies on another layer more than 1.5 um from the
-net's own pins. The stage fails if the list is not empty.
+input after the tree is built.
+
+A clock net is a trunk net when a buffer, an inverter, a delay cell or a
+strip clock pin lies anywhere below it, through clock gates and the ring
+clock mux. The net from a leaf buffer into a clock gate is therefore a trunk
+net when the gate drives buffers of its own. The strip has 36 such nets, up
+to 20 um long, and they add about 330 um to M5 and M6. Every trunk net is
+held to the trunk layers for routing. The final stage lists each wire or via
+of a trunk net that lies off those layers, unless it lies below them and
+within 1.0 um of the net's own pins, and the stage fails if the list is not
+empty.
 
 11 Top clock tree
 =================
@@ -368,7 +375,8 @@ The trunk cells are listed below.
 
 The core branch drives the top's own registers and the clock gates in front
 of the SRAMs, so that the SRAM clock pins hang on the register tree and not
-on a tree of their own. The tree builder balances the branch against the
+on a tree of their own. Trunk nets are found as in the strip (section 10) and
+are held to M6 and M7. The tree builder balances the branch against the
 insertion delay that the routed strip's timing views give
 (``min_clock_tree_path`` and ``max_clock_tree_path``, one view for each
 corner). The strips' mean arrival is taken as the arrival at each strip pin

@@ -43,9 +43,7 @@ foreach inst [$block getInsts] {
 
 # Small sink clusters keep the slew at the registers near 40 ps; without
 # them the leaf buffers drove whole PE columns at 85 ps
-clock_tree_synthesis -buf_list $clock_buffers \
-  -sink_clustering_size 24 -sink_clustering_max_diameter 16 \
-  -max_slew 40 -max_sink_slew 50 -max_skew 20
+source $root_dir/$::env(CLOCK_TREE_HOOK)
 detailed_placement
 
 set ::clock_tree_built 1
@@ -144,9 +142,7 @@ if {[llength $blocks] > 0} {
 # ----------------------------------------------------------------------------
 
 set trunk_nets [clock_trunk_nets]
-foreach net $trunk_nets {
-  set_net_routing -layers $trunk_layers [get_nets [$net getName]]
-}
+source $root_dir/$::env(TRUNK_ROUTING_HOOK)
 puts "clock: [llength $trunk_nets] trunk nets on $trunk_layers"
 
 # ----------------------------------------------------------------------------

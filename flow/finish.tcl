@@ -30,8 +30,8 @@ check_placement
 # Route checks
 # ----------------------------------------------------------------------------
 
-set markers [finish_route]
-set wiring_faults [check_wiring]
+source $root_dir/$::env(ROUTE_CLEANUP_HOOK)
+source $root_dir/$::env(WIRING_CHECK_HOOK)
 puts "final: $markers router markers, $wiring_faults wiring faults"
 
 # ----------------------------------------------------------------------------
@@ -57,7 +57,6 @@ set off_layer [clock_segments_off_layers $trunk_layers $report_dir/6_final_clock
 
 # The extraction goes to the timer only through the SPEF, so the reports
 # below time the same parasitics that are handed over
-set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $final_dir/$level.spef
 read_spef  $final_dir/$level.spef

@@ -47,7 +47,8 @@ LAYOUT_CORNERS ?= SS FF
 define layout_step
 	@mkdir -p $(BUILD)/$(1)/logs
 	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(PNR_THREADS) CORNERS="$(LAYOUT_CORNERS)" \
-	  ROUTED_REPAIR_HOOK=$(ROUTED_REPAIR_HOOK) \
+	  CLOCK_TREE_HOOK=$(CLOCK_TREE_HOOK) TRUNK_ROUTING_HOOK=$(TRUNK_ROUTING_HOOK) ROUTED_REPAIR_HOOK=$(ROUTED_REPAIR_HOOK) \
+	  ROUTE_CLEANUP_HOOK=$(ROUTE_CLEANUP_HOOK) WIRING_CHECK_HOOK=$(WIRING_CHECK_HOOK) \
 	  $(PNR_CMD) flow/$(2).tcl > $(BUILD)/$(1)/logs/$(3).log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/logs/$(3).log; exit 1; }
 	@cat $(BUILD)/$(1)/reports/$(3)_summary.rpt
@@ -103,7 +104,7 @@ $(BUILD)/$(1)/3_place.png: $(BUILD)/$(1)/3_place.def scripts/layout_picture.tcl
 
 $(BUILD)/$(1)/4_cts.sha: STAMP_COMMAND = $(PNR_CMD) cts $(LAYOUT_CORNERS)
 $(BUILD)/$(1)/4_cts.sha: $(BUILD)/$(1)/3_place.odb flow/settings.tcl flow/cts.tcl \
-    flow/$(2)_clock.tcl flow/stage_reports.tcl constraints/$(1).sdc $(3) FORCE
+    flow/$(2)_clock.tcl $(CLOCK_TREE_HOOK) $(TRUNK_ROUTING_HOOK) flow/stage_reports.tcl constraints/$(1).sdc $(3) FORCE
 	$$(content_stamp)
 
 $(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/4_cts.sha
@@ -111,7 +112,7 @@ $(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/4_cts.sha
 
 $(BUILD)/$(1)/5_groute.sha: STAMP_COMMAND = $(PNR_CMD) groute $(LAYOUT_CORNERS)
 $(BUILD)/$(1)/5_groute.sha: $(BUILD)/$(1)/4_cts.odb flow/settings.tcl flow/groute.tcl \
-    flow/stage_reports.tcl constraints/$(1).sdc $(3) FORCE
+    $(TRUNK_ROUTING_HOOK) flow/stage_reports.tcl constraints/$(1).sdc $(3) FORCE
 	$$(content_stamp)
 
 $(BUILD)/$(1)/5_groute.odb: $(BUILD)/$(1)/5_groute.sha
@@ -119,7 +120,8 @@ $(BUILD)/$(1)/5_groute.odb: $(BUILD)/$(1)/5_groute.sha
 
 $(BUILD)/$(1)/5_route.sha: STAMP_COMMAND = $(PNR_CMD) route $(LAYOUT_CORNERS)
 $(BUILD)/$(1)/5_route.sha: $(BUILD)/$(1)/5_groute.odb flow/settings.tcl flow/route.tcl \
-    $(ROUTED_REPAIR_HOOK) flow/stage_reports.tcl constraints/$(1).sdc $(3) FORCE
+    $(TRUNK_ROUTING_HOOK) $(ROUTED_REPAIR_HOOK) $(ROUTE_CLEANUP_HOOK) flow/stage_reports.tcl \
+    constraints/$(1).sdc $(3) FORCE
 	$$(content_stamp)
 
 $(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/5_route.sha
@@ -127,7 +129,7 @@ $(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/5_route.sha
 
 $(BUILD)/$(1)/6_final.sha: STAMP_COMMAND = $(PNR_CMD) finish $(LAYOUT_CORNERS)
 $(BUILD)/$(1)/6_final.sha: $(BUILD)/$(1)/5_route.odb flow/settings.tcl flow/finish.tcl flow/clock_layers.tcl \
-    flow/stage_reports.tcl constraints/$(1).sdc $(3) FORCE
+    $(ROUTE_CLEANUP_HOOK) $(WIRING_CHECK_HOOK) flow/stage_reports.tcl constraints/$(1).sdc $(3) FORCE
 	$$(content_stamp)
 
 $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/final/$(1).def $(BUILD)/$(1)/final/$(1).v &: \

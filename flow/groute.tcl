@@ -18,9 +18,8 @@ set report_dir $build_dir/reports
 file mkdir $report_dir
 source $flow_dir/stage_reports.tcl
 
-foreach net [clock_trunk_nets] {
-  set_net_routing -layers $trunk_layers [get_nets [$net getName]]
-}
+set trunk_nets [clock_trunk_nets]
+source $root_dir/$::env(TRUNK_ROUTING_HOOK)
 
 # ----------------------------------------------------------------------------
 # Global route

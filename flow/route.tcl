@@ -16,9 +16,8 @@ set report_dir $build_dir/reports
 file mkdir $report_dir
 source $flow_dir/stage_reports.tcl
 
-foreach net [clock_trunk_nets] {
-  set_net_routing -layers $trunk_layers [get_nets [$net getName]]
-}
+set trunk_nets [clock_trunk_nets]
+source $root_dir/$::env(TRUNK_ROUTING_HOOK)
 
 # ----------------------------------------------------------------------------
 # Detailed route
@@ -35,10 +34,9 @@ detailed_route -output_drc $report_dir/5_route_drc.rpt \
 # Repair on extracted parasitics
 # ----------------------------------------------------------------------------
 
-set_extraction_rules_file $platform/rcx_patterns.rules
 source $root_dir/$::env(ROUTED_REPAIR_HOOK)
 
-set markers [finish_route]
+source $root_dir/$::env(ROUTE_CLEANUP_HOOK)
 puts "detailed route: $markers markers left"
 
 # ----------------------------------------------------------------------------

@@ -240,50 +240,54 @@ proc output_of {inst} {
   return NULL
 }
 
-# Clock nets above the last buffer stage: nets that drive a buffer or an
-# inverter of the tree, or the clock pin of a hardened block. Clock gates
-# and the clock mux are followed but do not make a net a trunk net.
+# Clock nets above the last buffer stage: nets with a buffer, an inverter,
+# a delay cell or a hardened block's clock pin anywhere below them. The walk
+# goes on through clock gates and the ring clock mux, so that the net into a
+# gate with a buffered subtree is a trunk net too. Registers and SRAMs end it.
 proc clock_trunk_nets {} {
-  global clock_ports blocks
+  global clock_ports
   set block [ord::get_db_block]
-  set trunk {}
-  set queue {}
+  set seen  [dict create]
+  set trunk [dict create]
   foreach port $clock_ports {
     set bterm [$block findBTerm $port]
     if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
-      lappend queue [$bterm getNet]
+      trunk_walk [$bterm getNet] seen trunk
     }
   }
-  set seen {}
-  while {[llength $queue] > 0} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    if {[dict exists $seen [$net getId]]} continue
-    dict set seen [$net getId] 1
-    set is_trunk 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal] && [$iterm getIoType] ne "INPUT"} continue
-      set inst   [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {$master in $blocks} {
-        set is_trunk 1
-        continue
-      }
-      if {[is_tree_cell $inst]} {
-        set is_trunk 1
-      } elseif {![string match ICG* $master] && ![string match AO22* $master]} {
-        continue
-      }
-      set out [output_of $inst]
-      if {$out ne "NULL"} {
-        lappend queue $out
-      }
+  return [dict values $trunk]
+}
+
+proc trunk_walk {net seen_var trunk_var} {
+  global blocks
+  upvar 1 $seen_var seen $trunk_var trunk
+  set id [$net getId]
+  if {[dict exists $seen $id]} {
+    return [dict exists $trunk $id]
+  }
+  dict set seen $id 1
+  set below 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst   [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master getName] in $blocks} {
+      set below 1
+      continue
     }
-    if {$is_trunk} {
-      lappend trunk $net
+    if {[$master isBlock] || [regexp {^(DFF|SDF|DHL|DLL|ASYNC_DFF)} [$master getName]]} continue
+    if {[is_tree_cell $inst]} {
+      set below 1
+    }
+    set out [output_of $inst]
+    if {$out ne "NULL" && [trunk_walk $out seen trunk]} {
+      set below 1
     }
   }
-  return $trunk
+  if {$below} {
+    dict set trunk $id $net
+  }
+  return $below
 }
 
 # ----------------------------------------------------------------------------

@@ -12,7 +12,7 @@ KIT_LEFS      := $(KIT_LEF)/asap7_tech_1x_201209.lef \
                  $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
                  $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
                  $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef
-STRIP_ABSTRACT ?= $(BUILD)/mxu_strip/mxu_strip.lef
+STRIP_ABSTRACT ?= $(BUILD)/mxu_strip/final/mxu_strip.lef
 
 LEFS_mxu_strip := $(KIT_LEFS) $(KIT_LEF)/fakeram7_128x64.lef $(KIT_LEF)/fakeram7_64x21.lef
 LEFS_mxu_tile  := $(KIT_LEFS) $(KIT_LEF)/fakeram_256x64.lef $(KIT_LEF)/fakeram_32x46.lef \
