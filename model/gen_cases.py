@@ -829,6 +829,280 @@ def arith_tiles():
 
 
 # ----------------------------------------------------------------------------
+# Corner tiles
+# ----------------------------------------------------------------------------
+
+PES = [(i, j) for i in range(mx.ROWS) for j in range(mx.COLS)]
+
+
+def int8_pair(rng, s):
+    """Random int8 pair whose product is s."""
+    if s == 0:
+        return (nonzero_int8(rng), 0) if rng.chance(1, 2) else (0, nonzero_int8(rng))
+    pairs = [(x, s // x) for x in range(-128, 128)
+             if x and s % x == 0 and -128 <= s // x <= 127]
+    if not pairs:
+        raise ValueError("%d is not a product of two int8" % s)
+    return rng.choice(pairs)
+
+
+def product_in(rng, low, high):
+    """Random magnitude in [low, high] that is a product of two int8."""
+    while True:
+        x = rng.int(-(-low // 127), 127)
+        y = rng.int(-(-low // x), 127)
+        if low <= x * y <= high:
+            return x * y
+
+
+def scaled_value(s, exponent):
+    """FP32 bits of s x 2^exponent with the block value's range rules."""
+    if s == 0:
+        return mx.POS_ZERO
+    sign = 1 if s < 0 else 0
+    magnitude = abs(s)
+    msb = magnitude.bit_length() - 1
+    top = msb + exponent
+    if top > 127:
+        return (sign << 31) | mx.POS_INF
+    if top < -126:
+        return sign << 31
+    return (sign << 31) | ((top + 127) << 23) | ((magnitude << (23 - msb)) & 0x7FFFFF)
+
+
+class CornerTile:
+    """PE(i, j) owns K step 8i + j of every block, so each block sum is one product."""
+
+    def __init__(self, rng, blocks):
+        self.rng = rng
+        self.blocks = blocks
+        depth = mx.BLOCK * blocks
+        self.a = [[0] * depth for _ in range(mx.ROWS)]
+        self.w = [[0] * mx.COLS for _ in range(depth)]
+        self.a_scale = [[0] * blocks for _ in range(mx.ROWS)]
+        self.w_scale = [[0] * mx.COLS for _ in range(blocks)]
+        self.sums = {}
+
+    def block(self, block, exponent, sums, nan=None):
+        """Block value sums[(i, j)] x 2^exponent, or a NaN scale on side 'a' or 'w'."""
+        if nan is None:
+            total = exponent + 266
+            ea = self.rng.int(max(0, total - 254), min(254, total))
+            ew = total - ea
+        else:
+            ea = mx.SCALE_NAN if nan == "a" else self.rng.int(0, 254)
+            ew = mx.SCALE_NAN if nan == "w" else self.rng.int(0, 254)
+        for i in range(mx.ROWS):
+            self.a_scale[i][block] = ea
+        self.w_scale[block] = [ew] * mx.COLS
+        for (i, j), s in sums.items():
+            k = mx.BLOCK * block + mx.COLS * i + j
+            self.a[i][k], self.w[k][j] = int8_pair(self.rng, s)
+            self.sums[(i, j, block)] = s
+
+    def build(self):
+        item = Tile(self.a, self.w, self.a_scale, self.w_scale)
+        for (i, j, block), s in self.sums.items():
+            assert mx.block_sums(item.a, item.w, i, j)[block] == s
+        return item
+
+
+# Faults that one PE's FP path could have, each of which some corner tile
+# must show in every PE
+CORNER_FAULTS = [
+    "infinity added as 2^128",
+    "opposite infinities give an infinity",
+    "equal infinities give NaN",
+    "subnormal sum kept",
+    "ties rounded away from zero",
+    "ties rounded toward zero",
+    "activation NaN scale ignored",
+    "weight NaN scale ignored",
+]
+
+
+def grid_value(bits):
+    """Signed value of a non-NaN pattern in units of 2^-149, infinity as 2^128."""
+    exponent = mx.fp32_exponent(bits)
+    fraction = mx.fp32_fraction(bits)
+    magnitude = fraction if exponent == 0 else (fraction | 0x800000) << (exponent - 1)
+    return -magnitude if mx.fp32_sign(bits) else magnitude
+
+
+def round_grid(total, ties="even", flush=True):
+    """FP32 bits of a nonzero total in units of 2^-149."""
+    sign = 1 if total < 0 else 0
+    magnitude = abs(total)
+    width = magnitude.bit_length()
+    top = width - 150
+    if top < -126:
+        return (sign << 31) | (0 if flush else magnitude)
+
+    shift = width - 24
+    if shift > 0:
+        kept = magnitude >> shift
+        rest = magnitude - (kept << shift)
+        half = 1 << (shift - 1)
+        up = {"even": kept & 1, "away": 1, "zero": 0}[ties]
+        if rest > half or (rest == half and up):
+            kept += 1
+            if kept >> 24:
+                kept >>= 1
+                top += 1
+    else:
+        kept = magnitude << -shift
+
+    if top > 127:
+        return (sign << 31) | mx.POS_INF
+    return (sign << 31) | ((top + 127) << 23) | (kept & 0x7FFFFF)
+
+
+def faulty_add(a, b, fault=None):
+    """fp32_add with one of CORNER_FAULTS, or without any for None."""
+    if mx.is_nan(a) or mx.is_nan(b):
+        return mx.QNAN
+    if mx.is_inf(a) and mx.is_inf(b):
+        if fault == "opposite infinities give an infinity":
+            return a
+        if fault == "equal infinities give NaN":
+            return mx.QNAN
+        return a if a == b else mx.QNAN
+    if (mx.is_inf(a) or mx.is_inf(b)) and fault != "infinity added as 2^128":
+        return a if mx.is_inf(a) else b
+
+    total = grid_value(a) + grid_value(b)
+    if total == 0:
+        return mx.NEG_ZERO if mx.fp32_sign(a) and mx.fp32_sign(b) else mx.POS_ZERO
+    ties = {"ties rounded away from zero": "away", "ties rounded toward zero": "zero"}
+    return round_grid(total, ties.get(fault, "even"), fault != "subnormal sum kept")
+
+
+def faulty_block_value(s, ea, ew, fault=None):
+    if ea == mx.SCALE_NAN and ew != mx.SCALE_NAN and fault == "activation NaN scale ignored":
+        return scaled_value(s, ea + ew - 266)
+    if ew == mx.SCALE_NAN and ea != mx.SCALE_NAN and fault == "weight NaN scale ignored":
+        return scaled_value(s, ea + ew - 266)
+    return mx.block_value(s, ea, ew)
+
+
+def faulty_result(item, i, j, fault=None):
+    accumulator = mx.POS_ZERO
+    for b, s in enumerate(mx.block_sums(item.a, item.w, i, j)):
+        value = faulty_block_value(s, item.a_scale[i][b], item.w_scale[b][j], fault)
+        accumulator = faulty_add(accumulator, value, fault)
+    return accumulator
+
+
+def corner_escapes(tiles):
+    """PEs whose results no tile changes under a fault; empty when all are seen."""
+    escapes = []
+    for fault in CORNER_FAULTS:
+        seen = set()
+        for item in tiles:
+            seen |= {(i, j) for i, j in PES
+                     if faulty_result(item, i, j, fault) != item.result[i][j]}
+        escapes += ["PE(%d,%d) %s" % (i, j, fault) for i, j in PES if (i, j) not in seen]
+    return escapes
+
+
+def flush_pair(rng, limit):
+    """Normal magnitudes big > small, both at least limit, less than limit apart."""
+    big = product_in(rng, limit + 1, 16129)
+    small = product_in(rng, max(limit, big - limit + 1), big - 1)
+    return big, small
+
+
+def corner_tiles():
+    rng = Random(0xC0E20001)
+    tiles = []
+
+    def signs():
+        return {pe: rng.choice((1, -1)) for pe in PES}
+
+    def magnitudes(low, high):
+        return {pe: product_in(rng, low, high) for pe in PES}
+
+    def tile(*blocks):
+        t = CornerTile(rng, len(blocks))
+        for block, spec in enumerate(blocks):
+            t.block(block, *spec)
+        return t.build()
+
+    # An infinity onto a finite accumulator of the other sign, and a finite
+    # value onto an infinite accumulator. The finite magnitudes lie above
+    # 2^103, so that an infinity taken as 2^128 would give a finite sum.
+    sign = signs()
+    for flip in (1, -1):
+        for infinity_first in (False, True):
+            finite = magnitudes(1, 16129)
+            infinite = magnitudes(1, 16129)
+            blocks = [(rng.int(104, 113), {pe: flip * sign[pe] * finite[pe] for pe in PES}),
+                      (rng.int(128, 200), {pe: -flip * sign[pe] * infinite[pe] for pe in PES})]
+            if infinity_first:
+                blocks.reverse()
+            tiles.append(tile(*blocks))
+
+    # infinities of equal and of opposite signs
+    sign = signs()
+    for first, second in ((1, 1), (-1, -1), (1, -1), (-1, 1)):
+        tiles.append(tile(
+            (rng.int(128, 200), {pe: first * sign[pe] * v for pe, v in magnitudes(1, 16129).items()}),
+            (rng.int(128, 200), {pe: second * sign[pe] * v for pe, v in magnitudes(1, 16129).items()})))
+
+    # cancellation of two normal values to a subnormal, flushed to a zero
+    # of the sign of the exact sum
+    sign = signs()
+    for flip in (1, -1):
+        exponent = rng.int(-137, -134)
+        limit = 1 << (-126 - exponent)
+        blocks = [{}, {}]
+        for pe in PES:
+            big, small = flush_pair(rng, limit)
+            values = [flip * sign[pe] * big, -flip * sign[pe] * small]
+            rng.shuffle(values)
+            blocks[0][pe], blocks[1][pe] = values
+        tiles.append(tile((exponent, blocks[0]), (exponent, blocks[1])))
+
+    # NaN from either scale in either block, some over a zero sum
+    for nan_block, side in ((0, "a"), (1, "w"), (0, "w"), (1, "a")):
+        blocks = []
+        for block in range(2):
+            sums = {pe: rng.choice((1, -1)) * product_in(rng, 1, 16129) for pe in PES}
+            for pe in rng.choice(PES), rng.choice(PES):
+                sums[pe] = 0
+            blocks.append((rng.int(-40, 40), sums, side if block == nan_block else None))
+        tiles.append(tile(*blocks))
+
+    # Ties. M has 13 significant bits, so the accumulator's last bit is even
+    # after one block and odd after an ulp is added. Half an ulp then goes
+    # toward or away from zero, each way once in every PE.
+    sign = signs()
+    even_way = signs()
+    odd_way = signs()
+    for flip in (1, -1):
+        exponent = rng.int(-60, 60)
+        m = magnitudes(4097, 8191)
+        first = {pe: flip * sign[pe] * m[pe] for pe in PES}
+        k = rng.int(0, 13)
+        half = {pe: first[pe] // m[pe] * flip * even_way[pe] * (1 << k) for pe in PES}
+        tiles.append(tile((exponent, first), (exponent - 12 - k, half)))
+
+        k_ulp = rng.int(0, 13)
+        k_half = rng.int(0, 13)
+        ulp = {pe: rng.choice((1, -1)) * (1 << k_ulp) for pe in PES}
+        half = {pe: first[pe] // m[pe] * flip * odd_way[pe] * (1 << k_half) for pe in PES}
+        tiles.append(tile((exponent, first), (exponent - 11 - k_ulp, ulp),
+                          (exponent - 12 - k_half, half)))
+
+    for item in tiles:
+        for i, j in PES:
+            assert faulty_result(item, i, j) == item.result[i][j]
+    escapes = corner_escapes(tiles)
+    assert not escapes, ", ".join(escapes)
+    return tiles
+
+
+# ----------------------------------------------------------------------------
 # Random tiles
 # ----------------------------------------------------------------------------
 
@@ -894,6 +1168,8 @@ def tile_files():
                             "one product per PE, at a distinct K step"))
     files.update(case_files("arith", arith_tiles(),
                             "specials, zeros, rounding, extreme block sums"))
+    files.update(case_files("corners", corner_tiles(),
+                            "every FP corner in every PE"))
     files.update(case_files("random", random_tiles(),
                             "random depth, data and scales"))
     return files

@@ -440,7 +440,7 @@ class TileTest(unittest.TestCase):
 # Case files
 # ----------------------------------------------------------------------------
 
-CASES = ["workload", "k512", "mixed", "k32", "pairing", "arith", "random"]
+CASES = ["workload", "k512", "mixed", "k32", "pairing", "arith", "corners", "random"]
 
 
 def signed_byte(word, lane):
@@ -531,6 +531,27 @@ class CaseTest(unittest.TestCase):
             self.assertTrue(any("a scale row 0" in escape
                                 for escape in gen_cases.pairing_escapes(broken, steps)))
             break
+
+    def test_corners_reach_every_pe(self):
+        tiles = [gen_cases.Tile(a, w, a_scale, w_scale)
+                 for a, w, a_scale, w_scale, c in decode_case("corners")]
+        for item in tiles:
+            for i, j in gen_cases.PES:
+                self.assertEqual(gen_cases.faulty_result(item, i, j), item.result[i][j])
+        self.assertEqual(gen_cases.corner_escapes(tiles), [])
+
+        # Without the cancellation tiles no PE sees a flush.
+        kept = [item for item in tiles
+                if not any(bits in (mx.POS_ZERO, mx.NEG_ZERO) for row in item.result for bits in row)]
+        self.assertLess(len(kept), len(tiles))
+        escapes = gen_cases.corner_escapes(kept)
+        self.assertEqual(len(escapes), 32)
+        self.assertTrue(all(escape.endswith("subnormal sum kept") for escape in escapes))
+
+    def test_fault_free_add_matches_model(self):
+        for word in read_hex(os.path.join(CASE_DIR, "fp_add.hex")):
+            a, b = (word >> 64) & mx.MASK32, (word >> 32) & mx.MASK32
+            self.assertEqual(gen_cases.faulty_add(a, b), mx.fp32_add(a, b), "%08x %08x" % (a, b))
 
 
 if __name__ == "__main__":

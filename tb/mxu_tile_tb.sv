@@ -962,6 +962,19 @@ module mxu_tile_tb;
   endtask
 
   // ==========================================================================
+  // Test: arithmetic corners
+  // ==========================================================================
+
+  task automatic test_arith();
+    int worst;
+    reset_both();
+    run_full_rate("arith", worst);
+    $display("INFO  arith worst result latency %0d cycles", worst);
+    run_full_rate("corners", worst);
+    $display("INFO  corners worst result latency %0d cycles", worst);
+  endtask
+
+  // ==========================================================================
   // Test: flow control
   // ==========================================================================
 
@@ -1396,6 +1409,46 @@ module mxu_tile_tb;
   // Test: malformed commands
   // ==========================================================================
 
+  // Queue filled with the loads held back, then commands offered back to
+  // back while tiles start at random points of the load streams
+  task automatic command_burst(input string name);
+    load_case(name);
+    if (tile_count < 5) begin
+      report_error($sformatf("%s: a burst needs five or more tiles", name));
+      return;
+    end
+    start_tiles(0, tile_count);
+    stream_enable[ACT] = 1'b0;
+    stream_enable[WGT] = 1'b0;
+    wait_cycles(40);
+    if (stream_accepted[CMD] != 4 || cmd_ready !== 1'b0)
+      report_error($sformatf("%s: %0d commands queued before the burst, expected 4", name,
+                             stream_accepted[CMD]));
+    stream_gap[ACT]    = 30;
+    stream_gap[WGT]    = 30;
+    stream_pause[ACT]  = 2;
+    stream_pause[WGT]  = 2;
+    ready_percent      = 60;
+    stream_enable[ACT] = 1'b1;
+    stream_enable[WGT] = 1'b1;
+    wait_results(res_total, 4000 + 1500 * tile_count);
+    wait_cycles(60);
+    if (res_index != res_total || stream_accepted[CMD] != tile_count)
+      report_error($sformatf("%s: %0d result beats and %0d commands, expected %0d and %0d", name,
+                             res_index, stream_accepted[CMD], res_total, tile_count));
+    ring_expect(1'b0, REG_TILES_DONE, 8'h00, 8'(tile_count), ST_DONE);
+    ring_expect(1'b0, REG_STATUS,     8'h00, 8'h00,          ST_DONE);
+    set_gaps(0, 0);
+    ready_percent = 100;
+    stop_streams();
+    tick();
+    core_reset_assert();
+    wait_cycles(6);
+    core_reset_release();
+    res_quiet_from = -1;
+    wait_cycles(12);
+  endtask
+
   task automatic test_errors();
     logic [63:0] bad_commands [4];
     logic [7:0]  error_bits   [4];
@@ -1434,6 +1487,12 @@ module mxu_tile_tb;
     core_reset_release();
     res_quiet_from = -1;
     wait_cycles(12);
+
+    // Command bursts, the second with mixed K, so that a lost, repeated or
+    // reordered command shows in the results
+    command_burst("k32");
+    command_burst("random");
+    load_case("k32");
 
     for (int e = 0; e < 4; e++) begin
       $display("INFO  malformed command %016h", bad_commands[e]);
@@ -1524,8 +1583,10 @@ module mxu_tile_tb;
     if (test_name == "workload")
       test_workload();
     else if (test_name == "k512" || test_name == "mixed" || test_name == "k32"
-             || test_name == "pairing" || test_name == "arith")
+             || test_name == "pairing")
       test_full_rate(test_name);
+    else if (test_name == "arith")
+      test_arith();
     else if (test_name == "flow")
       test_flow();
     else if (test_name == "core_reset")
