@@ -198,6 +198,37 @@ strip-views: $(STRIP_VIEWS) $(BUILD)/mxu_strip/final/mxu_strip.tt.lib \
   $(BUILD)/mxu_strip/final/mxu_strip.ff.lib
 
 # ----------------------------------------------------------------------------
+# Top views for chip integration
+# ----------------------------------------------------------------------------
+
+TILE_VIEWS        := $(BUILD)/mxu_tile/final/mxu_tile.lef $(BUILD)/mxu_tile/final/mxu_tile.ss.lib
+STRIP_CORNER_LIBS := $(foreach corner,ss tt ff,$(BUILD)/mxu_strip/final/mxu_strip.$(corner).lib)
+
+# $(1) level, $(2) corner, $(3) log name, $(4) further settings
+define view_session
+	@mkdir -p $(BUILD)/$(1)/logs
+	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(PNR_THREADS) CORNER=$(2) VIEW_STAGE=6_final $(4) \
+	  $(PNR_CMD) flow/strip_views.tcl > $(BUILD)/$(1)/logs/$(3).log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/logs/$(3).log; exit 1; }
+endef
+
+$(BUILD)/mxu_tile/views.sha: STAMP_COMMAND = $(PNR_CMD) strip_views 6_final
+$(BUILD)/mxu_tile/views.sha: $(BUILD)/mxu_tile/6_final.odb flow/settings.tcl \
+    flow/strip_views.tcl constraints/mxu_tile.sdc $(STRIP_VIEWS) $(STRIP_CORNER_LIBS) FORCE
+	$(content_stamp)
+
+# As for the strip, each corner is written in a session of its own
+$(TILE_VIEWS) &: $(BUILD)/mxu_tile/views.sha
+	$(call view_session,mxu_tile,SS,views_ss)
+
+$(BUILD)/mxu_tile/final/mxu_tile.%.lib: $(BUILD)/mxu_tile/views.sha
+	$(call view_session,mxu_tile,$(shell echo $* | tr a-z A-Z),views_$*)
+
+.PHONY: tile-views
+tile-views: $(TILE_VIEWS) $(BUILD)/mxu_tile/final/mxu_tile.tt.lib \
+  $(BUILD)/mxu_tile/final/mxu_tile.ff.lib
+
+# ----------------------------------------------------------------------------
 # Levels
 # ----------------------------------------------------------------------------
 

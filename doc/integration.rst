@@ -1,0 +1,307 @@
+=================================
+flatbill-mxu integration notes
+=================================
+
+The tile ``mxu_tile`` is handed to chip integration as a hard macro. It holds
+four instances of the hardened partition ``mxu_strip`` (``u_strip0`` to
+``u_strip3``, west to east), five SRAM macros and the top's own logic. These
+notes give what is needed to place, power, time and test the tile in the
+chip. The ports and their behaviour are given in the interface specification
+and the port budgets in the timing constraints.
+
+1 Hand-off
+==========
+
+``make handoff`` builds both levels to GDS and collects their views into
+``build/handoff/mxu_strip/`` and ``build/handoff/mxu_tile/``. The folder also
+holds ``MANIFEST``, which names the make target that made each file, and
+``SHA256SUMS``. Every view comes from the routed final stage of its level.
+The files of each level are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Corners
+     - Made from
+   * - Layout
+     - ``<level>.gds``
+     - none
+     - Final DEF, the kit's cell layouts merged in
+   * - Abstract
+     - ``<level>.lef``
+     - none
+     - Routed block, with obstructions as in section 5 and 8
+   * - Timing model
+     - ``<level>.ss.lib``, ``<level>.tt.lib``, ``<level>.ff.lib``
+     - SS, TT, FF
+     - Routed block on its extracted parasitics, one session a corner
+   * - Netlist
+     - ``<level>.v``
+     - none
+     - Routed block, fill and tap cells included
+   * - Parasitics
+     - ``<level>.spef``
+     - all
+     - Extraction of the routed block
+   * - Constraints
+     - ``<level>.sdc``
+     - all
+     - The committed constraints of the level, every mode and corner
+   * - Resolved constraints
+     - ``<level>.<mode>.<corner>.sdc``
+     - SS, TT, FF
+     - The constraints of mode ``func`` or ``shift`` at one corner, as
+       written back by the timer on the routed block
+   * - Pin order
+     - ``pin_order_<level>.csv``
+     - none
+     - Final DEF (section 4)
+   * - Scan chains
+     - ``<level>.scan_chains.txt``
+     - none
+     - Scan stitching (section 7)
+
+The GDS of the top contains the strip's layout under cell names prefixed
+with ``mxu_strip_``, while the kit's cells stay shared. The SRAM cells
+(``fakeram*``) are empty in both GDS files, because the kit has no layout
+for them. The integrator must put the memory layouts in their place.
+
+The timing models are written from the layout view of each level's
+constraints (``SIGNOFF_MODE`` unset) without the driving cells. The top's
+layout view holds ``test_mode`` low and leaves ``scan_en`` free, so the
+top's model covers the functional paths and the scan enable. Note that a
+model contains the derates of its corner, so the model cell must not be
+derated again. The model writer also leaves out the exceptions with
+``-to``, which are the clock crossings inside the top, and a model may
+therefore be slightly tighter than the block.
+
+The committed constraints take the mode from ``SIGNOFF_MODE`` and the corner
+from ``SIGNOFF_ROLE``, and they call the sign-off helper for the clock
+arrival that the port budgets count from. An integrator without that helper
+reads the resolved constraints, in which the budgets refer to a fixed
+register clock pin near the mean arrival of the routed tree and the driving
+cell is included.
+
+2 Clocks and resets
+===================
+
+Every clock and reset is an input on M4 (west) or M5 (north). The
+integrator must drive them as below. The driving cell and load that the
+constraints assume are given in section 4 of the timing constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Edge
+     - Function
+     - How it must be driven
+   * - ``clk``
+     - north
+     - Core clock, 1.25 ns, and the scan shift clock
+     - Running whenever a reset is asserted or ``test_mode`` changes.
+       Scan shift runs at up to 100 MHz.
+   * - ``ring_clk``
+     - west
+     - Register ring clock, 5.0 ns, asynchronous to ``clk``
+     - Running whenever ``ring_rst_n`` is asserted or ``test_mode``
+       changes. It reaches no register in test mode.
+   * - ``rst_n``
+     - west
+     - Core reset, active low
+     - Asserted asynchronously and held as section 9 of the interface
+       specification asks. Released in any cycle, because it is
+       synchronized inside.
+   * - ``ring_rst_n``
+     - west
+     - Ring reset, active low
+     - As ``rst_n``, counted in ``ring_clk`` cycles
+
+The insertion delay of each clock, from the pin to the registers, is given
+by the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the
+top's timing models, with the corner's derates included.
+
+``clk`` reaches the four strips through drivers of equal length, as
+described in section 11 of the floorplan. The chip's tree must therefore
+balance to the tile's ``clk`` pin with that insertion delay, not to the
+strips.
+
+3 Port budgets
+==============
+
+The input and output budgets of the top are given in section 5 of the timing
+constraints, and those of the strip, which are internal to the tile, in
+section 6. Every budget counts from the mean clock arrival at the port
+registers, and the timing models carry the resulting setup, hold and
+output arcs against ``clk`` and ``ring_clk``. The resets are bounded from
+the pin and carry no hold check (section 7 of the timing constraints).
+
+4 Pin order
+===========
+
+The signal pins of each level are listed in ``doc/pin_order_mxu_tile.csv``
+and ``doc/pin_order_mxu_strip.csv``, which ``make pin-order`` writes from
+the final DEF and ``make pin-order-check`` compares with a fresh
+generation. The columns of the files are given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Content
+   * - ``pin``
+     - Port name, bus bits as ``name[n]``
+   * - ``direction``
+     - ``input`` or ``output``
+   * - ``edge``
+     - ``north``, ``east``, ``south`` or ``west``
+   * - ``order``
+     - Position along the edge from 1, west to east on the north and
+       south edges and south to north on the east and west edges
+   * - ``layer``
+     - Pin layer
+   * - ``x_um``, ``y_um``
+     - Centre of the pin shape in um, from the lower left corner of the
+       block
+
+Rows are sorted by edge (north, east, south, west) and then by order. The
+supply pins are straps across the block and are left out (section 5).
+Signal pins lie on M4 on the west and east edges and on M5 on the north and
+south edges. Each pin shape is 0.024 um wide and reaches 0.084 um into the
+block. The top has 508 signal pins and no pin on its east edge.
+
+5 Power
+=======
+
+The tile has one supply, ``VDD`` and ``VSS``. The grids of both levels are
+given in sections 5 and 9 of the floorplan. The strip's supply pins are its
+horizontal M6 straps. The top runs vertical M7 straps over the strips and
+lands them on the strips' M6 pins with via arrays. The M7 straps join the
+top's M8 and M9 mesh, which also feeds the rails and the M5 and M6 straps
+of the bands and the SRAMs' M4 pins.
+
+The top's supply pins, and its only feed points, are its vertical M9
+straps. They are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Straps
+     - First strap, x (um)
+     - Pitch (um)
+     - Width (um)
+     - Extent, y (um)
+   * - ``VSS``
+     - 13
+     - 5.28 to 6.88
+     - 21.6
+     - 1.6
+     - 1.071 to 206.019
+   * - ``VDD``
+     - 13
+     - 7.88 to 9.48
+     - 21.6
+     - 1.6
+     - 1.071 to 206.019
+
+The static IR budget of 3% per rail is shared between the levels as given
+in section 8 of the specification. The top's share was analysed with every
+M9 strap held at the supply over its whole length, so the chip grid must
+connect to every strap, and the drop in the chip grid itself must be
+budgeted by the chip.
+
+The strip's abstract closes M1 to M6 over its outline. The top's abstract
+closes M1 to M8 over its outline less the keep-out (section 8) and M9 only
+over its straps, so the chip can route on M9 between the straps.
+
+6 Register ring
+===============
+
+The tile is one node of the register ring. The packet format, the hop count,
+the status codes and the register map are given in section 8 of the
+interface specification. The ring ports are on the west edge beside
+``ring_clk``.
+
+7 Scan
+======
+
+The tile has 14 scan chains, each from ``scan_in[n]`` to ``scan_out[n]`` on
+the west edge. Chains 0 and 1 are the top's own, and each strip holds three.
+The chains and their lengths are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Instance
+     - Flops
+   * - ``scan_in[1:0]``, ``scan_out[1:0]``
+     - top
+     - 1145, 1144
+   * - ``scan_in[4:2]``, ``scan_out[4:2]``
+     - ``u_strip0``
+     - 1296, 1296, 1295
+   * - ``scan_in[7:5]``, ``scan_out[7:5]``
+     - ``u_strip1``
+     - 1296, 1296, 1295
+   * - ``scan_in[10:8]``, ``scan_out[10:8]``
+     - ``u_strip2``
+     - 1296, 1296, 1295
+   * - ``scan_in[13:11]``, ``scan_out[13:11]``
+     - ``u_strip3``
+     - 1296, 1296, 1295
+
+``<level>.scan_chains.txt`` lists each chain's flops in shift order, from
+``scan_in``. Each flop passes its inverted output to the next, so a chain of
+odd length delivers its data inverted at ``scan_out``. The reset
+synchronizer flops are the only registers left off the chains.
+
+Test mode is entered as follows. Both resets are asserted with ``clk`` and
+``ring_clk`` running, and ``test_mode`` is raised. In test mode the resets
+bypass their synchronizers, the ring logic runs on ``clk``, and ``rst_n``
+and ``ring_rst_n`` must be held static while ``scan_en`` is high.
+``scan_en`` high shifts every chain on ``clk`` and enables every clock gate.
+Test mode is left the same way, with both resets asserted and both clocks
+running while ``test_mode`` falls. The shift timing is signed off in mode
+``shift`` of the constraints.
+
+8 Keep-out
+==========
+
+The tile reserves the square at its south-east corner given in section 6 of
+the floorplan for the chip's aging and thermal monitor. It holds no cell of
+the tile and no wire on M1 to M7. The top's abstract leaves the implant
+layers and M1 to M7 open over the keep-out, so that the monitor can be
+wired there, and closes M8 over it, because the M8 mesh crosses it. The
+keep-out lies inside the tile's outline, so the monitor's placement must
+be allowed to overlap the tile there.
+
+9 Estimates
+===========
+
+The following parts of the hand-off rest on estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Basis
+   * - SRAM timing
+     - The kit's SRAM views are typical-only at every corner. They are
+       derated by 10% in place of 5% (section 3 of the timing constraints).
+   * - SRAM layout
+     - Abstracts only, empty cells in the GDS
+   * - SRAM power
+     - The specification's estimate per macro (section 8 of the
+       specification), on top of the macros' Liberty power
+   * - Strip port budgets
+     - Derived from wire estimates (section 6 of the timing constraints)
+   * - Top IR drop
+     - Every M9 strap fed over its whole length (section 5)
+   * - Strip arcs in the top's model
+     - The strip's models already contain the strip's derates, and the
+       top's constraints derate every cell of the top, the strips
+       included, so the strip's arcs are derated twice in the top's model
