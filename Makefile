@@ -12,6 +12,7 @@ LEVELS  := mxu_strip mxu_tile
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/handoff.mk
 include scripts/own_checks.mk
 
 .PHONY: all test model-test cases cases-check bench check-sdc signoff clean
@@ -53,6 +54,20 @@ check-sdc: $(BUILD)/mxu_strip/3_place.v
 	  CHECK_LIBS="$(SLVT_LIBS)" sta -no_init -exit scripts/check_sdc.tcl
 
 # ----------------------------------------------------------------------------
+# Feed points of the top grid, one a bump, generated from the top's DEF
+# ----------------------------------------------------------------------------
+
+.PHONY: bumps bumps-check
+
+bumps: $(BUILD)/mxu_tile/final/mxu_tile.def
+	$(PYTHON) scripts/bump_sources.py $< signoff/mxu_tile.bumps.toml
+
+bumps-check: $(BUILD)/mxu_tile/final/mxu_tile.def
+	@mkdir -p $(BUILD)/ci
+	$(PYTHON) scripts/bump_sources.py $< $(BUILD)/ci/mxu_tile.bumps.toml
+	cmp $(BUILD)/ci/mxu_tile.bumps.toml signoff/mxu_tile.bumps.toml
+
+# ----------------------------------------------------------------------------
 # Sign-off of every level from a clean checkout, then the project's checks
 # ----------------------------------------------------------------------------
 
@@ -64,7 +79,7 @@ FINAL_NETLISTS := NETLIST_mxu_strip=$(BUILD)/mxu_strip/final/mxu_strip.v \
 signoff-strip: mxu_strip-gds strip-views
 	$(SIGNOFF) run signoff/mxu_strip.toml -j $(JOBS) --out $(BUILD)/signoff/mxu_strip
 
-signoff-tile: mxu_tile-gds
+signoff-tile: mxu_tile-gds bumps-check
 	$(SIGNOFF) run signoff/mxu_tile.toml -j $(JOBS) --out $(BUILD)/signoff/mxu_tile
 
 scan-shift-final: mxu_strip-final mxu_tile-final

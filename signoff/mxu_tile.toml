@@ -2,7 +2,7 @@
 # mxu_tile.toml    Sign-off configuration of the tile top level
 # ============================================================================
 
-include = "signoff/mxu_tile.limits.toml"
+include = ["signoff/mxu_tile.limits.toml", "signoff/mxu_tile.bumps.toml"]
 design  = "designs/mxu_tile.json"
 
 [files]
@@ -61,3 +61,48 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched by location after the first global placement"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["cmd_data[13]", "cmd_data[14]", "cmd_data[15]", "cmd_data[16]", "cmd_data[17]", "cmd_data[18]", "cmd_data[19]", "cmd_data[20]", "cmd_data[21]", "cmd_data[22]", "cmd_data[23]", "cmd_data[24]", "cmd_data[25]", "cmd_data[26]", "cmd_data[27]", "cmd_data[28]", "cmd_data[29]", "cmd_data[30]", "cmd_data[31]", "cmd_data[32]", "cmd_data[33]", "cmd_data[34]", "cmd_data[35]", "cmd_data[36]", "cmd_data[37]", "cmd_data[38]", "cmd_data[39]", "cmd_data[40]", "cmd_data[41]", "cmd_data[42]", "cmd_data[43]", "cmd_data[44]", "cmd_data[45]", "cmd_data[46]", "cmd_data[47]", "cmd_data[48]", "cmd_data[49]", "cmd_data[50]", "cmd_data[51]", "cmd_data[52]", "cmd_data[53]", "cmd_data[54]", "cmd_data[55]", "cmd_data[56]", "cmd_data[57]", "cmd_data[58]", "cmd_data[59]", "cmd_data[60]", "cmd_data[61]", "cmd_data[62]", "cmd_data[63]"]
+reason = "bits 63 to 13 of a command are reserved and ignored, as the interface specification's command format states"
+
+# ----------------------------------------------------------------------------
+# Crossings between clk and ring_clk
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset_sync.u_stage1", "u_core_reset_sync.u_stage2"]
+modes  = ["func"]
+reason = "the core reset asserts asynchronously into its two-stage reset synchronizer, which releases it on clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+to     = ["u_ring_reset_sync.u_stage1", "u_ring_reset_sync.u_stage2"]
+modes  = ["func"]
+reason = "the ring reset asserts asynchronously into its two-stage reset synchronizer, which releases it on ring_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.request_toggle", "u_ring_node.ack_toggle", "u_ring_node.core_up", "u_ring_node.core_stopped", "u_ring_node.core_cleared", "u_ring_node.ring_up", "u_ring_node.ring_stopped", "u_ring_node.ring_cleared"]
+reason = "request and acknowledge toggles and each side's reset state are single register outputs into two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.request_index", "u_ring_node.request_write", "u_ring_node.request_data", "u_ring_node.core_read_hold"]
+to     = ["u_ring_node.command_index", "u_ring_node.command_write", "u_ring_node.command_data", "u_ring_node.core_read_capture"]
+reason = "request and response words are held stable while their toggle is in flight and captured only under the synchronized toggle"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_ring_node.request_data"]
+to     = ["scan_out"]
+modes  = ["func"]
+reason = "a scan chain ends on a ring register; scan_out is read only in shift mode, where the ring logic runs on clk"
