@@ -34,8 +34,14 @@ source $flow_dir/scan_stitch.tcl
 # ----------------------------------------------------------------------------
 
 # A port that met a logic gate directly failed the sign-off port check, so
-# every port gets a buffer of its own, which later repairs keep
+# every port gets a buffer of its own
 buffer_ports
+
+# Later repairs folded the act_valid buffer into its load, so the nets
+# between the data ports and their buffers are kept as they are
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+  set_dont_touch [get_nets -of_objects $port]
+}
 
 # ----------------------------------------------------------------------------
 # Repair and legalization
