@@ -9,8 +9,7 @@ The architecture was reviewed against the requirements before any RTL was
 written, by working concrete cases through it: budgets, pin and area counts,
 corners, clocking, power and the design's own hazards. Each finding below
 gives the failing case, its severity, the fix now in the design and the test
-or run that covers it. A covering entry reads "open" until that test or run
-exists and has been run.
+or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -65,14 +64,15 @@ exists and has been run.
      - serious
      - Macros unrotated, weight SRAMs in the north corners with the western
        one mirrored, pin edges facing a 22 um centre channel.
-     - Floorplan check in CI and the first placement picture: open
+     - ``make check-floorplan`` in CI (macro corners and orientation), run
+       r01 picture
    * - R6
      - Eight 28 x 35 um PE regions fill the 56 um width, leave no gap for the
        clock spine and push the north band to 59 to 73% utilization.
      - serious
      - PE regions of about 26 x 34 um with a 4 um channel between the
        columns, about 1,500 um2 outside the regions.
-     - First placement run: open
+     - Run r01: PE regions 49 to 50% full, spine channel kept
    * - R7
      - After a ring write leaves request and acknowledge at 1, a core reset
        alone clears the core side and the write is replayed on release. A
@@ -92,7 +92,7 @@ exists and has been run.
      - Every gated register group that holds state has the reset in its gate
        enable.
      - Bench run ``test=core_reset`` (reset in mid-block of a K = 512 tile),
-       four-state simulation after reset: open
+       ``make xcheck`` on the RTL and ``make xcheck-final`` on the netlists
    * - R9
      - A rejected K = 48 command leaves its beats to the next tile, K = 0
        resends old shadows and K = 544 wraps the banks.
@@ -108,14 +108,15 @@ exists and has been run.
      - Strip tree within 40 ps, top registers and SRAM pins within 40 ps of
        the strips' mean arrival at SS and FF against routed views, 20 ps
        margin.
-     - Clock tree reports and flat timing: open
+     - Run r03 clock reports (strip 26 ps, top sinks 4 to 19 ps from the
+       strips' mean), ``make flat-timing``
    * - R11
      - Each SRAM view carries 1.345 pJ a clock edge and 129 uW of leakage,
        about 2.3 mW ungated, three times the macro power first planned.
      - serious
      - SRAM clocks gated by their access enables in the wrappers, the IR
        budget planned for Liberty power plus the specification's estimate.
-     - Sign-off power and IR checks at both levels: open
+     - Sign-off power and IR checks, strip run r04
    * - m1
      - The drain writes win the output buffer port back to back and the last
        K step is the second half of its word, so the latency is 33 cycles,
@@ -141,33 +142,35 @@ exists and has been run.
      - minor
      - Test mode entered and left with both resets asserted and both clocks
        running.
-     - Scan shift simulation: open
+     - ``make scan-shift`` (enters and leaves test mode with both resets
+       asserted)
    * - m5
      - SRAM hold buffers add about 2,600 cells at the top, 29% over its
        9,000-cell estimate.
      - minor
      - Counted at the first placement and reported against the estimate.
-     - First placement cell count: open
+     - Run r01 and r03 cell counts (top 15,007 cells against 9,000)
    * - m6
      - About 3,900 flops per strip make two chains of about 1,950, over the
        planned 1,800.
      - minor
      - At most 2,000 flops a chain, counts set from the first synthesis.
-     - Scan chain report: open
+     - Scan chain report and ``make scan-shift``: strip 1,296, 1,296 and
+       1,295 flops, top 1,145 and 1,144
    * - m7
      - The logic budget of 1.07 ns per cycle left out the flop overhead.
      - minor
      - About 1.0 ns of logic per cycle.
-     - First placed timing at SS: open
+     - Run r01 placed timing at SS
    * - m8
      - An unrepeated 130 um M5 spine gives about 85 ps of far-end delay and a
        clock slew over 60 ps.
      - minor
      - Spine driven from its middle or repeated in the column channel.
-     - Clock tree report and clock slew at SS: open
+     - Run r03 clock tree, clock pin slew at SS under 60 ps
    * - m9
      - The top clock crosses a strip on M7 alone, about 170 um without a
        buffer.
      - minor
      - Top trunk in the north band with repeaters in the bands and channels.
-     - Top clock tree report and the clock-layer script: open
+     - Run r03 top clock tree and ``make check-clock-layers``
