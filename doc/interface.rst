@@ -346,8 +346,9 @@ The node passes every byte from ``ring_in`` to ``ring_out`` exactly 8
 - Every other packet leaves unchanged, as does a run of valid bytes shorter
   than six. Bytes after the sixth of a run leave unchanged.
 
-The response's read data is ``0x00`` unless the status is ``0x00``. The status
-codes are given in the following table.
+The response's read data is ``0x00`` unless the status is ``0x00``. When
+several codes apply, the first in the order ``0x02``, ``0x03``, ``0x01``,
+``0x04`` is given. The status codes are given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -447,7 +448,15 @@ the core reset is answered with status ``0x01``.
 A ring reset alone clears ``SCRATCH`` and leaves the core running.
 ``ring_out_valid`` falls as ``ring_rst_n`` falls. A packet that was in the node
 is dropped, and after the release the node forwards nothing until the first
-valid byte that follows an idle cycle.
+valid byte that follows an idle cycle. A packet whose first byte arrives in
+the first three ``ring_clk`` cycles after the release is either served or
+dropped whole, and a later one is served. A core write that was inside the
+node when the ring reset came may take effect although its response is
+dropped.
+
+A core register access that is in flight when ``rst_n`` falls is answered
+with status ``0x01`` or ``0x04``, and a write is never performed again after
+the reset.
 
 The handshake registers on both sides of the crossing are held in reset while
 either domain is in reset, and leave it only when both have been released, so
@@ -538,6 +547,12 @@ W[2d+1][2p+1] in lanes 0 to 3. The slice of a weight scale beat holds the
 scales of columns 2p and 2p + 1 for block 2s in lanes 0 and 1, and for block
 2s + 1 in lanes 2 and 3. The strip writes a data word from two beats and a
 scale beat as two words, each within two cycles of its last beat.
+
+The weight scale SRAM holds both banks on its single port. A load's write
+always takes the port. The scales of a tile's first block are copied into a
+register as they are written, and each later block's scales are read ahead
+into a holding register in a cycle without a write, at least 13 cycles
+before they are needed, so the array never waits.
 
 The array's timing rests on the following rules. If ``seq_start`` is high in
 cycle t, row 0 of ``act_in`` carries K step 0 in cycle t + 4 and row r in
