@@ -77,10 +77,10 @@ FINAL_NETLISTS := NETLIST_mxu_strip=$(BUILD)/mxu_strip/final/mxu_strip.v \
 .PHONY: signoff-strip signoff-tile scan-shift-final xcheck-final
 
 signoff-strip: mxu_strip-gds strip-views
-	$(SIGNOFF) run signoff/mxu_strip.toml -j $(JOBS) --out $(BUILD)/signoff/mxu_strip
+	$(SIGNOFF) run signoff/mxu_strip.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mxu_strip
 
 signoff-tile: mxu_tile-gds bumps-check
-	$(SIGNOFF) run signoff/mxu_tile.toml -j $(JOBS) --out $(BUILD)/signoff/mxu_tile
+	$(SIGNOFF) run signoff/mxu_tile.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mxu_tile
 
 scan-shift-final: mxu_strip-final mxu_tile-final
 	$(MAKE) --no-print-directory scan-shift $(FINAL_NETLISTS)

@@ -37,10 +37,19 @@ source $flow_dir/scan_stitch.tcl
 # every port gets a buffer of its own
 buffer_ports
 
-# Later repairs folded the act_valid buffer into its load, so the nets
-# between the data ports and their buffers are kept as they are
+# Later repairs folded the act_valid buffer into its load, so a net that
+# joins a port to its own buffer alone is kept as it is. Ports that got no
+# buffer, such as test_mode under case analysis, stay free for repair.
 foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
-  set_dont_touch [get_nets -of_objects $port]
+  set net   [get_nets -of_objects $port]
+  set cells [get_cells -of_objects [get_pins -of_objects $net]]
+  if {[llength $cells] != 1} {
+    continue
+  }
+  set master [get_property [get_lib_cells -of_objects $cells] name]
+  if {[string match BUF* $master]} {
+    set_dont_touch $net
+  }
 }
 
 # ----------------------------------------------------------------------------

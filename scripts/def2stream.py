@@ -110,7 +110,9 @@ for path in [os.path.abspath(block) for block in words("blocks")]:
             cell.name = f"{block_top.name}_{cell.name}"
 
     renamed = gds_path + f".{block_top.name}.tmp.gds"
-    block_layout.write(renamed)
+    block_options_out = pya.SaveLayoutOptions()
+    block_options_out.gds2_write_timestamps = False
+    block_layout.write(renamed, block_options_out)
     block_options = pya.LoadLayoutOptions()
     block_options.cell_conflict_resolution = pya.LoadLayoutOptions.OverwriteCell
     layout.read(renamed, block_options)
@@ -137,5 +139,8 @@ if len(top_cells) != 1:
 
 save = pya.SaveLayoutOptions()
 save.format = "GDS2"
+
+# No time stamps, so that the same layout always gives the same file
+save.gds2_write_timestamps = False
 layout.write(gds_path, save)
 print(f"def2stream: wrote {gds_path}")
