@@ -290,10 +290,12 @@ all levels.
 ===========
 
 The floorplan is derived in the floorplan document. In short, a strip is a
-tall rectangle of about 56 x 168 um (aspect 1:3) at 48% starting utilization,
+tall rectangle of 53.46 x 143.64 um (aspect 1:2.69) at 48% starting
+utilization, sized from the first synthesis,
 with the two weight SRAMs in its north corners facing a centre channel, eight
 PE regions below them and a 4 um channel between the PE columns for the clock
-spine. The top places the four strips in a row with plain 8 um channels, under
+spine. The top die is 277.02 x 207.09 um. It places the four strips in a row with
+plain channels of about 8.1 um, under
 a west band for the activation memories and control, a north band for the
 weight distribution and a south band for the drain collection, output buffer
 and result stream. A 40 x 40 um keep-out in the south-east corner, for the
@@ -314,4 +316,8 @@ Liberty power plus the specification's estimate of 1.5 mW for each 256x64,
 
 The planned size is about 26,000 cells for each strip and 9,000 for the top,
 about 113,000 in all. ROWS may be 3 or 4 and sets the size, at 8 MACs a row
-a cycle.
+a cycle. The first synthesis gave 16,665 cells a strip and 7,168 at the top,
+below the estimates because a PE came out at about 1,900 cells, so ROWS stays
+at 4, the value nearest the planned size. Scan, clock trees, port and hold
+buffers bring the routed strip to about 25,000 cells and the routed top to
+about 15,000.

@@ -69,3 +69,23 @@ the specification's derates and uncertainty. Area is the die.
      - 0
      - 0
      - 57,368
+   * - r04
+     - ``77fe210``
+     - strip
+     - sign-off PASS
+     - +55.0 ps
+     - 0
+     - +10.9 ps
+     - 0
+     - 0
+     - 7,679
+   * - r05
+     - ``1187e16``
+     - top
+     - sign-off FAIL (3 checks)
+     - +113.7 ps
+     - 0
+     - +10.7 ps
+     - 0
+     - 0
+     - 57,368
