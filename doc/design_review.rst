@@ -116,7 +116,8 @@ or run that covers it.
      - serious
      - SRAM clocks gated by their access enables in the wrappers, the IR
        budget planned for Liberty power plus the specification's estimate.
-     - Sign-off power and IR checks, strip run r04
+     - Sign-off power and IR checks at both levels, run r06 (0.26% strip,
+       0.92% top)
    * - m1
      - The drain writes win the output buffer port back to back and the last
        K step is the second half of its word, so the latency is 33 cycles,

@@ -89,3 +89,23 @@ the specification's derates and uncertainty. Area is the die.
      - 0
      - 0
      - 57,368
+   * - r06
+     - ``1f7364f``
+     - strip
+     - sign-off PASS
+     - +83.3 ps
+     - 0
+     - +10.8 ps
+     - 0
+     - 0
+     - 7,679
+   * - r06
+     - ``1f7364f``
+     - top
+     - sign-off PASS
+     - +96.7 ps
+     - 0
+     - +10.5 ps
+     - 0
+     - 0
+     - 57,368
