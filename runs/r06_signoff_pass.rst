@@ -104,9 +104,20 @@ that sign-off adds. The DRC deck ran on 36 of the strip's 90 windows and
 118 of the tile's 588, as the command does for dies of these sizes, and the
 kit has no LVS deck: sign-off traced the GDS's metal and vias to the cells'
 pins. The top's IR drop is measured from the assumed bump array, not from a
-package model. ``make signoff`` was run in the working build folder, where
-each stage reran because its inputs had changed; it was not run from an
-empty build folder at this commit.
+package model.
+
+``make signoff`` was then run again from an empty build folder at commit
+``09c4c95``, whose RTL, constraints and flow are those of ``1f7364f``. Both
+levels rebuilt and passed, now with the ``record`` check comparing every
+main figure with ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF PASS mxu_strip: 28 passed; not applicable: frozen, antenna,
+   rebuilt, levels, goals, faults
+   SIGNOFF PASS mxu_tile: 30 passed; not applicable: frozen, antenna,
+   rebuilt, faults
+   checks: 9 passed, 0 failed
 
 .. image:: r06_strip_final.png
 .. image:: r06_tile_final.png

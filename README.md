@@ -40,7 +40,10 @@ machine's `signoff` command with the specification's limits in
 
 Both levels are signed off: the last `make signoff` run (run r06, commit
 `1f7364f`) gave SIGNOFF PASS for `mxu_strip` and `mxu_tile`, and every check
-of the project's own passed. CI (`make test`) passed on a clean clone of the
+of the project's own passed. A second `make signoff` from an empty build
+folder at commit `09c4c95`, whose RTL, constraints and flow are those of
+`1f7364f`, rebuilt both levels and passed again, 9 checks of 9, with every
+sign-off figure within the recorded 2%. CI (`make test`) passed on a clean clone of the
 same commit, with 11 checks in about 14 minutes. The RTL is frozen at commit
 `be9c9ad`; a later RTL change needs a reason from a report, a review or a
 failing test, named in its commit. At the freeze the strip's die is
@@ -50,9 +53,13 @@ utilization, and the top's die is 277.02 x 207.09 um (57,368 um2, core
 
 What is not closed, or rests on an assumption:
 
-- `make signoff` was run in the working build folder, where each stage reran
-  as its inputs changed, and not from an empty build folder at this commit.
-  CI's flow through placement does start from an empty folder.
+- On the machine that ran r06, an early version of the GDS script overwrote
+  the kit's SLVT cell GDS (`asap7sc7p5t_28_SL_220121a.gds`). It was rebuilt
+  from the LVT GDS, whose cells differ from the SLVT ones only in the Vt
+  implant layer (98 for LVT, 97 for SLVT), and the 47 SLVT cells left intact
+  matched the rebuilt ones shape for shape. DRC and LVS of run r06 read that
+  rebuilt file, so they should be repeated on a machine with the kit as
+  installed. The script now refuses to write into the kit's folders.
 - SRAM timing and power are estimates, because every macro view is
   typical-only; the specification's macro power is added on top.
 - The top's IR drop is measured from an assumed bump array (43.2 um a rail,
