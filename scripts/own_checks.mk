@@ -114,8 +114,13 @@ check-vt-util:
 IR_STRIP_OUT ?= $(SIGNOFF_OUT)/mxu_strip
 IR_TOP_OUT   ?= $(SIGNOFF_OUT)/mxu_tile
 
+IR_BLOCK_LEF ?= $(BUILD)/mxu_strip/final/mxu_strip.lef
+IR_CASES     := tests/cases/ir_summary
+IR_CASE_ARGS  = --top-def $(1)/mxu_tile/mxu_tile.def --block-lef $(1)/mxu_strip/mxu_strip.lef
+
 ir-summary:
-	$(PYTHON) scripts/ir_summary.py --strip $(IR_STRIP_OUT) --top $(IR_TOP_OUT)
+	$(PYTHON) scripts/ir_summary.py --strip $(IR_STRIP_OUT) --top $(IR_TOP_OUT) \
+	  --top-def $(FINAL_DEF_mxu_tile) --block-lef $(IR_BLOCK_LEF)
 
 # ----------------------------------------------------------------------------
 # Each check on its deliberate fault
@@ -146,9 +151,8 @@ own-checks-faults:
 	@$(call expect_failure,$(call vt_util,mxu_tile,$(OWN_FAULT_DIR)/mxu_tile_floorplan.def,$(OWN_FAULT_DIR)/vt_util) \
 	  >> $(OWN_FAULT_DIR)/vt_util.log 2>&1,SLVT share with channel and keep-out)
 	@grep -E 'FAIL|keep-out  ' $(OWN_FAULT_DIR)/vt_util.log
-	$(PYTHON) tests/faults/ir_over_budget.py tests/cases/ir_summary $(OWN_FAULT_DIR)/ir
-	@$(call expect_failure,$(PYTHON) scripts/ir_summary.py --strip $(OWN_FAULT_DIR)/ir/over_budget/mxu_strip \
-	  --top $(OWN_FAULT_DIR)/ir/over_budget/mxu_tile,IR drop over budget)
-	@$(call expect_failure,$(PYTHON) scripts/ir_summary.py --strip $(OWN_FAULT_DIR)/ir/missing_file/mxu_strip \
-	  --top $(OWN_FAULT_DIR)/ir/missing_file/mxu_tile,IR current file missing)
-	$(PYTHON) scripts/ir_summary.py --strip tests/cases/ir_summary/mxu_strip --top tests/cases/ir_summary/mxu_tile
+	$(PYTHON) tests/faults/ir_over_budget.py $(IR_CASES) $(OWN_FAULT_DIR)/ir
+	@$(foreach fault,over_budget missing_file no_block_current top_without_blocks,\
+	  $(call expect_failure,$(PYTHON) scripts/ir_summary.py --strip $(OWN_FAULT_DIR)/ir/$(fault)/mxu_strip \
+	  --top $(OWN_FAULT_DIR)/ir/$(fault)/mxu_tile $(call IR_CASE_ARGS,$(OWN_FAULT_DIR)/ir/$(fault)),IR $(fault));)
+	$(PYTHON) scripts/ir_summary.py --strip $(IR_CASES)/mxu_strip --top $(IR_CASES)/mxu_tile $(call IR_CASE_ARGS,$(IR_CASES))

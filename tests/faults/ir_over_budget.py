@@ -4,9 +4,11 @@
 # ============================================================================
 
 # Bad inputs on purpose, never design data. From the hand-made reports in
-# tests/cases/ir_summary it writes two copies that the IR summary must fail:
-# over_budget, whose top VDD drop is 2.45%, and missing_file, which lacks
-# the top's VSS current file.
+# tests/cases/ir_summary it writes four copies that the IR summary must fail:
+# over_budget, whose top VDD drop is 2.45%, missing_file, which lacks the
+# top's VSS current file, no_block_current, whose top run feeds nothing into
+# the strips' M6 pins, and top_without_blocks, whose top power leaves out
+# the strips' own power.
 
 import json
 import shutil
@@ -35,4 +37,20 @@ shutil.rmtree(missing, ignore_errors=True)
 shutil.copytree(cases, missing)
 (missing / "mxu_tile" / "ir" / "VSS.current.csv").unlink()
 
-print(f"ir_over_budget: wrote {over} and {missing}")
+unfed = out / "no_block_current"
+shutil.rmtree(unfed, ignore_errors=True)
+shutil.copytree(cases, unfed)
+for net in ("VDD", "VSS"):
+    current_path = unfed / "mxu_tile" / "ir" / f"{net}.current.csv"
+    lines = current_path.read_text().splitlines(keepends=True)
+    current_path.write_text("".join(line for line in lines if not line.startswith("M6,")))
+
+alone = out / "top_without_blocks"
+shutil.rmtree(alone, ignore_errors=True)
+shutil.copytree(cases, alone)
+report_path = alone / "mxu_tile" / "report.json"
+report = json.loads(report_path.read_text())
+report["figures"]["power_mw"] = 67.9
+report_path.write_text(json.dumps(report, indent=1))
+
+print(f"ir_over_budget: wrote {over}, {missing}, {unfed} and {alone}")
