@@ -70,6 +70,7 @@
       "+test=arith",
       "+test=flow",
       "+test=core_reset",
+      "+test=short_reset",
       "+test=ring_reset",
       "+test=ring_map",
       "+test=errors"

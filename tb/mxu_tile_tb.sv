@@ -513,6 +513,11 @@ module mxu_tile_tb;
   int         optional_outcome   = 0;
   logic [7:0] captured_read_data = '0;
 
+  // Runs on ring_out as the next node samples them
+  int         out_run_length     = 0;
+  int         out_run_count      = 0;
+  int         out_last_run       = 0;
+
   logic [7:0] response_address [MAX_RESPONSES];
   logic       response_write   [MAX_RESPONSES];
   logic [7:0] response_data    [MAX_RESPONSES];
@@ -661,6 +666,13 @@ module mxu_tile_tb;
 
   always @(posedge ring_clk) begin
     ring_cycle++;
+    if (ring_out_valid === 1'b1) begin
+      out_run_length++;
+    end else if (out_run_length > 0) begin
+      out_last_run   = out_run_length;
+      out_run_length = 0;
+      out_run_count++;
+    end
     if (!ring_rst_n) begin
       if (ring_cycle > 2 && ring_out_valid !== 1'b0)
         report_error("ring_out_valid is high while ring_rst_n is low");
@@ -1179,7 +1191,11 @@ module mxu_tile_tb;
     logic [7:0] read_data;
     logic [7:0] status;
     logic [7:0] tiles_read;
+    logic [7:0] header;
+    string      outcome;
     int         done_before;
+    int         runs_before;
+    int         start;
 
     load_case("workload");
     reset_both();
@@ -1267,6 +1283,232 @@ module mxu_tile_tb;
     ring_expect(1'b0, REG_TILES_DONE, 8'h00, 8'(tile_count), ST_DONE);
     ring_expect(1'b0, REG_STATUS,     8'h00, 8'h00, ST_DONE);
     stop_streams();
+
+    // Reset once two response bytes have left, the input valid throughout
+    ring_idle(2);
+    runs_before = out_run_count;
+    ring_drive(1'b1, 8'h80);
+    start = ring_cycle;
+    ring_drive(1'b1, 8'h00);
+    ring_drive(1'b1, 8'h00);
+    ring_drive(1'b1, REG_ID);
+    ring_drive(1'b1, 8'h00);
+    ring_drive(1'b1, 8'h00);
+    while (ring_cycle < start + 9)
+      ring_drive(1'b1, 8'(32'hD0 + ring_cycle - start));
+    ring_reset_assert();
+    for (int i = 0; i < 5; i++)
+      ring_drive(1'b1, 8'(8'hE8 + i));
+    ring_rst_n = 1'b1;
+    ring_send(8'h81, 8'h00, 8'h00, REG_SCRATCH, 8'hEE, 8'h00);
+    ring_idle(14);
+    if (out_run_count != runs_before + 1 || out_last_run != 2)
+      report_error($sformatf("%0d ring_out runs, the last of %0d bytes, expected one of 2",
+                             out_run_count - runs_before, out_last_run));
+    ring_expect(1'b0, REG_SCRATCH, 8'h00, 8'h00, ST_DONE);
+
+    // Packet in the first cycles after the release that holds a write one byte on
+    for (int offset = 0; offset < 3; offset++) begin
+      header = offset == 1 ? 8'hC1 : 8'h80;
+      ring_reset_assert();
+      ring_idle(5);
+      ring_rst_n = 1'b1;
+      ring_idle(offset);
+      optional_outcome = 0;
+      ring_drive(1'b1, header);
+      ring_drive(1'b1, 8'h81);
+      ring_drive(1'b1, 8'h00);
+      ring_drive(1'b1, 8'h00);
+      ring_drive(1'b1, REG_SCRATCH);
+      ring_drive(1'b1, 8'hB7);
+      ring_drive(1'b1, 8'h00);
+      ring_idle(14);
+      outcome = optional_outcome == 1 ? "forwarded" : "dropped";
+      $display("INFO  run %02h 81 00 00 02 b7 00 in ring cycle %0d after the release %s", header,
+               offset + 1, outcome);
+      ring_expect(1'b0, REG_SCRATCH, 8'h00, 8'h00, ST_DONE);
+    end
+
+    // Two-byte run, one idle cycle and a read, first after a release
+    ring_reset_assert();
+    ring_idle(5);
+    ring_rst_n = 1'b1;
+    ring_drive(1'b1, 8'h80);
+    ring_drive(1'b1, 8'h00);
+    ring_idle(1);
+    ring_expect(1'b0, REG_REVISION, 8'h00, 8'h01, ST_DONE);
+    ring_drive(1'b1, 8'h81);
+    ring_drive(1'b1, 8'h00);
+    ring_idle(1);
+    ring_expect(1'b0, REG_ID, 8'h00, 8'h4D, ST_DONE);
+  endtask
+
+  // ==========================================================================
+  // Test: short core resets
+  // ==========================================================================
+
+  // CORE_SCRATCH holds armed_value, written by the last of an odd number of
+  // core accesses since the previous core reset. The crossing's request and
+  // acknowledge then rest at 1, and a replay would restore armed_value.
+  localparam int PULSE_SETTLE = 5;
+
+  logic [7:0] armed_value  = 8'h00;
+  int         pulse_count  = 0;
+  int         replay_count = 0;
+
+  task automatic ring_wait_responses(input int target);
+    int waited;
+    waited = 0;
+    while (response_count < target && waited < 14) begin
+      ring_tick();
+      waited++;
+    end
+  endtask
+
+  // Core reset of hold cycles, started phase ring periods after a ring edge
+  task automatic short_core_reset(input real hold, input real phase, input bit streaming);
+    logic [7:0] value;
+    logic [7:0] scratch;
+    logic [7:0] status;
+    logic [7:0] status_read;
+    logic [7:0] status_write;
+    int         mark;
+    int         first;
+    int         accesses;
+    int         tries;
+    bit         last_write;
+    bit         unchecked;
+    string      outcome;
+
+    value = 8'(8'h81 + 8'(pulse_count * 6));
+    pulse_count++;
+
+    @(posedge ring_clk);
+    #(phase * RING_PERIOD_NS);
+    core_reset_assert();
+    #(hold * period_ns - 0.01);
+    if (streaming) begin
+      if (res_index >= res_limit)
+        report_error("the tiles ended before a core reset meant to hit them");
+      first             = res_index / BEATS_PER_TILE;
+      stream_start[CMD] = first;
+      stream_start[ACT] = act_first[first];
+      stream_start[WGT] = wgt_first[first];
+      res_start         = first * BEATS_PER_TILE;
+      restart_tile      = first;
+      restart_request++;
+    end
+    core_reset_release();
+    ring_tick();
+    ring_idle(PULSE_SETTLE);
+    res_quiet_from = -1;
+
+    // Check read, a core read and the write that arms the next pulse
+    mark = response_count;
+    ring_send(8'h80, 8'h00, 8'h00, REG_CORE_SCRATCH, 8'h00, 8'h00);
+    ring_idle(1);
+    ring_send(8'h80, 8'h00, 8'h00, REG_STATUS, 8'h00, 8'h00);
+    ring_idle(1);
+    ring_send(8'h81, 8'h00, 8'h00, REG_CORE_SCRATCH, value, 8'h00);
+    ring_wait_responses(mark + 3);
+    if (response_count != mark + 3) begin
+      report_error($sformatf("%0d responses to the three accesses after a core reset",
+                             response_count - mark));
+      return;
+    end
+    scratch      = response_data[mark % MAX_RESPONSES];
+    status       = response_status[mark % MAX_RESPONSES];
+    status_read  = response_status[(mark + 1) % MAX_RESPONSES];
+    status_write = response_status[(mark + 2) % MAX_RESPONSES];
+    if (status_read === ST_DONE && (response_data[(mark + 1) % MAX_RESPONSES] & 8'hFD) !== 8'h00)
+      report_error($sformatf("STATUS %02h after a core reset",
+                             response_data[(mark + 1) % MAX_RESPONSES]));
+    if (status_read !== ST_DONE && status_read !== ST_CORE_RESET)
+      report_error($sformatf("STATUS read after a core reset answered %02h", status_read));
+    if (status_write !== ST_DONE && status_write !== ST_CORE_RESET)
+      report_error($sformatf("CORE_SCRATCH write after a core reset answered %02h", status_write));
+
+    // A check read refused in reset is retried. A write served before the
+    // retry would hide a replay, so that pulse fails as unchecked.
+    accesses   = int'(status_read === ST_DONE) + int'(status_write === ST_DONE);
+    last_write = status_write === ST_DONE;
+    unchecked  = 1'b0;
+    if (status === ST_CORE_RESET) begin
+      last_write = 1'b0;
+      tries      = 0;
+      while (status === ST_CORE_RESET && tries < 8) begin
+        ring_idle(2);
+        ring_access(1'b0, REG_CORE_SCRATCH, 8'h00, 1'b1, scratch, status);
+        tries++;
+      end
+      if (status === ST_DONE && status_write === ST_DONE) begin
+        unchecked = 1'b1;
+        report_error("core registers came up during the check, so the replay check did not run");
+        if (scratch !== value)
+          report_error($sformatf("CORE_SCRATCH %02h, expected the write of %02h", scratch, value));
+      end
+    end
+    if (status !== ST_DONE) begin
+      report_error($sformatf("CORE_SCRATCH read after a core reset answered %02h", status));
+      return;
+    end
+    accesses++;
+
+    if (unchecked)
+      outcome = ", not checked";
+    else if (scratch === armed_value)
+      outcome = ", the last write replayed";
+    else
+      outcome = "";
+    $display("INFO  core reset of %0.1f cycles at ring phase %0.3f, then CORE_SCRATCH %02h%s", hold,
+             phase, scratch, outcome);
+    if (!unchecked && scratch !== 8'h00) begin
+      replay_count++;
+      report_error($sformatf("CORE_SCRATCH %02h after a core reset of %0.1f cycles, expected 00",
+                             scratch, hold));
+    end
+
+    // Odd count again, the last access a write
+    if (!last_write || accesses % 2 == 0) begin
+      ring_expect(1'b1, REG_CORE_SCRATCH, value, value, ST_DONE);
+      accesses++;
+      if (accesses % 2 == 0)
+        ring_expect(1'b1, REG_CORE_SCRATCH, value, value, ST_DONE);
+    end
+    armed_value = value;
+  endtask
+
+  task automatic test_short_reset();
+    real short_holds [3];
+
+    load_case("k32");
+    if (tile_count == 0)
+      return;
+    reset_both();
+    ring_idle(2);
+    armed_value = 8'h7E;
+    ring_expect(1'b1, REG_CORE_SCRATCH, armed_value, armed_value, ST_DONE);
+
+    // Minimum resets at eight ring phases while tiles stream. Ten tiles
+    // end soon after the last reset and keep the run short.
+    set_gaps(0, 0);
+    ready_percent = 100;
+    start_tiles(0, tile_count < 10 ? tile_count : 10);
+    for (int p = 0; p < 8; p++)
+      short_core_reset(4.0, (p + 0.25) / 8.0, 1'b1);
+    wait_results(res_limit, 3000);
+    wait_cycles(20);
+    if (res_index != res_limit)
+      report_error($sformatf("%0d result beats, expected %0d", res_index, res_limit));
+    stop_streams();
+
+    // Resets below the minimum
+    short_holds = '{2.0, 1.0, 0.4};
+    foreach (short_holds[h])
+      short_core_reset(short_holds[h], (2 * h + 1) / 6.0, 1'b0);
+
+    $display("INFO  %0d short core resets, %0d with CORE_SCRATCH not at its reset value",
+             pulse_count, replay_count);
   endtask
 
   // ==========================================================================
@@ -1276,6 +1518,7 @@ module mxu_tile_tb;
   task automatic test_ring_map();
     logic [7:0] read_data;
     logic [7:0] tiles_read;
+    logic [7:0] value;
     int         mark;
     int         done_before;
     logic [7:0] unmapped [7];
@@ -1380,6 +1623,41 @@ module mxu_tile_tb;
              || response_data[(mark + 1) % MAX_RESPONSES] !== 8'h3C
              || response_status[(mark + 1) % MAX_RESPONSES] !== ST_DONE)
       report_error("wrong responses to two requests one idle cycle apart");
+
+    // Core read, a request for a node further on and a ring write, one idle
+    // cycle apart, with the ring phase against clk moving on each time
+    for (int i = 0; i < 8; i++) begin
+      value = 8'(8'h21 + 8'(i * 23));
+      ring_expect(1'b1, REG_CORE_SCRATCH, value, value, ST_DONE);
+      mark = response_count;
+      ring_send(8'h80, 8'h00, 8'h00, REG_CORE_SCRATCH, 8'h00, 8'h00);
+      ring_idle(1);
+      if (i % 2 == 0)
+        ring_send(8'h80, 8'h01, 8'h00, REG_CORE_SCRATCH, 8'h00, 8'h00);
+      else
+        ring_send(8'h81, 8'h00, 8'h01, REG_CORE_SCRATCH, ~value, 8'h00);
+      ring_idle(1);
+      ring_send(8'h81, 8'h00, 8'h00, REG_SCRATCH, ~value, 8'h00);
+      ring_idle(14 + i % 3);
+      if (response_count != mark + 2)
+        report_error($sformatf("%0d responses to a core read and a ring write, expected 2",
+                               response_count - mark));
+      else if (response_address[mark % MAX_RESPONSES] !== REG_CORE_SCRATCH
+               || response_write[mark % MAX_RESPONSES] !== 1'b0
+               || response_data[mark % MAX_RESPONSES] !== value
+               || response_status[mark % MAX_RESPONSES] !== ST_DONE
+               || response_address[(mark + 1) % MAX_RESPONSES] !== REG_SCRATCH
+               || response_write[(mark + 1) % MAX_RESPONSES] !== 1'b1
+               || response_data[(mark + 1) % MAX_RESPONSES] !== ~value
+               || response_status[(mark + 1) % MAX_RESPONSES] !== ST_DONE)
+        report_error($sformatf("core read %02h %02h, ring write %02h %02h, expected %02h 00 %02h 00",
+                               response_data[mark % MAX_RESPONSES],
+                               response_status[mark % MAX_RESPONSES],
+                               response_data[(mark + 1) % MAX_RESPONSES],
+                               response_status[(mark + 1) % MAX_RESPONSES], value, ~value));
+    end
+    ring_expect(1'b0, REG_SCRATCH,      8'h00, ~value, ST_DONE);
+    ring_expect(1'b0, REG_CORE_SCRATCH, 8'h00, value,  ST_DONE);
 
     // STATUS busy and TILES_DONE while tiles run
     load_case("k32");
@@ -1593,6 +1871,8 @@ module mxu_tile_tb;
       test_core_reset();
     else if (test_name == "ring_reset")
       test_ring_reset();
+    else if (test_name == "short_reset")
+      test_short_reset();
     else if (test_name == "ring_map")
       test_ring_map();
     else if (test_name == "errors")

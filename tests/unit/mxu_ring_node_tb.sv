@@ -652,43 +652,67 @@ module tb;
     drain();
   endtask
 
-  // Core reset alone while ring traffic runs
-  task automatic test_core_reset;
-    // Replay case: request and acknowledge both high, then a short reset
-    write_register(8'h13, 8'h5A);
+  // A core write that leaves the request and acknowledge toggles at 1
+  task automatic arm_toggles(input logic [7:0] data);
+    write_register(8'h13, data);
     drain();
+    if (dut.request_toggle !== 1'b1) begin
+      write_register(8'h13, data);
+      drain();
+    end
+    if (dut.request_toggle !== 1'b1 || dut.ack_seen !== 1'b1 || dut.ack_toggle !== 1'b1)
+      fail("crossing toggles not at 1 after a core write");
+  endtask
+
+  // Core reset of hold cycles, offset cycles into the next access
+  task automatic core_reset_in_access(input int offset, input int hold);
+    tile_pulses(2);
+    arm_toggles(8'(offset + 8'h80));
     core_mode = CORE_EDGE;
-    reset_delay = 0;
-    reset_hold = 4;
+    reset_delay = offset;
+    reset_hold = hold;
     core_reset_later();
-    idle(30);
+    if (offset % 2 == 0)
+      write_register(8'h13, 8'h11);
+    else
+      read_register(8'h13);
+    read_register(8'h12);
+    idle(24);
     core_mode = CORE_UP;
     read_register(8'h13);
     read_register(8'h12);
-    write_register(8'h13, 8'h66);
-    read_register(8'h13);
     drain();
+  endtask
 
-    // Short reset at every offset against an access in flight
-    for (int offset = 0; offset < 48; offset++) begin
-      write_register(8'h13, 8'(offset + 8'h80));
-      tile_pulses(2);
-      drain();
+  // Core reset alone while ring traffic runs
+  task automatic test_core_reset;
+    int holds [0:2];
+
+    // Replay case: request and acknowledge both high, then a short reset
+    holds = '{4, 2, 1};
+    foreach (holds[h]) begin
+      arm_toggles(8'h5A);
       core_mode = CORE_EDGE;
-      reset_delay = offset;
-      reset_hold = 4 + offset % 3;
+      reset_delay = 0;
+      reset_hold = holds[h];
       core_reset_later();
-      if (offset % 2 == 0)
-        write_register(8'h13, 8'h11);
-      else
-        read_register(8'h13);
-      read_register(8'h12);
-      idle(24);
+      idle(30);
       core_mode = CORE_UP;
       read_register(8'h13);
       read_register(8'h12);
+      write_register(8'h13, 8'h66);
+      read_register(8'h13);
       drain();
     end
+
+    // Short reset at every offset against an access in flight
+    for (int offset = 0; offset < 48; offset++)
+      core_reset_in_access(offset, 4 + offset % 3);
+
+    // Holds of one and two cycles, below the minimum
+    for (int hold = 1; hold <= 2; hold++)
+      for (int offset = 0; offset < 48; offset++)
+        core_reset_in_access(offset, hold);
 
     // Long reset, with 0x01 from core registers and the ring still forwarding
     write_register(8'h13, 8'h99);
@@ -802,6 +826,53 @@ module tb;
     idle(1);
     drain();
 
+    // Reset once two response bytes have left, the input valid throughout,
+    // and a write complete after the release with no idle cycle before it
+    send_packet(8'h80, 16'h0000, 8'h00, 8'h00);
+    for (int i = 0; i < 4; i++)
+      tick(1'b1, 8'(8'hD0 + i));
+    ring_reset_assert();
+    for (int i = 0; i < 4; i++)
+      tick(1'b1, 8'(8'hE0 + i));
+    ring_reset_release(1'b1, 8'h81);
+    tick(1'b1, 8'h00);
+    tick(1'b1, 8'h00);
+    tick(1'b1, 8'h02);
+    tick(1'b1, 8'hEE);
+    tick(1'b1, 8'h00);
+    idle(1);
+    read_register(8'h02);
+    drain();
+
+    // Packet in the first cycle after the release, with a write one byte on
+    for (int variant = 0; variant < 2; variant++) begin
+      ring_reset_assert();
+      idle(4);
+      ring_reset_release(1'b1, variant == 0 ? 8'h80 : 8'hC1);
+      tick(1'b1, 8'h81);
+      tick(1'b1, 8'h00);
+      tick(1'b1, 8'h00);
+      tick(1'b1, 8'h02);
+      tick(1'b1, 8'hB7);
+      tick(1'b1, 8'h00);
+      idle(1);
+      read_register(8'h02);
+      drain();
+    end
+
+    // Two-byte run, one idle cycle and a read, first after a release
+    ring_reset_assert();
+    idle(4);
+    ring_reset_release(1'b1, 8'h80);
+    tick(1'b1, 8'h00);
+    idle(1);
+    read_register(8'h01);
+    tick(1'b1, 8'h81);
+    tick(1'b1, 8'h00);
+    idle(1);
+    read_register(8'h00);
+    drain();
+
     // Ring reset against a core write in flight, at every offset
     for (int offset = 0; offset < 12; offset++) begin
       write_register(8'h13, 8'h42);
@@ -823,6 +894,26 @@ module tb;
       read_register(8'h02);
       drain();
     end
+  endtask
+
+  // Core read, a request for a node further on and a ring write, one idle
+  // cycle apart
+  task automatic test_response_through;
+    for (int i = 0; i < 6; i++) begin
+      write_register(8'h13, 8'(8'h21 + i * 23));
+      send_packet(8'h80, 16'h0000, 8'h13, 8'($urandom));
+      idle(1);
+      if (i % 2 == 0)
+        send_packet(8'h80, 16'h0001, 8'h13, 8'($urandom));
+      else
+        send_packet(8'h81, 16'h0100, 8'h13, 8'($urandom));
+      idle(1);
+      send_packet(8'h81, 16'h0000, 8'h02, 8'(8'hB4 + i * 7));
+      idle(1 + i % 3);
+    end
+    read_register(8'h02);
+    read_register(8'h13);
+    drain();
   endtask
 
   // Both resets, overlapping in either order
@@ -888,6 +979,8 @@ module tb;
   // --------------------------------------------------------------------------
 
   initial begin
+    real periods [0:3];
+
     idle(10);
     fork
       begin
@@ -913,7 +1006,12 @@ module tb;
     set_core_period(2.9);
     test_back_to_back();
     random_traffic(100);
-    set_core_period(1.3);
+
+    periods = '{1.17, 1.21, 1.25, 1.3};
+    foreach (periods[i]) begin
+      set_core_period(periods[i]);
+      test_response_through();
+    end
 
     test_core_reset();
     set_core_period(1.19);
