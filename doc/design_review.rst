@@ -175,3 +175,67 @@ or run that covers it.
      - minor
      - Top trunk in the north band with repeaters in the bands and channels.
      - Run r03 top clock tree and ``make check-clock-layers``
+
+2 Findings of the second review
+===============================
+
+A second review read the architecture and the requirements again for the
+ring, its resets and the hierarchy's IR budget. Each case below held for the
+plan as written. The design already carried a fix for every one of them, and
+the test or check named in the last column was added to show it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R12
+     - With request and acknowledge at 1 after an odd number of ring
+       accesses, a core reset of four cycles clears the core's handshake and
+       releases it before the ring has seen the reset, so the core takes the
+       old request again and may repeat a write.
+     - serious
+     - Each side's up flag is cleared by its own reset and set again only
+       after both sides have cleared their toggles, so a reset of any length
+       is held until the other side has seen it (specification, section 5.2).
+     - Bench run ``test=short_reset`` (resets of 4, 2, 1 and 0.4 cycles at
+       several ring phases), unit bench of the ring node (replay counter,
+       holds of 1, 2 and 4 to 6 cycles at 48 offsets)
+   * - R13
+     - The top's IR analysis sees each strip as an abstract with no power,
+       so the top's share would leave out most of the tile's current while
+       both levels pass.
+     - serious
+     - The top's analysis loads each strip instance with the strip's own
+       signed-off power, SRAM estimates included, at its M6 pins
+       (specification, section 8).
+     - ``make ir-summary``: each strip's current at its M6 pins against its
+       power, top power against its own plus four strips'
+   * - R14
+     - The ring has no packet framing, so after a ring reset in mid-packet,
+       or a packet sent as the reset synchronizer releases, a payload byte
+       can be taken as a header and decoded as a write.
+     - serious
+     - A packet is six bytes of unbroken valid with an idle cycle between
+       packets. After a reset the input opens only behind an idle cycle, and
+       a shorter run is served by no node (interface specification,
+       sections 8.1 and 9).
+     - Bench run ``test=ring_reset`` (reset after two bytes out with the
+       input valid throughout, write patterns one byte on in the first three
+       cycles after release, a two-byte run before a read), unit bench
+   * - R15
+     - A core read takes several ring cycles across the crossing, and a
+       packet for a later node that follows it cannot be stalled, so the
+       response and the through traffic collide on the one output.
+     - serious
+     - The response leaves in the cycles of its own request, and a core
+       access that misses them is answered with status 0x04, so any number
+       of packets may be in flight one idle cycle apart (interface
+       specification, section 8.1).
+     - Bench run ``test=ring_map`` (core read, request for a later node and
+       ring write one idle cycle apart at eight ring phases), unit bench at
+       core periods of 1.17 to 1.3 ns

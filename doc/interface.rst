@@ -346,6 +346,13 @@ The node passes every byte from ``ring_in`` to ``ring_out`` exactly 8
 - Every other packet leaves unchanged, as does a run of valid bytes shorter
   than six. Bytes after the sixth of a run leave unchanged.
 
+A response leaves in the cycles of its own request, so a node never has two
+bytes to send in one cycle and needs no buffer. A master may therefore send
+packets with a single idle cycle between them, whatever their destinations,
+and any number of packets may be on the ring at once. A run shorter than six
+bytes, such as a packet cut short by a reset upstream, is served by no node,
+and the idle cycle that ends it keeps it apart from the next packet.
+
 The response's read data is ``0x00`` unless the status is ``0x00``. When
 several codes apply, the first in the order ``0x02``, ``0x03``, ``0x01``,
 ``0x04`` is given. The status codes are given in the following table.
@@ -458,9 +465,10 @@ A core register access that is in flight when ``rst_n`` falls is answered
 with status ``0x01`` or ``0x04``, and a write is never performed again after
 the reset.
 
-The handshake registers on both sides of the crossing are held in reset while
-either domain is in reset, and leave it only when both have been released, so
-that a request is neither replayed nor lost.
+A reset of either domain, however short, is held on its own side of the
+crossing until the other side has seen it and cleared its handshake registers.
+Both sides then leave idle together, so that a request is neither replayed nor
+lost.
 
 10 Test mode
 ============

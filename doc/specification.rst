@@ -219,9 +219,12 @@ reset, and the readies stay low until the strips' pipeline has released.
 
 The ring-to-core and core-to-ring crossings are request and acknowledge
 toggles through two-flop synchronizers, with the data held stable while a
-toggle is in flight. Each domain's reset is synchronized into the other, and
-the handshake registers on both sides stay in reset until both domains have
-been released.
+toggle is in flight. Each side keeps an up flag that its own reset clears
+and that only a completed exchange with the other side sets again, so that a
+reset pulse of any length is held until the other domain has seen it. A side
+clears its toggles only after the other side has stopped, and both sides
+leave idle only after both have cleared. Neither side can then take a toggle
+left from before the reset as a new request or answer.
 
 5.3 Scan
 --------
@@ -310,6 +313,13 @@ The static IR drop of 3% per rail is shared as 1.0% for the strip and 2.0%
 for the top, because the drops of the levels add. SRAM power is the macros'
 Liberty power plus the specification's estimate of 1.5 mW for each 256x64,
 128x64 and 64x256 macro and 0.4 mW for each smaller one.
+
+At the top each strip is an abstract without power of its own, so the top's
+IR analysis loads each strip instance with the strip's signed-off power, its
+SRAM estimates included, at its M6 supply pins. The top's mesh therefore
+carries the current of the whole tile, and the IR summary of ``make signoff``
+checks that each strip draws its own power through those pins and that the
+top's power is its own plus that of the four strips.
 
 9 Size
 ======
