@@ -287,6 +287,41 @@ The vias from M6 to M7 use a cut pitch of 0.078 um and those from M8 to M9 a
 cut pitch of 0.114 um, because the kit's deck asks for wider cut spacing
 than the default arrays give. Signals route on M2 to M7.
 
+Each rail carries the currents below at the sign-off power of run r07 (TT,
+0.7 V, workload activity, the specification's SRAM estimates included). They
+are estimates, because the SRAM views are typical-only. The top's mesh
+carries the whole tile, because the top's analysis draws each strip's own
+power through the vias onto its M6 pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Power (mW)
+     - Current per rail (mA)
+     - Static drop VDD, VSS (%)
+     - Share (%)
+   * - ``mxu_strip``, inside the strip
+     - 8.44
+     - 12.06
+     - 0.26, 0.23
+     - 1.0
+   * - ``mxu_tile``, top cells and SRAMs
+     - 12.42
+     - 17.74
+     -
+     -
+   * - ``mxu_tile``, four strips at their M6 pins
+     - 33.77
+     - 48.24
+     -
+     -
+   * - ``mxu_tile``, mesh in all
+     - 46.19
+     - 65.98
+     - 0.92, 0.75
+     - 2.0
+
 10 Strip clock tree
 ===================
 

@@ -109,3 +109,23 @@ the specification's derates and uncertainty. Area is the die.
      - 0
      - 0
      - 57,368
+   * - r07
+     - ``9fd5438``
+     - strip
+     - sign-off PASS
+     - +83.3 ps
+     - 0
+     - +10.8 ps
+     - 0
+     - 0
+     - 7,679
+   * - r07
+     - ``9fd5438``
+     - top
+     - sign-off PASS
+     - +96.7 ps
+     - 0
+     - +10.5 ps
+     - 0
+     - 0
+     - 57,368

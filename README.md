@@ -15,7 +15,8 @@ ring on its own clock.
 ## Targets and results
 
 Every figure below comes from commit `1f7364f` and the run named in
-its row; the runs are recorded in [runs/](runs/runs.rst). Sign-off is the
+its row, and run r07 at commit `9fd5438` gave the same sign-off figures on
+the same layout; the runs are recorded in [runs/](runs/runs.rst). Sign-off is the
 machine's `signoff` command with the specification's limits in
 `signoff/*.limits.toml`.
 
@@ -38,13 +39,16 @@ machine's `signoff` command with the specification's limits in
 
 ## Status
 
-Both levels are signed off: the last `make signoff` run (run r06, commit
-`1f7364f`) gave SIGNOFF PASS for `mxu_strip` and `mxu_tile`, and every check
-of the project's own passed. A second `make signoff` from an empty build
-folder at commit `09c4c95`, whose RTL, constraints and flow are those of
-`1f7364f`, rebuilt both levels and passed again, 9 checks of 9, with every
-sign-off figure within the recorded 2%. CI (`make test`) passed on a clean clone of the
-same commit, with 11 checks in about 14 minutes. The RTL is frozen at commit
+Both levels are signed off. The last `make signoff` run (run r07, commit
+`9fd5438`) gave SIGNOFF PASS for `mxu_strip` and `mxu_tile`, and all 9
+checks of the project's own passed. It added bench cases for short core
+resets, ring framing after a reset and ring responses against through
+traffic, and an IR check that the top's analysis draws each strip's own
+current through its M6 pins. Its layout is that of run r06 (commit
+`1f7364f`), which a `make signoff` from an empty build folder at commit
+`09c4c95` rebuilt with every sign-off figure within the recorded 2%. CI
+(`make test`) passed on a clean clone of `1f7364f`, with 11 checks in about
+14 minutes. The RTL is frozen at commit
 `be9c9ad`; a later RTL change needs a reason from a report, a review or a
 failing test, named in its commit. At the freeze the strip's die is
 53.46 x 143.64 um (7,679 um2, core 7,258 um2) at 48.2% starting
