@@ -9,6 +9,10 @@ JOBS    ?= 4
 BUILD   := build
 LEVELS  := mxu_strip mxu_tile
 
+# Installed flow that holds the ASAP7 platform
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
