@@ -47,8 +47,9 @@ traffic, and an IR check that the top's analysis draws each strip's own
 current through its M6 pins. Its layout is that of run r06 (commit
 `1f7364f`), which a `make signoff` from an empty build folder at commit
 `09c4c95` rebuilt with every sign-off figure within the recorded 2%. CI
-(`make test`) passed on a clean clone of `1f7364f`, with 11 checks in about
-14 minutes. The RTL is frozen at commit
+(`.ci/run`, which calls `make test`) passed on a clean clone of `f452dde`
+with a bare environment and an empty home folder, 11 checks in about 15
+minutes. The RTL is frozen at commit
 `be9c9ad`; a later RTL change needs a reason from a report, a review or a
 failing test, named in its commit. At the freeze the strip's die is
 53.46 x 143.64 um (7,679 um2, core 7,258 um2) at 48.2% starting
