@@ -29,7 +29,7 @@ period_ns      = 10.0
 uncertainty_ns = [0.008, 0.040]
 
 # ----------------------------------------------------------------------------
-# Layers and macro power
+# Layers, macro power and outline
 # ----------------------------------------------------------------------------
 
 [routing]
@@ -39,3 +39,8 @@ top_supply_layer = "M6"
 [power.macro_mw]
 fakeram7_128x64 = 1.5
 fakeram7_64x21  = 0.4
+
+# Outline frozen with the RTL: 53.46 x 143.64 um at 48% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 7680

@@ -81,7 +81,7 @@ driver  = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
 
 # ----------------------------------------------------------------------------
-# Layers, macro power and goals
+# Layers, macro power, goals and outline
 # ----------------------------------------------------------------------------
 
 [routing]
@@ -100,3 +100,8 @@ min    = 32.0
 [[goal]]
 figure = "bench_result_latency_cycles"
 max    = 44
+
+# Outline frozen with the RTL: 277.02 x 207.09 um, channels of at most 10 um
+[[goal]]
+figure = "die_area_um2"
+max    = 57369
