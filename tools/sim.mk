@@ -58,8 +58,8 @@ xcheck: $(XCHECK_CASE_DIR)/$(XCHECK_CASE).len.hex
 	  --top reset_xcheck_tb $(XCHECK_ARGS),$(SIM_DIR)/xcheck/mxu_tile.log)
 
 # Each fault patch is applied to a copy of rtl/ and run on the check of
-# its own level, which must fail
-XCHECK_FAULTS := $(basename $(notdir $(wildcard tests/faults/*.patch)))
+# its own level, which must fail. The skid fault belongs to skid-check.
+XCHECK_FAULTS := $(filter-out cmd_queue_skid_fill,$(basename $(notdir $(wildcard tests/faults/*.patch))))
 XCHECK_FAULT_TB_cmd_queue_pointer_reset := reset_xcheck_tb
 XCHECK_FAULT_TB_pe_tile_start_reset     := reset_xcheck_strip_tb
 
@@ -73,6 +73,92 @@ $(SIM_DIR)/xcheck-fault/%.done: tests/faults/%.patch $(XCHECK_CASE_DIR)/$(XCHECK
 	$(call sim_expect_fail,$(SIM_CMD) $(SIM_DIR)/xcheck-fault/$*/rtl/*.v $(MODEL_FILES) \
 	  tests/$(XCHECK_FAULT_TB_$*).sv --top $(XCHECK_FAULT_TB_$*) $(XCHECK_ARGS),$(SIM_DIR)/xcheck-fault/$*.log)
 	@touch $@
+
+# ----------------------------------------------------------------------------
+# Command queue skid entry, bound into every run of the top-level bench
+# ----------------------------------------------------------------------------
+
+.PHONY: skid-check skid-check-selftest
+
+SIM_JOBS     ?= 4
+SKID_RTL     ?= rtl
+SKID_DESIGN  ?= designs/mxu_tile.json
+SKID_OUT     ?= $(SIM_DIR)/skid
+SKID_TIMEOUT ?= 300
+
+# Runs that send no command, where zero accepted commands is expected
+SKID_IDLE_RUNS :=
+
+SKID_FILES = tb/mxu_tile_tb.sv $(wildcard $(SKID_RTL)/*.v) $(MODEL_FILES) \
+  tests/cmd_queue_skid_check.sv --top mxu_tile_tb
+
+# Every row shares one compile and carries one run's plusargs
+SIM_BATCH_CMD = $(SIM_TOOL) batch --plain --threads 1 --build-threads $(SIM_JOBS) -j $(SIM_JOBS) \
+  --timeout $(SKID_TIMEOUT) --timescale 1ns/1ps --seed $(SIM_SEED)
+
+# The runs are read from the design file on every call, with the period
+# last as the sign-off command gives it
+SKID_RUNS_PY = import json, sys; sys.stdout.writelines(run + ' +period_ns=1.25\n' \
+  for run in json.load(open('$(SKID_DESIGN)'))['bench']['plusargs'])
+
+# A run passes on a zero exit, the bench's pass line and exactly one count
+# line, with commands accepted unless it is an idle run. The check also
+# fails when no run is found or no run ever refused a command.
+skid-check:
+	@rm -rf $(SKID_OUT) && mkdir -p $(SKID_OUT)
+	@$(PYTHON) -c "$(SKID_RUNS_PY)" > $(SKID_OUT)/runs.txt
+	@start=$$(date +%s); \
+	$(SIM_BATCH_CMD) $(SKID_FILES) --lanes $(SKID_OUT)/runs.txt --out $(SKID_OUT)/batch \
+	  > $(SKID_OUT)/batch.log 2>&1; status=$$?; \
+	tail -3 $(SKID_OUT)/batch.log; \
+	echo "skid-check: simulator exit $$status in $$(( $$(date +%s) - start )) s"
+	@runs=0; failed=0; pressure=0; pattern='^[0-9]+( [0-9]+){3}$$'; \
+	while read -r args; do \
+	  row=$$runs; runs=$$((runs + 1)); run=$${args% +period_ns=*}; \
+	  log=$(SKID_OUT)/batch/rows/$$row/stdout; \
+	  record=$$(grep "^$$row V " $(SKID_OUT)/batch/records.txt 2>/dev/null); \
+	  counts=$$(awk '/^SKID CHECK / { lines++; for (i = 4; i < NF; i += 2) value[$$i] = $$(i + 1) } \
+	    END { if (lines == 1) print value["accepted"], value["refused"], value["held_full"], value["skid_cycles"] }' \
+	    $$log 2>/dev/null); \
+	  read -r accepted refused held skid <<< "$$counts"; \
+	  faults=""; \
+	  [ "$$record" = "$$row V EXIT status=0" ] || faults="$$faults, record '$${record:-none}'"; \
+	  grep -qx 'BENCH PASS' $$log 2>/dev/null || faults="$$faults, no BENCH PASS"; \
+	  if [[ "$$counts" =~ $$pattern ]]; then \
+	    pressure=$$((pressure + refused + held)); \
+	    [ $$skid -eq 0 ] || faults="$$faults, skid held $$skid cycles"; \
+	    [ $$accepted -gt 0 ] || [[ " $(SKID_IDLE_RUNS) " == *" $$run "* ]] || faults="$$faults, no command accepted"; \
+	  else \
+	    faults="$$faults, no count line"; \
+	  fi; \
+	  verdict=$${faults:+FAIL$$faults}; \
+	  printf '%-20s accepted %-4s refused %-6s held_full %-4s skid %-6s %s\n' "$$run" \
+	    "$${accepted:--}" "$${refused:--}" "$${held:--}" "$${skid:--}" "$${verdict:-pass}"; \
+	  if [ -n "$$faults" ]; then \
+	    failed=$$((failed + 1)); \
+	    grep -h -m 1 ': FAIL, skid_valid' $$log; \
+	  fi; \
+	done < $(SKID_OUT)/runs.txt; \
+	echo "skid-check: $$runs runs, $$failed failed, $$pressure cycles refused or held with the queue full"; \
+	[ $$runs -gt 0 ] || { echo "skid-check: FAIL, no bench run in $(SKID_DESIGN)"; exit 1; }; \
+	[ $$pressure -gt 0 ] || { echo "skid-check: FAIL, no run filled the queue"; exit 1; }; \
+	[ $$failed -eq 0 ] && echo "skid-check: PASS"
+
+# The fault lets a fifth command in, which must fill the skid entry in at
+# least one run and fail the check through the assertion
+SKID_FAULT_DIR := $(SIM_DIR)/skid-fault
+
+skid-check-selftest: tests/faults/cmd_queue_skid_fill.patch
+	rm -rf $(SKID_FAULT_DIR) && mkdir -p $(SKID_FAULT_DIR)
+	cp -r rtl $(SKID_FAULT_DIR)/rtl
+	patch -s -p1 -d $(SKID_FAULT_DIR) < $<
+	@if $(MAKE) --no-print-directory skid-check SKID_RTL=$(SKID_FAULT_DIR)/rtl \
+	    SKID_OUT=$(SKID_FAULT_DIR)/runs; then \
+	  echo "skid-check-selftest: FAIL, the check passed with the fault"; exit 1; \
+	fi; \
+	hits=$$(grep -l ': FAIL, skid_valid' $(SKID_FAULT_DIR)/runs/batch/rows/*/stdout | wc -l); \
+	[ $$hits -gt 0 ] || { echo "skid-check-selftest: FAIL, the check failed but not on the assertion"; exit 1; }; \
+	echo "skid-check-selftest: PASS, the assertion failed in $$hits runs"
 
 # ----------------------------------------------------------------------------
 # Scan shift through every chain of the netlists
