@@ -102,7 +102,7 @@ signoff:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-CI_CHECKS := model-test cases-check unit xcheck bench mxu_strip-place check-sdc \
+CI_CHECKS := model-test cases-check unit xcheck skid-check skid-check-selftest bench mxu_strip-place check-sdc \
              check-floorplan scan-shift-mxu_strip equiv early
 
 test:
