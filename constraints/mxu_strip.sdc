@@ -19,6 +19,7 @@ proc setting_of {name fallback} {
 set mode            [setting_of SIGNOFF_MODE layout]
 set role            [setting_of SIGNOFF_ROLE slow]
 set without_drivers [setting_of SDC_WITHOUT_DRIVERS 0]
+set without_derates [setting_of SDC_WITHOUT_DERATES 0]
 
 if {$mode ni {func shift layout}} {
   error "mxu_strip.sdc: mode $mode is none of func, shift or layout"
@@ -53,25 +54,29 @@ if {$mode eq "func"} {
 # Derates
 # ----------------------------------------------------------------------------
 
-# Late, early data and early clock cell derates, for cells and for SRAMs
-set derates [dict create \
-  slow    {1.11 0.95 0.91    1.16 0.90 0.86} \
-  typical {1.05 0.95 0.95    1.10 0.90 0.90} \
-  fast    {1.05 0.95 0.91    1.10 0.90 0.86}]
-lassign [dict get $derates $role] late early_data early_clock \
-  sram_late sram_early_data sram_early_clock
+# Timing models are written without derates, so that whoever reads a
+# model derates it once, with the derates of the corner it is read at.
+if {!$without_derates} {
+  # Late, early data and early clock cell derates, for cells and for SRAMs
+  set derates [dict create \
+    slow    {1.11 0.95 0.91    1.16 0.90 0.86} \
+    typical {1.05 0.95 0.95    1.10 0.90 0.90} \
+    fast    {1.05 0.95 0.91    1.10 0.90 0.86}]
+  lassign [dict get $derates $role] late early_data early_clock \
+    sram_late sram_early_data sram_early_clock
 
-set_timing_derate -late         -cell_delay $late
-set_timing_derate -early -data  -cell_delay $early_data
-set_timing_derate -early -clock -cell_delay $early_clock
-set_timing_derate -late         -net_delay  1.05
-set_timing_derate -early        -net_delay  0.95
+  set_timing_derate -late         -cell_delay $late
+  set_timing_derate -early -data  -cell_delay $early_data
+  set_timing_derate -early -clock -cell_delay $early_clock
+  set_timing_derate -late         -net_delay  1.05
+  set_timing_derate -early        -net_delay  0.95
 
-# The SRAM views are typical-only, so their cells take 10% in place of 5%
-set sram_cells [get_lib_cells */fakeram*]
-set_timing_derate -late         -cell_delay $sram_late        $sram_cells
-set_timing_derate -early -data  -cell_delay $sram_early_data  $sram_cells
-set_timing_derate -early -clock -cell_delay $sram_early_clock $sram_cells
+  # The SRAM views are typical-only, so their cells take 10% in place of 5%
+  set sram_cells [get_lib_cells */fakeram*]
+  set_timing_derate -late         -cell_delay $sram_late        $sram_cells
+  set_timing_derate -early -data  -cell_delay $sram_early_data  $sram_cells
+  set_timing_derate -early -clock -cell_delay $sram_early_clock $sram_cells
+}
 
 # ----------------------------------------------------------------------------
 # Transition limits and port environment

@@ -119,6 +119,20 @@ specification. They are set for the whole design and, for the SRAM macros
 The late SS term is 1.05 for variation plus 0.06 for aging. The early clock
 term is 0.95 less 0.04 for aging at SS and FF.
 
+Timing models of both levels are written at their corner with no derates.
+Whoever reads a model applies the derates of the corner at which it is read,
+once, as it does for a kit cell. The top follows this rule for the strips:
+its constraints derate every cell, the strip models included, with the table
+above. The chip must do the same with the tile's models. A model's timing
+checks (setup and hold at its inputs) are not derated by the reader, because
+the table derates cell delays only. ``make strip-edges`` times the paths
+across the strip edges on the models and ``make flat-timing`` times them
+flat, so that the two reads can be compared.
+
+Setting the Tcl or environment variable ``SDC_WITHOUT_DERATES`` to 1 leaves
+the derates out. Only the sessions that write timing models set it. The
+resolved constraints of the hand-off keep their derates.
+
 4 Electrical limits and port environment
 ========================================
 

@@ -235,7 +235,8 @@ tile-views: $(TILE_VIEWS) $(BUILD)/mxu_tile/final/mxu_tile.tt.lib \
 $(eval $(call level_rules,mxu_strip,strip,,\
   $(PLATFORM_LEF)/fakeram7_128x64.lef $(PLATFORM_LEF)/fakeram7_64x21.lef))
 
-$(eval $(call level_rules,mxu_tile,tile,$(STRIP_VIEWS),\
+# The top's clock tree and routing stages read the strip's SS and FF models
+$(eval $(call level_rules,mxu_tile,tile,$(STRIP_VIEWS) $(BUILD)/mxu_strip/final/mxu_strip.ff.lib,\
   $(PLATFORM_LEF)/fakeram_256x64.lef $(PLATFORM_LEF)/fakeram_32x46.lef \
   $(PLATFORM_LEF)/fakeram7_64x256.lef $(BUILD)/mxu_strip/final/mxu_strip.lef,\
   $(BUILD)/mxu_strip/final/mxu_strip.gds))

@@ -25,9 +25,11 @@ read_libraries
 read_db $build_dir/$view_stage.odb
 
 # The model is written without driving cells, which it would otherwise
-# fold into every arc from the clock port
+# fold into every arc from the clock port, and without derates, which its
+# reader applies once at its own corner
 if {!$resolved} {
   set ::env(SDC_WITHOUT_DRIVERS) 1
+  set ::env(SDC_WITHOUT_DERATES) 1
 }
 set ::env(SIGNOFF_ROLE) $role
 set routed [expr {$view_stage ni {3_place}}]
