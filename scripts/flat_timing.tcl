@@ -33,13 +33,18 @@ set skew_limit      [setting SKEW_LIMIT_PS 100]
 set clock_tree      [setting CLOCK_TREE_BUILT 1]
 set report_dir      [setting REPORT_DIR build/owncheck/flat_timing]
 
+# With a strip timing model in place of its netlist the same paths are timed
+# as the top's sign-off times them, for comparison with the flat read
+set strip_model     [setting STRIP_MODEL none]
+set flat            [expr {$strip_model eq "none"}]
+
 set roles {SS slow TT typical FF fast}
 if {![dict exists $roles $corner]} {
   puts "flat_timing: corner $corner is none of SS, TT or FF"
   exit 2
 }
 file mkdir $report_dir
-set stem $report_dir/[string tolower $corner]_$mode
+set stem $report_dir/[string tolower $corner]_$mode[expr {$flat ? "" : "_model"}]
 
 # ----------------------------------------------------------------------------
 # Libraries and netlists
@@ -79,16 +84,21 @@ foreach macro {fakeram7_128x64 fakeram7_64x21 fakeram_256x64 fakeram_32x46 faker
   read_liberty $lib_dir/$macro.lib
 }
 
-need_file $strip_netlist
 need_file $top_netlist
-read_verilog $strip_netlist
+if {$flat} {
+  need_file $strip_netlist
+  read_verilog $strip_netlist
+} else {
+  need_file $strip_model
+  read_liberty $strip_model
+}
 read_verilog $top_netlist
 link_design mxu_tile
 
 foreach name $strip_instances {
   set cell [get_cells -quiet $name]
-  if {[llength $cell] != 1 || ![get_property $cell is_hierarchical]} {
-    puts "flat_timing: $name is not a linked strip of the flat design"
+  if {[llength $cell] != 1 || [get_property $cell is_hierarchical] != $flat} {
+    puts "flat_timing: $name is not a linked strip [expr {$flat ? "netlist" : "model"}]"
     exit 1
   }
 }
@@ -127,7 +137,7 @@ foreach {level spef} [list top $top_spef strips $strip_spef] {
 if {$top_spef ne "none"} {
   read_spef [readable_spef $top_spef]
 }
-if {$strip_spef ne "none"} {
+if {$flat && $strip_spef ne "none"} {
   set strip_copy [readable_spef $strip_spef]
   foreach name $strip_instances {
     read_spef -path $name $strip_copy
@@ -170,88 +180,144 @@ foreach {check side} {setup max hold min} {
 }
 
 # ----------------------------------------------------------------------------
+# Paths across the strip edges
+# ----------------------------------------------------------------------------
+
+# Paths that end at a strip model's input stop at its pin, and paths into
+# a flat strip pass through its hierarchical pin
+set edges {
+  act_in_u_strip0   {u_strip0}                            {act_in_*}            input
+  act_in_neighbour  {u_strip1 u_strip2 u_strip3}          {act_in_*}            input
+  wgt_load          {u_strip0 u_strip1 u_strip2 u_strip3} {wgt_load_*}          input
+  sequencer_reset   {u_strip0 u_strip1 u_strip2 u_strip3} {seq_* rst_n}         input
+  scan_in           {u_strip0 u_strip1 u_strip2 u_strip3} {scan_in* scan_en}    input
+  drain             {u_strip0 u_strip1 u_strip2 u_strip3} {drain_data*}         output
+  scan_out          {u_strip0 u_strip1 u_strip2 u_strip3} {scan_out*}           output
+}
+
+set boundary [list [format "  %-18s %6s %10s %10s" edge pins setup_ps hold_ps]]
+foreach {edge instances patterns direction} $edges {
+  set pins {}
+  foreach name $instances {
+    foreach pattern $patterns {
+      foreach pin [get_pins -quiet $name/$pattern] {
+        if {[get_property $pin direction] eq $direction} {
+          lappend pins $pin
+        }
+      }
+    }
+  }
+  if {[llength $pins] == 0} {
+    puts "flat_timing: no strip pin for edge $edge"
+    exit 1
+  }
+  set selector [expr {!$flat && $direction eq "input" ? "-to" : "-through"}]
+  set slacks {}
+  foreach side {max min} {
+    set worst ""
+    foreach path [find_timing_paths -path_delay $side -group_path_count 1 $selector $pins] {
+      set slack [get_property $path slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+    lappend slacks [expr {$worst eq "" ? "none" : [format %.1f $worst]}]
+  }
+  lappend boundary [format "  %-18s %6d %10s %10s" $edge [llength $pins] {*}$slacks]
+}
+set stream [open $stem.boundary.rpt w]
+puts $stream [join $boundary \n]
+close $stream
+puts "strip edges, worst slack ([expr {$flat ? "flat" : "strip model"}]):"
+puts [join $boundary \n]
+
+# ----------------------------------------------------------------------------
 # Clock skew across the levels
 # ----------------------------------------------------------------------------
 
-# Late arrival of the rising edge at every register and SRAM clock pin
-set clock_pins [all_registers -clock $skew_clock -clock_pins]
-foreach sram [get_cells -hierarchical -filter "ref_name =~ fakeram*"] {
-  lappend clock_pins {*}[get_pins -of_objects $sram -filter "name == clk"]
-}
-
-# all_registers follows the clock through the ring clock mux whatever its
-# select, so a pin counts only where the skew clock alone reaches it, and a
-# pin that two clocks reach cannot be measured
-set arrivals {}
+# A strip model has no registers, so skew is read from the flat design alone
+set skew 0
 set untimed 0
-set other_clock 0
 set mixed {}
-foreach pin $clock_pins {
-  set names [lsort -unique [lmap clock [get_property $pin clocks] { get_name $clock }]]
-  if {$skew_clock ni $names} {
-    incr other_clock
-    continue
+if {$flat} {
+  # Late arrival of the rising edge at every register and SRAM clock pin
+  set clock_pins [all_registers -clock $skew_clock -clock_pins]
+  foreach sram [get_cells -hierarchical -filter "ref_name =~ fakeram*"] {
+    lappend clock_pins {*}[get_pins -of_objects $sram -filter "name == clk"]
   }
-  if {[llength $names] > 1} {
-    lappend mixed [get_full_name $pin]
-    continue
-  }
-  set arrival [get_property $pin arrival_max_rise]
-  if {![string is double -strict $arrival] || abs($arrival) > 1e9} {
-    incr untimed
-    continue
-  }
-  set name  [get_full_name $pin]
-  set level top
-  foreach instance $strip_instances {
-    if {[string match $instance/* $name]} {
-      set level $instance
+
+  # all_registers follows the clock through the ring clock mux whatever its
+  # select, so a pin counts only where the skew clock alone reaches it, and a
+  # pin that two clocks reach cannot be measured
+  set arrivals {}
+  set other_clock 0
+  foreach pin $clock_pins {
+    set names [lsort -unique [lmap clock [get_property $pin clocks] { get_name $clock }]]
+    if {$skew_clock ni $names} {
+      incr other_clock
+      continue
     }
+    if {[llength $names] > 1} {
+      lappend mixed [get_full_name $pin]
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e9} {
+      incr untimed
+      continue
+    }
+    set name  [get_full_name $pin]
+    set level top
+    foreach instance $strip_instances {
+      if {[string match $instance/* $name]} {
+        set level $instance
+      }
+    }
+    dict lappend arrivals $level [list $arrival $name]
   }
-  dict lappend arrivals $level [list $arrival $name]
-}
 
-if {[dict size $arrivals] == 0} {
-  puts "flat_timing: no clock arrival at any register of $skew_clock"
-  exit 1
-}
-
-set stream [open $stem.skew.rpt w]
-set all {}
-foreach level [concat top $strip_instances] {
-  if {![dict exists $arrivals $level]} {
-    puts "flat_timing: no register of $skew_clock in $level"
+  if {[dict size $arrivals] == 0} {
+    puts "flat_timing: no clock arrival at any register of $skew_clock"
     exit 1
   }
-  set sorted [lsort -real -index 0 [dict get $arrivals $level]]
-  lappend all {*}$sorted
-  set times [lmap entry $sorted { lindex $entry 0 }]
-  set line [format "  %-9s %6d pins  min %7.1f  mean %7.1f  max %7.1f ps" $level [llength $times] \
-    [lindex $times 0] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [lindex $times end]]
-  puts $line
-  puts $stream $line
-}
-set all [lsort -real -index 0 $all]
-lassign [lindex $all 0] earliest earliest_pin
-lassign [lindex $all end] latest latest_pin
-set skew [expr {$latest - $earliest}]
-puts $stream "\nEarliest pins"
-foreach entry [lrange $all 0 19] {
-  puts $stream [format "  %7.1f ps  %s" {*}$entry]
-}
-puts $stream "\nLatest pins"
-foreach entry [lreverse [lrange $all end-19 end]] {
-  puts $stream [format "  %7.1f ps  %s" {*}$entry]
-}
-close $stream
-if {$untimed > 0} {
-  puts "flat_timing: $untimed clock pins of $skew_clock have no arrival"
-}
-if {[llength $mixed] > 0} {
-  puts "flat_timing: [llength $mixed] clock pins see $skew_clock and another clock, such as [lindex $mixed 0]"
-}
-if {$other_clock > 0} {
-  puts "flat_timing: note: $other_clock register clock pins see only another clock in $mode and are left out"
+
+  set stream [open $stem.skew.rpt w]
+  set all {}
+  foreach level [concat top $strip_instances] {
+    if {![dict exists $arrivals $level]} {
+      puts "flat_timing: no register of $skew_clock in $level"
+      exit 1
+    }
+    set sorted [lsort -real -index 0 [dict get $arrivals $level]]
+    lappend all {*}$sorted
+    set times [lmap entry $sorted { lindex $entry 0 }]
+    set line [format "  %-9s %6d pins  min %7.1f  mean %7.1f  max %7.1f ps" $level [llength $times] \
+      [lindex $times 0] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [lindex $times end]]
+    puts $line
+    puts $stream $line
+  }
+  set all [lsort -real -index 0 $all]
+  lassign [lindex $all 0] earliest earliest_pin
+  lassign [lindex $all end] latest latest_pin
+  set skew [expr {$latest - $earliest}]
+  puts $stream "\nEarliest pins"
+  foreach entry [lrange $all 0 19] {
+    puts $stream [format "  %7.1f ps  %s" {*}$entry]
+  }
+  puts $stream "\nLatest pins"
+  foreach entry [lreverse [lrange $all end-19 end]] {
+    puts $stream [format "  %7.1f ps  %s" {*}$entry]
+  }
+  close $stream
+  if {$untimed > 0} {
+    puts "flat_timing: $untimed clock pins of $skew_clock have no arrival"
+  }
+  if {[llength $mixed] > 0} {
+    puts "flat_timing: [llength $mixed] clock pins see $skew_clock and another clock, such as [lindex $mixed 0]"
+  }
+  if {$other_clock > 0} {
+    puts "flat_timing: note: $other_clock register clock pins see only another clock in $mode and are left out"
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -268,14 +334,16 @@ foreach check {setup hold} {
   }
   puts [format "  %-5s  WNS %8.1f ps  TNS %10.1f ps  %s" $check $wns $tns $verdict]
 }
-set verdict [expr {$skew > $skew_limit ? "FAIL" : "pass"}]
-if {$skew > $skew_limit} {
-  set failed 1
+if {$flat} {
+  set verdict [expr {$skew > $skew_limit ? "FAIL" : "pass"}]
+  if {$skew > $skew_limit} {
+    set failed 1
+  }
+  puts [format "  skew   %8.1f ps on %s over %d clock pins (at most %s)  %s" $skew $skew_clock \
+    [llength $all] $skew_limit $verdict]
+  puts "  earliest [format %.1f $earliest] ps at $earliest_pin"
+  puts "  latest   [format %.1f $latest] ps at $latest_pin"
 }
-puts [format "  skew   %8.1f ps on %s over %d clock pins (at most %s)  %s" $skew $skew_clock \
-  [llength $all] $skew_limit $verdict]
-puts "  earliest [format %.1f $earliest] ps at $earliest_pin"
-puts "  latest   [format %.1f $latest] ps at $latest_pin"
 puts "  reports in $stem.*.rpt"
 
 if {$failed || $untimed > 0 || [llength $mixed] > 0} {
