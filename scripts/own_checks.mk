@@ -21,7 +21,7 @@ LEFS_mxu_tile  := $(KIT_LEFS) $(KIT_LEF)/fakeram_256x64.lef $(KIT_LEF)/fakeram_3
 FINAL_DEF_mxu_strip ?= $(BUILD)/mxu_strip/final/mxu_strip.def
 FINAL_DEF_mxu_tile  ?= $(BUILD)/mxu_tile/final/mxu_tile.def
 
-.PHONY: own-checks own-checks-faults check-clock-layers flat-timing check-vt-util ir-summary
+.PHONY: own-checks own-checks-faults check-clock-layers flat-timing strip-edges check-vt-util ir-summary
 
 own-checks: check-clock-layers flat-timing check-vt-util ir-summary
 
@@ -69,13 +69,13 @@ FLAT_CORNERS       ?= SS FF
 FLAT_MODES         ?= func shift
 SKEW_LIMIT_PS      ?= 100
 
-# $(1) corner, $(2) mode, $(3) SDC, $(4) report folder
+# $(1) corner, $(2) mode, $(3) SDC, $(4) report folder, $(5) log name suffix
 define flat_run
 top_spef='$(FLAT_TOP_SPEF)'; strip_spef='$(FLAT_STRIP_SPEF)'; \
 CORNER=$(1) MODE=$(2) SDC=$(3) REPORT_DIR=$(4) SKEW_LIMIT_PS=$(SKEW_LIMIT_PS) \
   TOP_NETLIST=$(FLAT_TOP_NETLIST) STRIP_NETLIST=$(FLAT_STRIP_NETLIST) \
   TOP_SPEF="$${top_spef//CORNER/$(1)}" STRIP_SPEF="$${strip_spef//CORNER/$(1)}" \
-  $(OWN_STA) scripts/flat_timing.tcl > $(4)/$(1)_$(2).log 2>&1
+  $(OWN_STA) scripts/flat_timing.tcl > $(4)/$(1)_$(2)$(5).log 2>&1
 endef
 
 flat-timing:
@@ -85,6 +85,28 @@ flat-timing:
 	  echo "== flat timing: $$corner $$mode"; \
 	  $(call flat_run,$${corner},$${mode},$(FLAT_SDC),$(OWN_DIR)/flat_timing) || status=1; \
 	  grep -v '^Warning' $(OWN_DIR)/flat_timing/$${corner}_$$mode.log | tail -16; \
+	done; done; exit $$status
+
+# ----------------------------------------------------------------------------
+# Strip edges on the strip's models beside the flat figures
+# ----------------------------------------------------------------------------
+
+# The top's sign-off times the strips by their models, derated once by the
+# top's constraints. The same paths read flat should agree within a few ps.
+EDGE_MODEL_DIR ?= $(BUILD)/mxu_strip/final
+
+strip-edges:
+	@mkdir -p $(OWN_DIR)/flat_timing
+	@status=0; \
+	for corner in $(FLAT_CORNERS); do for mode in $(FLAT_MODES); do \
+	  lower=$$(echo $$corner | tr A-Z a-z); \
+	  echo "== strip edges: $$corner $$mode"; \
+	  export STRIP_MODEL=$(EDGE_MODEL_DIR)/mxu_strip.$$lower.lib; \
+	  $(call flat_run,$${corner},$${mode},$(FLAT_SDC),$(OWN_DIR)/flat_timing,_model) || status=1; \
+	  grep -v '^Warning' $(OWN_DIR)/flat_timing/$${corner}_$${mode}_model.log | tail -14; \
+	  test -f $(OWN_DIR)/flat_timing/$${lower}_$$mode.boundary.rpt || { echo "no flat figures: run make flat-timing"; status=1; continue; }; \
+	  echo "  flat, then model:"; \
+	  paste $(OWN_DIR)/flat_timing/$${lower}_$$mode.boundary.rpt $(OWN_DIR)/flat_timing/$${lower}_$${mode}_model.boundary.rpt; \
 	done; done; exit $$status
 
 # ----------------------------------------------------------------------------
@@ -123,6 +145,33 @@ ir-summary:
 	  --top-def $(FINAL_DEF_mxu_tile) --block-lef $(IR_BLOCK_LEF)
 
 # ----------------------------------------------------------------------------
+# Routed cells by class
+# ----------------------------------------------------------------------------
+
+SYNTH_NETLIST_mxu_strip ?= $(BUILD)/mxu_strip/synth/mxu_strip.v
+SYNTH_NETLIST_mxu_tile  ?= $(BUILD)/mxu_tile/synth/mxu_tile.v
+PLACED_DEF_mxu_strip    ?= $(BUILD)/mxu_strip/3_place.def
+PLACED_DEF_mxu_tile     ?= $(BUILD)/mxu_tile/3_place.def
+CELL_OTHER_LIMIT        ?= 0
+
+# $(1) level, $(2) DEF, $(3) table, $(4) further settings
+define cell_classes
+LEVEL=$(1) DEF=$(2) LEFS="$(LEFS_$(1))" NETLIST=$(SYNTH_NETLIST_$(1)) PLACED_DEF=$(PLACED_DEF_$(1)) \
+  OTHER_LIMIT=$(CELL_OTHER_LIMIT) TABLE=$(3) $(4) $(OWN_OPENROAD) scripts/cell_classes.tcl
+endef
+
+.PHONY: cell-classes
+
+cell-classes:
+	@mkdir -p $(OWN_DIR)/cell_classes
+	@status=0; \
+	$(foreach level,mxu_strip mxu_tile,rm -f $(OWN_DIR)/cell_classes/$(level).txt; \
+	  $(call cell_classes,$(level),$(FINAL_DEF_$(level)),$(OWN_DIR)/cell_classes/$(level).txt) \
+	  > $(OWN_DIR)/cell_classes/$(level).log 2>&1 || status=1; \
+	  grep -v '^\[' $(OWN_DIR)/cell_classes/$(level).log;) \
+	exit $$status
+
+# ----------------------------------------------------------------------------
 # Each check on its deliberate fault
 # ----------------------------------------------------------------------------
 
@@ -145,6 +194,8 @@ own-checks-faults:
 	  || { echo "the moved wire was not listed"; exit 1; }
 	@$(call expect_failure,$(call flat_run,$(FAULT_FLAT_CORNER),func,tests/faults/mxu_tile_tight_clock.sdc,$(OWN_FAULT_DIR)/flat_timing),tight clock in flat timing)
 	@grep -v '^Warning' $(OWN_FAULT_DIR)/flat_timing/$(FAULT_FLAT_CORNER)_func.log | tail -10
+	@export STRIP_MODEL=$(EDGE_MODEL_DIR)/mxu_strip.$(shell echo $(FAULT_FLAT_CORNER) | tr A-Z a-z).lib; \
+	  $(call expect_failure,$(call flat_run,$(FAULT_FLAT_CORNER),func,tests/faults/mxu_tile_tight_clock.sdc,$(OWN_FAULT_DIR)/flat_timing,_model),tight clock on the strip models)
 	$(PYTHON) tests/faults/floorplan_violations.py $(FINAL_DEF_mxu_strip) $(OWN_FAULT_DIR)/mxu_strip_slvt.def
 	$(PYTHON) tests/faults/floorplan_violations.py $(FINAL_DEF_mxu_tile) $(OWN_FAULT_DIR)/mxu_tile_floorplan.def
 	@$(call vt_util,mxu_strip,$(OWN_FAULT_DIR)/mxu_strip_slvt.def,$(OWN_FAULT_DIR)/vt_util) > $(OWN_FAULT_DIR)/vt_util.log 2>&1
@@ -156,3 +207,13 @@ own-checks-faults:
 	  $(call expect_failure,$(PYTHON) scripts/ir_summary.py --strip $(OWN_FAULT_DIR)/ir/$(fault)/mxu_strip \
 	  --top $(OWN_FAULT_DIR)/ir/$(fault)/mxu_tile $(call IR_CASE_ARGS,$(OWN_FAULT_DIR)/ir/$(fault)),IR $(fault));)
 	$(PYTHON) scripts/ir_summary.py --strip $(IR_CASES)/mxu_strip --top $(IR_CASES)/mxu_tile $(call IR_CASE_ARGS,$(IR_CASES))
+	$(PYTHON) tests/faults/unclassified_cells.py $(FINAL_DEF_mxu_strip) $(OWN_FAULT_DIR)/mxu_strip_stray.def stray
+	$(PYTHON) tests/faults/unclassified_cells.py $(FINAL_DEF_mxu_strip) $(OWN_FAULT_DIR)/mxu_strip_tap.def tap
+	@$(call expect_failure,$(call cell_classes,mxu_strip,$(OWN_FAULT_DIR)/mxu_strip_stray.def,$(OWN_FAULT_DIR)/cell_classes_stray.txt) \
+	  > $(OWN_FAULT_DIR)/cell_classes.log 2>&1,cell outside every class)
+	@grep -F 'other  stray_fault_buffer' $(OWN_FAULT_DIR)/cell_classes.log || { echo "the stray cell was not listed"; exit 1; }
+	@$(call expect_failure,$(call cell_classes,mxu_strip,$(OWN_FAULT_DIR)/mxu_strip_tap.def,$(OWN_FAULT_DIR)/cell_classes_tap.txt,OTHER_LIMIT=1) \
+	  >> $(OWN_FAULT_DIR)/cell_classes.log 2>&1,classes that miss the placed-cell count)
+	@$(call expect_failure,$(call cell_classes,mxu_strip,$(FINAL_DEF_mxu_strip),$(OWN_FAULT_DIR)/cell_classes_missing.txt,NETLIST=$(OWN_FAULT_DIR)/missing.v) \
+	  >> $(OWN_FAULT_DIR)/cell_classes.log 2>&1,missing synthesized netlist)
+	@grep -E 'FAIL|cannot read' $(OWN_FAULT_DIR)/cell_classes.log
