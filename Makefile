@@ -19,7 +19,7 @@ include scripts/checks.mk
 include scripts/handoff.mk
 include scripts/own_checks.mk
 
-.PHONY: all test model-test cases cases-check bench check-sdc signoff clean
+.PHONY: all test model-test cases cases-check bench check-sdc signoff release clean
 
 all: test
 
@@ -92,11 +92,17 @@ scan-shift-final: mxu_strip-final mxu_tile-final
 xcheck-final: mxu_strip-final mxu_tile-final
 	$(MAKE) --no-print-directory xcheck-netlist $(FINAL_NETLISTS)
 
-SIGNOFF_CHECKS := signoff-strip signoff-tile check-clock-layers flat-timing \
-                  check-vt-util ir-summary scan-shift-final xcheck xcheck-final
+SIGNOFF_CHECKS := signoff-strip signoff-tile check-clock-layers flat-timing strip-edges \
+                  check-vt-util ir-summary scan-shift-final xcheck xcheck-final \
+                  own-checks-faults
 
 signoff:
 	scripts/run_checks.sh $(SIGNOFF_CHECKS)
+
+# Release: the sign-off command with its release bars, where nothing may be
+# open, then the hand-off views
+release:
+	SIGNOFF_FLAGS=--release scripts/run_checks.sh $(SIGNOFF_CHECKS) handoff
 
 # ----------------------------------------------------------------------------
 # Continuous integration
