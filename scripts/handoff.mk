@@ -1,5 +1,5 @@
 # ============================================================================
-# handoff.mk   Hand-off views and pin order of both levels
+# handoff.mk   Hand-off views, pin order and record of both levels
 # ============================================================================
 
 HANDOFF_DIR     ?= $(BUILD)/handoff
@@ -13,7 +13,8 @@ PIN_ORDER_WORK  := $(BUILD)/pin_order
 PIN_ORDER_DEFS  := $(foreach level,$(HANDOFF_LEVELS),$(BUILD)/$(level)/final/$(level).def) \
                    $(BUILD)/mxu_strip/final/mxu_strip.lef
 
-.PHONY: handoff pin-order pin-order-check pin-order-check-selftest
+.PHONY: handoff pin-order pin-order-check pin-order-check-selftest handoff-sdc-check \
+  handoff-sdc-check-selftest ring-map-selftest handoff-record handoff-record-selftest
 
 # ----------------------------------------------------------------------------
 # Pin order
@@ -80,43 +81,173 @@ $(eval $(call resolved_sdc_rules,mxu_strip,))
 $(eval $(call resolved_sdc_rules,mxu_tile,$(STRIP_CORNER_LIBS) $(STRIP_VIEWS)))
 
 # ----------------------------------------------------------------------------
-# Hand-off
+# Derates of the resolved constraints
 # ----------------------------------------------------------------------------
 
 resolved_sdcs = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(1).$(mode).$(corner).sdc))
-view_files    = $(1).gds $(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(1).$(corner).lib) $(1).v $(1).spef
+RESOLVED_SDCS = $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(BUILD)/$(level)/final/,$(call resolved_sdcs,$(level))))
 
-HANDOFF_INPUTS := $(foreach level,$(HANDOFF_LEVELS),$(BUILD)/$(level)/3_place.odb \
-  $(addprefix $(BUILD)/$(level)/final/,$(call view_files,$(level)) $(call resolved_sdcs,$(level))))
+SDC_CHECK_WORK := $(BUILD)/sdc_check
 
-# $(1) level, $(2) file in the hand-off, $(3) command that made it
+# $(1) level, $(2) resolved constraints
+define derate_check
+$(PYTHON) scripts/check_derates.py --constraints constraints/$(1).sdc $(2)
+endef
+
+handoff-sdc-check: $(RESOLVED_SDCS)
+	@status=0; \
+	$(foreach level,$(HANDOFF_LEVELS),\
+	  $(call derate_check,$(level),$(addprefix $(BUILD)/$(level)/final/,$(call resolved_sdcs,$(level)))) || status=1;) \
+	exit $$status
+
+# The check must fail on a copy of the top's SS constraints without their
+# derates, and on the FF constraints under the SS name
+handoff-sdc-check-selftest: $(RESOLVED_SDCS)
+	@rm -rf $(SDC_CHECK_WORK) && mkdir -p $(SDC_CHECK_WORK)/no_derates $(SDC_CHECK_WORK)/wrong_corner
+	@grep -v '^set_timing_derate' $(BUILD)/mxu_tile/final/mxu_tile.func.ss.sdc \
+	  > $(SDC_CHECK_WORK)/no_derates/mxu_tile.func.ss.sdc
+	@cp $(BUILD)/mxu_tile/final/mxu_tile.func.ff.sdc $(SDC_CHECK_WORK)/wrong_corner/mxu_tile.func.ss.sdc
+	@status=0; \
+	for fault in no_derates wrong_corner; do \
+	  if $(call derate_check,mxu_tile,$(SDC_CHECK_WORK)/$$fault/mxu_tile.func.ss.sdc) \
+	      > $(SDC_CHECK_WORK)/$$fault.log 2>&1; then \
+	    echo "fault $$fault: NOT caught, see $(SDC_CHECK_WORK)/$$fault.log"; status=1; \
+	  elif grep -q '^derates mxu_tile.func.ss.sdc: FAIL' $(SDC_CHECK_WORK)/$$fault.log; then \
+	    echo "fault $$fault: caught"; head -4 $(SDC_CHECK_WORK)/$$fault.log | sed 's/^/  /'; \
+	  else \
+	    echo "fault $$fault: failed for another reason, see $(SDC_CHECK_WORK)/$$fault.log"; status=1; \
+	  fi; \
+	done; exit $$status
+
+# ----------------------------------------------------------------------------
+# Ring register map
+# ----------------------------------------------------------------------------
+
+RING_MAP_SOURCE := doc/interface.rst
+RING_MAP_CASES  := tests/cases/ring_map
+RING_MAP_WORK   := $(BUILD)/ring_map
+RING_MAP        := $(BUILD)/mxu_tile/final/ring_register_map.csv
+
+$(RING_MAP): $(RING_MAP_SOURCE) scripts/ring_map.py
+	$(PYTHON) scripts/ring_map.py $< $@
+
+# Message expected from each broken excerpt
+RING_MAP_FAULT_missing_column := row at line 28 has 5 columns, 6 expected
+RING_MAP_FAULT_bad_address    := address '0x102' is not 0x followed by two hex digits
+RING_MAP_FAULT_no_section     := no section titled 'Register map'
+RING_MAP_FAULTS := missing_column bad_address no_section
+
+ring-map-selftest:
+	@rm -rf $(RING_MAP_WORK) && mkdir -p $(RING_MAP_WORK)
+	@status=0; \
+	$(PYTHON) scripts/ring_map.py $(RING_MAP_SOURCE) $(RING_MAP_WORK)/ring_register_map.csv || status=1; \
+	$(foreach fault,$(RING_MAP_FAULTS),\
+	if $(PYTHON) scripts/ring_map.py $(RING_MAP_CASES)/$(fault).rst $(RING_MAP_WORK)/$(fault).csv \
+	    > $(RING_MAP_WORK)/$(fault).log 2>&1; then \
+	  echo "fault $(fault): NOT caught"; status=1; \
+	elif grep -qF "$(RING_MAP_FAULT_$(fault))" $(RING_MAP_WORK)/$(fault).log; then \
+	  echo "fault $(fault): caught"; sed 's/^/  /' $(RING_MAP_WORK)/$(fault).log; \
+	else \
+	  echo "fault $(fault): failed for another reason"; sed 's/^/  /' $(RING_MAP_WORK)/$(fault).log; status=1; \
+	fi;) \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------------
+
+view_files = $(1).gds $(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(1).$(corner).lib) $(1).v $(1).spef
+
+HANDOFF_INPUTS := $(RESOLVED_SDCS) $(foreach level,$(HANDOFF_LEVELS),$(BUILD)/$(level)/3_place.odb \
+  $(addprefix $(BUILD)/$(level)/final/,$(call view_files,$(level))))
+
+# $(1) level, $(2) file in the hand-off, $(3) target and script that made it
 define manifest_line
 printf '%-36s %s\n' '$(1)/$(2)' '$(3)' >> $(HANDOFF_DIR)/MANIFEST;
 endef
 
+# The kit has one set of extraction rules and each level is extracted once,
+# so one SPEF a level serves every corner
+#
 # $(1) level, $(2) short name of its view rules
 define handoff_level
 	@mkdir -p $(HANDOFF_DIR)/$(1)
 	@cp $(addprefix $(BUILD)/$(1)/final/,$(call view_files,$(1)) $(call resolved_sdcs,$(1))) \
 	  constraints/$(1).sdc $(PIN_ORDER_DIR)/pin_order_$(1).csv $(HANDOFF_DIR)/$(1)/
 	@cp $(BUILD)/$(1)/scan_chains.txt $(HANDOFF_DIR)/$(1)/$(1).scan_chains.txt
-	@$(call manifest_line,$(1),$(1).gds,make $(1)-gds (KLayout stream of the final DEF))
-	@$(call manifest_line,$(1),$(1).lef,make $(2)-views (abstract of the routed block))
-	@$(foreach corner,$(HANDOFF_CORNERS),$(call manifest_line,$(1),$(1).$(corner).lib,make $(2)-views (timing model on extracted parasitics)))
-	@$(call manifest_line,$(1),$(1).v,make $(1)-final (netlist of the routed block))
-	@$(call manifest_line,$(1),$(1).spef,make $(1)-final (extraction of the routed block))
+	@$(call manifest_line,$(1),$(1).gds,make $(1)-gds with scripts/def2stream.py (final DEF with the cell layouts of the kit))
+	@$(call manifest_line,$(1),$(1).lef,make $(2)-views with flow/strip_views.tcl (abstract of the routed block))
+	@$(foreach corner,$(HANDOFF_CORNERS),$(call manifest_line,$(1),$(1).$(corner).lib,make $(2)-views with flow/strip_views.tcl (timing model at $(shell echo $(corner) | tr a-z A-Z) without derates)))
+	@$(call manifest_line,$(1),$(1).v,make $(1)-final with flow/finish.tcl (netlist of the routed block))
+	@$(call manifest_line,$(1),$(1).spef,make $(1)-final with flow/finish.tcl (extraction for every corner because the kit has one set of rules))
 	@$(call manifest_line,$(1),$(1).sdc,committed constraints/$(1).sdc (every mode and corner))
-	@$(foreach file,$(call resolved_sdcs,$(1)),$(call manifest_line,$(1),$(file),make handoff (resolved on the routed block)))
-	@$(call manifest_line,$(1),pin_order_$(1).csv,make pin-order (checked by make pin-order-check))
-	@$(call manifest_line,$(1),$(1).scan_chains.txt,make $(1)-place (scan stitching, chain and flop in shift order))
+	@$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call manifest_line,$(1),$(1).$(mode).$(corner).sdc,make handoff with flow/strip_views.tcl ($(mode) at $(shell echo $(corner) | tr a-z A-Z) with derates on the routed block))))
+	@$(call manifest_line,$(1),pin_order_$(1).csv,make pin-order with scripts/pin_order.tcl (checked by make pin-order-check))
+	@$(call manifest_line,$(1),$(1).scan_chains.txt,make $(1)-place with flow/scan_stitch.tcl (chain and flop in shift order))
 endef
 
-handoff: strip-views tile-views mxu_strip-gds mxu_tile-gds pin-order-check $(HANDOFF_INPUTS)
+handoff: strip-views tile-views mxu_strip-gds mxu_tile-gds pin-order-check handoff-sdc-check \
+    $(HANDOFF_INPUTS) $(RING_MAP)
 	@rm -rf $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_LEVELS) MANIFEST SHA256SUMS)
 	@mkdir -p $(HANDOFF_DIR)
 	@{ echo "# flatbill-mxu hand-off, commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- . ':!build' || echo ' with local changes')"; \
 	   echo "# file                               made by"; } > $(HANDOFF_DIR)/MANIFEST
 	$(call handoff_level,mxu_strip,strip)
 	$(call handoff_level,mxu_tile,tile)
+	@cp $(RING_MAP) $(HANDOFF_DIR)/mxu_tile/
+	@$(call manifest_line,mxu_tile,ring_register_map.csv,make handoff with scripts/ring_map.py (interface specification section 8.2))
 	@cd $(HANDOFF_DIR) && sha256sum $(foreach level,$(HANDOFF_LEVELS),$(level)/*) > SHA256SUMS
 	@cat $(HANDOFF_DIR)/MANIFEST
+
+# ----------------------------------------------------------------------------
+# Hand-off record
+# ----------------------------------------------------------------------------
+
+HANDOFF_RECORD ?=
+HANDOFF_TITLE  ?=
+RECORD_WORK    := $(BUILD)/handoff_record
+
+# Reads the hand-off as it stands and does not rebuild it
+handoff-record:
+	@if [ -z "$(HANDOFF_RECORD)" ] || [ -z "$(HANDOFF_TITLE)" ]; then \
+	  echo "handoff-record: give HANDOFF_RECORD=runs/<name>.rst and HANDOFF_TITLE"; exit 1; fi
+	$(PYTHON) scripts/handoff_record.py $(HANDOFF_DIR) $(HANDOFF_RECORD) --title "$(HANDOFF_TITLE)"
+
+# Each copy shares the files' inodes with the hand-off, so a fault replaces
+# a file and never writes into one
+define record_copy
+rm -rf $(RECORD_WORK)/$(1) && cp -al $(HANDOFF_DIR) $(RECORD_WORK)/$(1)
+endef
+
+# $(1) fault, $(2) message expected
+define record_fault
+if $(PYTHON) scripts/handoff_record.py $(RECORD_WORK)/$(1) $(RECORD_WORK)/$(1).rst --title $(1) \
+    > $(RECORD_WORK)/$(1).log 2>&1; then \
+  echo "fault $(1): NOT caught"; status=1; \
+elif grep -qF "$(2)" $(RECORD_WORK)/$(1).log; then \
+  echo "fault $(1): caught"; sed 's/^/  /' $(RECORD_WORK)/$(1).log; \
+else \
+  echo "fault $(1): failed for another reason"; sed 's/^/  /' $(RECORD_WORK)/$(1).log; status=1; \
+fi;
+endef
+
+RECORD_FAULT_FILE := mxu_tile/pin_order_mxu_tile.csv
+
+handoff-record-selftest:
+	@test -f $(HANDOFF_DIR)/MANIFEST || { echo "handoff-record-selftest: no hand-off in $(HANDOFF_DIR), run make handoff"; exit 1; }
+	@rm -rf $(RECORD_WORK) && mkdir -p $(RECORD_WORK)
+	@$(call record_copy,clean)
+	@$(call record_copy,changed)
+	@{ cat $(HANDOFF_DIR)/$(RECORD_FAULT_FILE); echo; } > $(RECORD_WORK)/changed.tmp
+	@mv $(RECORD_WORK)/changed.tmp $(RECORD_WORK)/changed/$(RECORD_FAULT_FILE)
+	@$(call record_copy,missing)
+	@rm $(RECORD_WORK)/missing/$(RECORD_FAULT_FILE)
+	@$(call record_copy,unlisted)
+	@echo extra > $(RECORD_WORK)/unlisted/mxu_tile/notes.txt
+	@status=0; \
+	if $(PYTHON) scripts/handoff_record.py $(RECORD_WORK)/clean $(RECORD_WORK)/clean.rst --title clean; then \
+	  echo "clean copy: recorded"; else echo "clean copy: FAIL"; status=1; fi; \
+	$(call record_fault,changed,$(RECORD_FAULT_FILE) does not match SHA256SUMS) \
+	$(call record_fault,missing,$(RECORD_FAULT_FILE) is in MANIFEST but missing) \
+	$(call record_fault,unlisted,mxu_tile/notes.txt is present but not in MANIFEST) \
+	exit $$status
