@@ -102,13 +102,15 @@ signoff:
 # Release: the sign-off command with its release bars, where nothing may be
 # open, then the hand-off views
 release:
-	SIGNOFF_FLAGS=--release scripts/run_checks.sh $(SIGNOFF_CHECKS) handoff
+	SIGNOFF_FLAGS=--release scripts/run_checks.sh $(SIGNOFF_CHECKS) handoff \
+	  handoff-sdc-check-selftest handoff-record-selftest
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-CI_CHECKS := model-test cases-check unit xcheck skid-check skid-check-selftest bench mxu_strip-place check-sdc \
+CI_CHECKS := model-test cases-check unit xcheck skid-check skid-check-selftest ring-map-selftest \
+             bench mxu_strip-place check-sdc \
              check-floorplan scan-shift-mxu_strip equiv early
 
 test:
