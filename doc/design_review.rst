@@ -239,3 +239,63 @@ the test or check named in the last column was added to show it.
      - Bench run ``test=ring_map`` (core read, request for a later node and
        ring write one idle cycle apart at eight ring phases), unit bench at
        core periods of 1.17 to 1.3 ns
+
+3 Findings of the closure work
+==============================
+
+The closure of both levels on the kit as installed read the timing models,
+the size figures, the command queue and the documents against the final
+flow. Each finding below gives its case, the change made and the run or
+check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R16
+     - The strip's timing models carried the strip's derates and the top's
+       constraints derated them again, while the integration notes told the
+       chip that a model must not be derated again. The top thus timed its
+       strips by a different rule from the one it handed on.
+     - serious
+     - Models of both levels are written at their corner with no derates,
+       and the reader derates them once (timing constraints, section 3). A
+       derate of 1.0 on the strip cells would need a waiver of the sign-off
+       command's derate rule, so the models were not kept derated. The
+       reader's derates reach a model's delay arcs but not its setup and
+       hold checks, so the top reads paths into a strip up to 45 ps more
+       optimistic than flat timing does. Flat timing is part of
+       ``make signoff`` and holds those paths.
+     - Run r09, ``make strip-edges`` beside ``make flat-timing``
+   * - m10
+     - The specification and the README said that the top's cells above
+       the 9,000-cell estimate were mostly hold buffers, which the routed
+       cell count does not bear out.
+     - minor
+     - The routed count of each level is given by class in the
+       specification's size section, read from the final database.
+     - ``make cell-classes``
+   * - m11
+     - The command queue's skid entry never fills, because the ready logic
+       already leaves room in the queue for every command taken, so the
+       entry and its multiplexers serve no function. A mutant in its update
+       survives for that reason.
+     - minor
+     - Kept in the frozen RTL as a known redundancy of 15 flops and about
+       66 cells in all (a synthesis of the unit with and without the entry).
+     - ``make skid-check``: the entry stays empty in all twelve bench runs,
+       and a fault that admits a fifth command fills it
+   * - m12
+     - The integration notes still described the top's IR analysis with every
+       M9 strap held at the supply and the strip models as derated twice,
+       after the flow had moved to a bump array and one derate rule.
+     - minor
+     - The integration notes, the floorplan document and the timing
+       constraints document were read against the flow and the run records
+       and corrected.
+     - Release run record

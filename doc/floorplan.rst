@@ -414,7 +414,10 @@ on a tree of their own. Trunk nets are found as in the strip (section 10) and
 are held to M6 and M7. The tree builder balances the branch against the
 insertion delay that the routed strip's timing views give
 (``min_clock_tree_path`` and ``max_clock_tree_path``, one view for each
-corner). The strips' mean arrival is taken as the arrival at each strip pin
+corner). The model writer gives these two arcs without derates, with or
+without derates in its session, so the balance is struck on the strip's
+underated tree and flat timing measures the derated skew across the
+levels. The strips' mean arrival is taken as the arrival at each strip pin
 plus the middle of those two delays. After the tree is built, the core
 branch is delayed with buffers at its input while the top's own sinks arrive
 earlier than that mean by more than half a buffer's delay at every corner.

@@ -13,67 +13,101 @@ and the port budgets in the timing constraints.
 ==========
 
 ``make handoff`` builds both levels to GDS and collects their views into
-``build/handoff/mxu_strip/`` and ``build/handoff/mxu_tile/``. The folder also
-holds ``MANIFEST``, which names the make target that made each file, and
-``SHA256SUMS``. Every view comes from the routed final stage of its level.
-The files of each level are listed below.
+``build/handoff/mxu_strip/`` and ``build/handoff/mxu_tile/``. Every view
+comes from the routed final stage of its level. The folder also holds
+``MANIFEST``, whose first line names the commit and whose other lines name
+the make target and script that made each file, and ``SHA256SUMS``. The
+files of each level are listed below with the stage, make target and script
+that made them.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - File
-     - Corners
-     - Made from
-   * - Layout
-     - ``<level>.gds``
-     - none
-     - Final DEF, the kit's cell layouts merged in
-   * - Abstract
-     - ``<level>.lef``
-     - none
-     - Routed block, with obstructions as in section 5 and 8
-   * - Timing model
-     - ``<level>.ss.lib``, ``<level>.tt.lib``, ``<level>.ff.lib``
-     - SS, TT, FF
-     - Routed block on its extracted parasitics, one session a corner
-   * - Netlist
-     - ``<level>.v``
-     - none
-     - Routed block, fill and tap cells included
-   * - Parasitics
-     - ``<level>.spef``
-     - all
-     - Extraction of the routed block
-   * - Constraints
-     - ``<level>.sdc``
-     - all
-     - The committed constraints of the level, every mode and corner
-   * - Resolved constraints
-     - ``<level>.<mode>.<corner>.sdc``
-     - SS, TT, FF
-     - The constraints of mode ``func`` or ``shift`` at one corner, as
-       written back by the timer on the routed block
-   * - Pin order
-     - ``pin_order_<level>.csv``
-     - none
-     - Final DEF (section 4)
-   * - Scan chains
-     - ``<level>.scan_chains.txt``
-     - none
-     - Scan stitching (section 7)
+   * - File
+     - Content
+     - Stage
+     - Make target
+     - Script
+   * - ``<level>.gds``
+     - Layout, with the kit's cell layouts merged in
+     - GDS
+     - ``mxu_strip-gds``, ``mxu_tile-gds``
+     - ``scripts/def2stream.py``
+   * - ``<level>.lef``
+     - Abstract, with obstructions as in sections 5 and 8
+     - Views
+     - ``strip-views``, ``tile-views``
+     - ``flow/strip_views.tcl``
+   * - ``<level>.ss.lib``, ``<level>.tt.lib``, ``<level>.ff.lib``
+     - Timing models at SS, TT and FF, one session a corner
+     - Views
+     - ``strip-views``, ``tile-views``
+     - ``flow/strip_views.tcl``
+   * - ``<level>.v``
+     - Netlist, fill and tap cells included
+     - Final
+     - ``mxu_strip-final``, ``mxu_tile-final``
+     - ``flow/finish.tcl``
+   * - ``<level>.spef``
+     - Parasitics of the routed block, for every corner
+     - Final
+     - ``mxu_strip-final``, ``mxu_tile-final``
+     - ``flow/finish.tcl``
+   * - ``<level>.sdc``
+     - Committed constraints, every mode and corner
+     - None, copied from ``constraints/``
+     - ``handoff``
+     - None
+   * - ``<level>.<mode>.<corner>.sdc``
+     - Resolved constraints of mode ``func`` or ``shift`` at SS, TT or FF,
+       with the corner's derates
+     - Views
+     - ``handoff``
+     - ``flow/strip_views.tcl`` (``VIEWS=sdc``)
+   * - ``pin_order_<level>.csv``
+     - Pin order (section 4)
+     - Final
+     - ``pin-order``
+     - ``scripts/pin_order.tcl``
+   * - ``<level>.scan_chains.txt``
+     - Scan chains in shift order (section 7)
+     - Placement
+     - ``mxu_strip-place``, ``mxu_tile-place``
+     - ``flow/scan_stitch.tcl``
+   * - ``ring_register_map.csv``, top only
+     - Register map of the ring node (section 6)
+     - None, from the interface specification
+     - ``handoff``
+     - ``scripts/ring_map.py``
+
+``make handoff`` writes the folder only when two checks have passed. The pin
+order files must match a fresh generation from the final DEF
+(``make pin-order-check``), and every resolved constraints file must hold
+the derates of its corner as section 3 of the timing constraints gives them
+(``make handoff-sdc-check``, ``scripts/check_derates.py``).
 
 The GDS of the top contains the strip's layout under cell names prefixed
 with ``mxu_strip_``, while the kit's cells stay shared. The SRAM cells
 (``fakeram*``) are empty in both GDS files, because the kit has no layout
 for them. The integrator must put the memory layouts in their place.
 
-The timing models are written from the layout view of each level's
-constraints (``SIGNOFF_MODE`` unset) without the driving cells. The top's
-layout view holds ``test_mode`` low and leaves ``scan_en`` free, so the
-top's model covers the functional paths and the scan enable. Note that a
-model contains the derates of its corner, so the model cell must not be
-derated again. The model writer also leaves out the exceptions with
+The kit has one set of extraction rules, and each level is extracted once
+at its final stage. One SPEF a level therefore serves every corner.
+
+Each timing model is written at its corner with no derates, and the reader
+applies its own corner's derates to the model once, as the top does with the
+strip's models (section 3 of the timing constraints). The reader's cell
+derates reach the model's delay arcs but not its setup and hold checks, which
+contain the block's own input paths and clock tree without derates. Read
+that way, paths into a strip came out up to 45 ps more optimistic in setup
+and 40 ps in hold at SS than flat timing of the same paths (run r09). For
+the tile, the port budgets of section 5 of the timing constraints are
+therefore what the chip must meet, and a model's setup and hold arcs at the
+tile's inputs may show more slack than the tile has. The models are written
+from the layout view of each level's constraints (``SIGNOFF_MODE`` unset)
+without the driving cells. The top's layout view holds ``test_mode`` low
+and leaves ``scan_en`` free, so the top's model covers the functional paths
+and the scan enable. The model writer also leaves out the exceptions with
 ``-to``, which are the clock crossings inside the top, and a model may
 therefore be slightly tighter than the block.
 
@@ -81,8 +115,22 @@ The committed constraints take the mode from ``SIGNOFF_MODE`` and the corner
 from ``SIGNOFF_ROLE``, and they call the sign-off helper for the clock
 arrival that the port budgets count from. An integrator without that helper
 reads the resolved constraints, in which the budgets refer to a fixed
-register clock pin near the mean arrival of the routed tree and the driving
-cell is included.
+register clock pin near the mean arrival of the routed tree, and the driving
+cell and the corner's derates are included.
+
+The register map is taken from section 8.2 of the interface specification
+and holds one register a row, with the columns ``address``, ``name``,
+``domain``, ``access``, ``reset`` and ``content``. The generator fails on a
+missing section, a row with a missing cell, an address or reset value that
+is not a byte in hexadecimal and an address given twice.
+
+``make handoff-record HANDOFF_RECORD=runs/<name>.rst HANDOFF_TITLE=...``
+writes a record of the folder as it stands, with the commit and each file's
+size, SHA-256 and maker (``scripts/handoff_record.py``). It fails if a file
+in ``MANIFEST`` is missing, a file is not in ``MANIFEST`` or a file does not
+match ``SHA256SUMS``. ``make handoff-sdc-check-selftest``,
+``make ring-map-selftest`` and ``make handoff-record-selftest`` show each
+of these checks failing on a deliberate fault.
 
 2 Clocks and resets
 ===================
@@ -121,7 +169,8 @@ constraints assume are given in section 4 of the timing constraints.
 
 The insertion delay of each clock, from the pin to the registers, is given
 by the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the
-top's timing models, with the corner's derates included.
+top's timing models, without derates. The chip applies its corner's clock
+derates to them.
 
 ``clk`` reaches the four strips through drivers of equal length, as
 described in section 11 of the floorplan. The chip's tree must therefore
@@ -208,10 +257,14 @@ straps. They are listed below.
      - 1.071 to 206.019
 
 The static IR budget of 3% per rail is shared between the levels as given
-in section 8 of the specification. The top's share was analysed with every
-M9 strap held at the supply over its whole length, so the chip grid must
-connect to every strap, and the drop in the chip grid itself must be
-budgeted by the chip.
+in section 8 of the specification. The top's share was analysed with the
+supply fed at an assumed bump array, not at every strap: bumps 43.2 um apart
+for each rail, the two rails offset by half a pitch, each bump landing on the
+nearest M9 strap of its net and feeding it at points 4 um apart under a
+16 um pad (``signoff/mxu_tile.bumps.toml``, written by
+``scripts/bump_sources.py`` from the top's final DEF). The chip's bumps or
+grid must feed the M9 straps at least as densely, and the drop in the chip
+grid itself must be budgeted by the chip.
 
 The strip's abstract closes M1 to M6 over its outline. The top's abstract
 closes M1 to M8 over its outline less the keep-out (section 8) and M9 only
@@ -300,8 +353,11 @@ The following parts of the hand-off rest on estimates.
    * - Strip port budgets
      - Derived from wire estimates (section 6 of the timing constraints)
    * - Top IR drop
-     - Every M9 strap fed over its whole length (section 5)
+     - Supply fed at an assumed bump array of 43.2 um pitch with 16 um
+       pads (section 5), not at the chip's real bumps
    * - Strip arcs in the top's model
-     - The strip's models already contain the strip's derates, and the
-       top's constraints derate every cell of the top, the strips
-       included, so the strip's arcs are derated twice in the top's model
+     - The strip's models carry no derates, and the top's constraints
+       derate their delay arcs once. Their setup and hold checks stay
+       underated, so the top's own sign-off reads paths into the strips up
+       to 45 ps optimistic at SS. Flat timing across the levels
+       (``make flat-timing``) times those paths in full and passes.

@@ -328,6 +328,48 @@ The planned size is about 26,000 cells for each strip and 9,000 for the top,
 about 113,000 in all. ROWS may be 3 or 4 and sets the size, at 8 MACs a row
 a cycle. The first synthesis gave 16,665 cells a strip and 7,168 at the top,
 below the estimates because a PE came out at about 1,900 cells, so ROWS stays
-at 4, the value nearest the planned size. Scan, clock trees, port and hold
-buffers bring the routed strip to about 25,000 cells and the routed top to
-about 15,000.
+at 4, the value nearest the planned size.
+
+The routed cells of each level are counted by class in the following table,
+from the final database of run r09 (``make cell-classes``). A placed cell is
+every instance except fill, taps, end caps, SRAMs and strips. Logic from
+synthesis keeps its name through resizing and the scan flop swap. Placement
+buffers are those that timing-driven placement inserts, and design repair
+covers slew, length and tie cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - ``mxu_strip``
+     - ``mxu_tile``, own cells
+   * - Logic from synthesis
+     - 16,391
+     - 7,396
+   * - Port buffers
+     - 267
+     - 437
+   * - Clock tree
+     - 486
+     - 187
+   * - Placement buffers
+     - 3,040
+     - 2,365
+   * - Design repair
+     - 52
+     - 457
+   * - Setup repair
+     - 1,742
+     - 19
+   * - Hold buffers
+     - 3,152
+     - 4,130
+   * - Placed cells
+     - 25,130
+     - 14,991
+
+The tile holds 4 x 25,130 + 14,991 = 115,511 placed cells, 2.2% over the
+planned 113,000. The top is 5,991 cells over its estimate of 9,000, and
+hold buffers (4,130) with placement buffers (2,365) make up most of that
+excess. Its logic from synthesis (7,396) is under the estimate. No logic was
+added or removed to meet a size.
