@@ -337,4 +337,14 @@ in ``shift``.
 The script has been run on quick netlists of the strip RTL and of a stand-in
 top level. Both levels passed in every mode and corner, and a copy of the
 strip SDC with a misspelled port and no scan input delays failed as it
-should. It has not yet been run on the real top-level netlist.
+should. CI runs it on the strip's placed netlist.
+
+It was run once on the top's placed netlist of run r09, with the strip's SS
+model at every corner. ``func`` and the layout view passed at every corner.
+``shift`` reported seven unconstrained endpoints at each corner: the
+``rst_n`` inputs of the four strips and the ``release_early`` registers of
+the activation loader, the command queue and the weight distribution. The
+sign-off command's ``constrained``
+check passes in both modes on the routed netlist, and the difference between
+the two reads was not traced further. The top is therefore not in CI's run
+of this script.
