@@ -17,16 +17,16 @@ mxu_strip,wire_length_um,90368.7
 mxu_tile,bench_cycles,1623
 mxu_tile,bench_macs_per_cycle,32
 mxu_tile,bench_result_latency_cycles,36
-mxu_tile,cell_area_um2,1974.44
+mxu_tile,cell_area_um2,1968.64
 mxu_tile,core_area_um2,56327.1
 mxu_tile,die_area_um2,57368.1
 mxu_tile,excepted_endpoints,2372
 mxu_tile,exceptions,8
-mxu_tile,hold_slack_ns,0.010505
+mxu_tile,hold_slack_ns,0.010674
 mxu_tile,max_delays_ns,11.25
 mxu_tile,period_ns,1.25
-mxu_tile,power_mw,46.1871
-mxu_tile,setup_slack_ns,0.096666
+mxu_tile,power_mw,46.2458
+mxu_tile,setup_slack_ns,0.080901
 mxu_tile,synth_cells,7415
 mxu_tile,timed_endpoints,11454
-mxu_tile,wire_length_um,108439
+mxu_tile,wire_length_um,108465
