@@ -108,16 +108,17 @@ or run that covers it.
      - Strip tree within 40 ps, top registers and SRAM pins within 40 ps of
        the strips' mean arrival at SS and FF against routed views, 20 ps
        margin.
-     - Run r03 clock reports (strip 26 ps, top sinks 4 to 19 ps from the
-       strips' mean), ``make flat-timing``
+     - ``make flat-timing`` and the final stage reports of release run r10
+       (32.6 ps across the levels at SS, strip 26.8 ps, top sinks -12.1 to
+       +9.4 ps from the strips' mean)
    * - R11
      - Each SRAM view carries 1.345 pJ a clock edge and 129 uW of leakage,
        about 2.3 mW ungated, three times the macro power first planned.
      - serious
      - SRAM clocks gated by their access enables in the wrappers, the IR
        budget planned for Liberty power plus the specification's estimate.
-     - Sign-off power and IR checks at both levels, run r06 (0.26% strip,
-       0.92% top)
+     - Sign-off power and IR checks at both levels and ``make ir-summary``,
+       release run r10 (0.26% strip, 0.93% top)
    * - m1
      - The drain writes win the output buffer port back to back and the last
        K step is the second half of its word, so the latency is 33 cycles,
@@ -150,7 +151,8 @@ or run that covers it.
        9,000-cell estimate.
      - minor
      - Counted at the first placement and reported against the estimate.
-     - Run r01 and r03 cell counts (top 15,007 cells against 9,000)
+     - ``make cell-classes`` in release run r10 (top 14,991 cells against
+       9,000, 4,130 of them hold buffers)
    * - m6
      - About 3,900 flops per strip make two chains of about 1,950, over the
        planned 1,800.
@@ -162,19 +164,19 @@ or run that covers it.
      - The logic budget of 1.07 ns per cycle left out the flop overhead.
      - minor
      - About 1.0 ns of logic per cycle.
-     - Run r01 placed timing at SS
+     - Sign-off setup at SS, release run r10 (+83.3 ps strip, +80.9 ps top)
    * - m8
      - An unrepeated 130 um M5 spine gives about 85 ps of far-end delay and a
        clock slew over 60 ps.
      - minor
      - Spine driven from its middle or repeated in the column channel.
-     - Run r03 clock tree, clock pin slew at SS under 60 ps
+     - Sign-off clock slew, release run r10 (at most 27.7 ps against 60 ps)
    * - m9
      - The top clock crosses a strip on M7 alone, about 170 um without a
        buffer.
      - minor
      - Top trunk in the north band with repeaters in the bands and channels.
-     - Run r03 top clock tree and ``make check-clock-layers``
+     - ``make check-clock-layers`` in release run r10
 
 2 Findings of the second review
 ===============================
@@ -271,7 +273,8 @@ check that covers it.
        hold checks, so the top reads paths into a strip up to 45 ps more
        optimistic than flat timing does. Flat timing is part of
        ``make signoff`` and holds those paths.
-     - Run r09, ``make strip-edges`` beside ``make flat-timing``
+     - Run r09 and release run r10, ``make strip-edges`` beside
+       ``make flat-timing``
    * - m10
      - The specification and the README said that the top's cells above
        the 9,000-cell estimate were mostly hold buffers, which the routed
@@ -298,4 +301,5 @@ check that covers it.
      - The integration notes, the floorplan document and the timing
        constraints document were read against the flow and the run records
        and corrected.
-     - Release run record
+     - The documents as released; the hand-off files of release run r10
+       match section 1 of the integration notes

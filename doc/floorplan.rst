@@ -287,11 +287,11 @@ The vias from M6 to M7 use a cut pitch of 0.078 um and those from M8 to M9 a
 cut pitch of 0.114 um, because the kit's deck asks for wider cut spacing
 than the default arrays give. Signals route on M2 to M7.
 
-Each rail carries the currents below at the sign-off power of run r07 (TT,
-0.7 V, workload activity, the specification's SRAM estimates included). They
-are estimates, because the SRAM views are typical-only. The top's mesh
-carries the whole tile, because the top's analysis draws each strip's own
-power through the vias onto its M6 pins.
+Each rail carries the currents below at the sign-off power of the release
+run r10 (TT, 0.7 V, workload activity, the specification's SRAM estimates
+included). They are estimates, because the SRAM views are typical-only. The
+top's mesh carries the whole tile, because the top's analysis draws each
+strip's own power through the vias onto its M6 pins.
 
 .. list-table::
    :header-rows: 1
@@ -307,8 +307,8 @@ power through the vias onto its M6 pins.
      - 0.26, 0.23
      - 1.0
    * - ``mxu_tile``, top cells and SRAMs
-     - 12.42
-     - 17.74
+     - 12.48
+     - 17.83
      -
      -
    * - ``mxu_tile``, four strips at their M6 pins
@@ -317,9 +317,9 @@ power through the vias onto its M6 pins.
      -
      -
    * - ``mxu_tile``, mesh in all
-     - 46.19
-     - 65.98
-     - 0.92, 0.75
+     - 46.25
+     - 66.02
+     - 0.93, 0.79
      - 2.0
 
 10 Strip clock tree

@@ -100,7 +100,7 @@ strip's models (section 3 of the timing constraints). The reader's cell
 derates reach the model's delay arcs but not its setup and hold checks, which
 contain the block's own input paths and clock tree without derates. Read
 that way, paths into a strip came out up to 45 ps more optimistic in setup
-and 40 ps in hold at SS than flat timing of the same paths (run r09). For
+and in hold at SS than flat timing of the same paths (run r09). For
 the tile, the port budgets of section 5 of the timing constraints are
 therefore what the chip must meet, and a model's setup and hold arcs at the
 tile's inputs may show more slack than the tile has. The models are written

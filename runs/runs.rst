@@ -129,3 +129,43 @@ the specification's derates and uncertainty. Area is the die.
      - 0
      - 0
      - 57,368
+   * - r08
+     - ``12f44ab``
+     - strip
+     - sign-off PASS
+     - +83.3 ps
+     - 0
+     - +10.8 ps
+     - 0
+     - 0
+     - 7,679
+   * - r08
+     - ``12f44ab``
+     - top
+     - sign-off PASS
+     - +96.7 ps
+     - 0
+     - +10.5 ps
+     - 0
+     - 0
+     - 57,368
+   * - r09
+     - ``0d134a5``
+     - strip
+     - sign-off PASS
+     - +83.3 ps
+     - 0
+     - +10.8 ps
+     - 0
+     - 0
+     - 7,679
+   * - r09
+     - ``0d134a5``
+     - top
+     - sign-off PASS
+     - +80.9 ps
+     - 0
+     - +10.7 ps
+     - 0
+     - 0
+     - 57,368
