@@ -36,14 +36,16 @@ The modes and the views that each file gives are listed below.
    * - unset
      - Layout flow
      - free
-     - free
+     - free at the strip, 0 at the top
      - 1250 ps
 
-The layout view leaves the test controls free, so that the placer and the
-repair steps see the shift paths as well as the functional ones, and it
-takes the slow corner's derates. Because nothing is held there, ``scan_en``
-and ``test_mode`` get an input delay of 20% of the period at the top and 40%
-at the strip in that view only.
+The layout view leaves ``scan_en`` free, so that the placer and the repair
+steps see the shift paths as well as the functional ones, and it takes the
+slow corner's derates. The strip's layout view leaves ``test_mode`` free
+too. The top's holds it at 0, so that the ring logic stays on ``ring_clk``,
+and the top's routing and final stages add ``shift`` as scenes of their own.
+In that view only, ``scan_en`` gets an input delay of 20% of the period at
+the top, and ``scan_en`` and ``test_mode`` get 40% at the strip.
 
 A timing view of the strip is written from an SDC without
 ``set_driving_cell``, because the view would otherwise fold the driver of the
@@ -78,8 +80,9 @@ The clocks are given in the following table.
 ring clock mux ``u_ring_clock_mux`` (an inverter and an AO22 cell). The case
 analysis is set on the ``test_mode`` port, so the mux cells are never named.
 With ``test_mode`` at 0 the mux passes ``ring_clk``. With ``test_mode`` at 1
-it passes ``clk``, and ``ring_clk`` then reaches no register. In the layout
-view both clocks pass the mux, so the ring registers are timed against both.
+it passes ``clk``, and ``ring_clk`` then reaches no register. The layout view
+holds ``test_mode`` at 0, so the ring registers are timed against
+``ring_clk`` there.
 
 3 Derates
 =========
@@ -233,8 +236,8 @@ than the period with margin. The derivation is given in the following table.
      - 710 ps
    * - ``seq_start``, ``seq_bank``, ``seq_blocks``, ``rst_n``
      - Sequencer and reset synchronizer, west band
-     - up to about 380 um (35 um band, three strips of 56 um and
-       channels of 8 um, half a strip, and the climb to the north edge)
+     - up to about 390 um (36.7 um band, three strips of 53.5 um and
+       channels of 8.1 um, half a strip, and the climb to the north edge)
      - 290 ps
      - 600 ps, 0
      - 610 ps
@@ -326,7 +329,7 @@ ordinary ``clk`` paths and are timed in full.
 
 ``scripts/check_sdc.tcl`` reads a level's SDC on a netlist in every mode
 (``func`` and ``shift`` at each corner, and the layout view) with the ASAP7
-LVT Liberty files and the SRAM views. It fails on an unconstrained endpoint,
+LVT and SLVT Liberty files and the SRAM views. It fails on an unconstrained endpoint,
 an unclocked register, a port that neither a delay nor a bound constrains, a
 timing loop, and a query or pattern that matches nothing. The kit's ICG
 views disable the rising clock arc of a gate whose ``SE`` is held at 1, so

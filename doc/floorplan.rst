@@ -118,7 +118,7 @@ edges, 0.192 um apart unless the table says otherwise.
      - Same heights as ``act_in_*``
    * - ``clk``
      - North
-     - Over the clock spine, x = 26.73 um
+     - Over the clock spine, x = 26.75 um
    * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``, ``rst_n``, ``seq_start``, ``seq_bank``, ``seq_blocks``
      - North
      - West of ``clk``, over the channel
@@ -127,7 +127,7 @@ edges, 0.192 um apart unless the table says otherwise.
      - East of ``clk``, over the channel
    * - ``drain_data``, ``seq_drain``
      - South
-     - West half, 0.38 um apart
+     - West half, 0.336 to 0.384 um apart on the track grid
 
 The activation pins are at the same heights on both edges, so that the pins
 of neighbouring strips face each other across the top's channels.
@@ -275,7 +275,8 @@ block's pins, for the feed points.
      - 0.12, 0.288
      - 5.4
    * - M7
-     - Vertical straps over the strips, on their M6 pins
+     - Vertical straps over the whole core, landing on the strips' M6
+       pins
      - 0.544
      - 10.8
    * - M8, M9
@@ -318,7 +319,7 @@ strip's own power through the vias onto its M6 pins.
      -
    * - ``mxu_tile``, mesh in all
      - 46.25
-     - 66.02
+     - 66.07
      - 0.93, 0.79
      - 2.0
 
@@ -332,9 +333,13 @@ the 4.32 um channel between the PE columns, which drives the M5 spine both
 ways. The spine ends at five branch buffers in the channel: one at the
 height of each PE row and one for the logic between the SRAMs. Each branch
 reaches its row on M6, and the tree builder adds the levels below the
-branches, clock gates included. The spine is about 87 um long, and driven
-from its middle no part is longer than 45 um, which keeps the slew at the
-branch buffers far under the 60 ps limit.
+branches, clock gates included. The tree builder also buffers the spine net
+itself, with four buffers in the channel (``clkbuf_leaf_0_clk_spine_net`` to
+``clkbuf_leaf_3_clk_spine_net``, BUFx6f to BUFx12f) between ``clk_spine`` and
+the branch buffers. The spine runs about 102 um, from row 3 at 17.7 um to
+the north branch at 119.4 um, and about 58 um of it lies north of
+``clk_spine``. The clock slew at every clock pin stays under 28 ps against
+the 60 ps limit (release run r10).
 
 The trunk cells are listed below.
 
@@ -346,7 +351,7 @@ The trunk cells are listed below.
      - Place (um)
    * - ``clk_root``
      - BUFx12f
-     - Spine channel, 0.6 above the PE rows
+     - Spine channel, top row under the SRAMs
    * - ``clk_spine``
      - BUFx16f
      - Spine channel, between rows 1 and 2
@@ -377,9 +382,8 @@ empty.
 =================
 
 The top's clock trunk runs on M6 and M7 in the north band. The root buffer
-stands in the top row under the ``clk`` pin, and the tree builder adds two
-repeaters beside it. Their output net runs both ways along the band to two
-branch buffers, one midway between the clock pins of ``u_strip0`` and
+stands in the top row under the ``clk`` pin. Its output net runs both ways
+along the band to two branch buffers, one midway between the clock pins of ``u_strip0`` and
 ``u_strip1`` and one midway between those of ``u_strip2`` and ``u_strip3``,
 about 61 um each way. Each branch drives two strip drivers over about 31 um.
 A strip driver stands in the first row above its strip, right over the
@@ -411,16 +415,19 @@ The trunk cells are listed below.
 The core branch drives the top's own registers and the clock gates in front
 of the SRAMs, so that the SRAM clock pins hang on the register tree and not
 on a tree of their own. Trunk nets are found as in the strip (section 10) and
-are held to M6 and M7. The tree builder balances the branch against the
-insertion delay that the routed strip's timing views give
+are held to M6 and M7. The core branch is balanced against the insertion
+delay that the routed strip's timing views give
 (``min_clock_tree_path`` and ``max_clock_tree_path``, one view for each
 corner). The model writer gives these two arcs without derates, with or
 without derates in its session, so the balance is struck on the strip's
 underated tree and flat timing measures the derated skew across the
 levels. The strips' mean arrival is taken as the arrival at each strip pin
 plus the middle of those two delays. After the tree is built, the core
-branch is delayed with buffers at its input while the top's own sinks arrive
-earlier than that mean by more than half a buffer's delay at every corner.
+branch is delayed a buffer at a time at its input while one more buffer
+brings the mean arrival of the top's own sinks nearer the strips' mean at
+the worse of SS and FF. When the tree of run r09 was built, the own sinks'
+mean already lay 19.3 ps (SS) and 3.9 ps (FF) after the strips' mean, so no
+buffer was added.
 The top's registers and SRAM clock pins must arrive within 40 ps of the
 strips' mean arrival at SS and FF, and every stage report gives that
 spread.

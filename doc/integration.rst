@@ -15,7 +15,8 @@ and the port budgets in the timing constraints.
 ``make handoff`` builds both levels to GDS and collects their views into
 ``build/handoff/mxu_strip/`` and ``build/handoff/mxu_tile/``. Every view
 comes from the routed final stage of its level. The folder also holds
-``MANIFEST``, whose first line names the commit and whose other lines name
+``MANIFEST``, whose first line names the commit, whose second is a column
+header and whose other lines name
 the make target and script that made each file, and ``SHA256SUMS``. The
 files of each level are listed below with the stage, make target and script
 that made them.
@@ -267,8 +268,9 @@ grid must feed the M9 straps at least as densely, and the drop in the chip
 grid itself must be budgeted by the chip.
 
 The strip's abstract closes M1 to M6 over its outline. The top's abstract
-closes M1 to M8 over its outline less the keep-out (section 8) and M9 only
-over its straps, so the chip can route on M9 between the straps.
+closes the implant layers and M1 to M7 over its outline less the keep-out
+(section 8), M8 over the whole outline and M9 only over its straps, so the
+chip can route on M9 between the straps.
 
 6 Register ring
 ===============
