@@ -1,6 +1,6 @@
-=========================
+==========================
 flatbill-mxu design review
-=========================
+==========================
 
 1 Findings
 ==========
