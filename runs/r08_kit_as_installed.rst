@@ -97,8 +97,9 @@ files as those that the build of run r09, at commit ``50bcde8``, wrote.
      - 96.7%
      - 96.7%
 
-The pictures of run r06 show this layout. Flat timing across the levels read
-32.7 ps of clock skew at SS, as in run r06.
+The picture ``r08_tile_final.png`` shows the top of this run, which is the
+layout of run r06, and ``r06_strip_final.png`` shows its strip. Flat timing
+across the levels read 32.7 ps of clock skew at SS, as in run r06.
 
 3 Not checked
 =============
