@@ -169,3 +169,23 @@ the specification's derates and uncertainty. Area is the die.
      - 0
      - 0
      - 57,368
+   * - r10
+     - ``f13a903``
+     - strip
+     - release PASS
+     - +83.3 ps
+     - 0
+     - +10.8 ps
+     - 0
+     - 0
+     - 7,679
+   * - r10
+     - ``f13a903``
+     - top
+     - release PASS
+     - +80.9 ps
+     - 0
+     - +10.7 ps
+     - 0
+     - 0
+     - 57,368
