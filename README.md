@@ -75,9 +75,15 @@ What rests on an estimate or an assumption, or is left open:
   cells, so the top's own sign-off reads paths into the strips up to 45 ps
   more optimistic at SS than flat timing does (run r09). Flat timing across
   the levels is part of `make signoff` and holds those paths.
-- The top holds 14,991 cells against its estimate of 9,000, mostly hold
-  buffers (4,130) and placement buffers (2,365), and the tile is 2.2% over
-  the 113,000 estimate. No logic was added or cut to meet a size.
+- The top holds 14,991 cells against its estimate of 9,000. Hold buffers
+  (4,130) and placement buffers (2,365) make up most of the excess, and the
+  tile is 2.2% over the 113,000 estimate. No logic was added or cut to meet
+  a size.
+- The timing-model sessions extract each block again rather than read the
+  handed-over SPEF. The two extractions differ on one net of the strip at
+  SS and TT.
+- A stage's content stamp hashes its input files' paths with their content,
+  so a build folder moved to another path reruns every stage.
 - In shift mode the ring ports are timed against `clk`, because in test mode
   the ring logic runs on `clk`; the 2.0 ns budget is unchanged.
 - The project's SDC check reports seven unconstrained reset endpoints on the
