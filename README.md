@@ -45,8 +45,10 @@ SIGNOFF PASS for `mxu_strip` and `mxu_tile` with the release bars, every
 check of the project's own passed, and `make handoff` built the hand-off
 views, whose files, sizes and checksums are listed in
 [runs/r10_release_files.rst](runs/r10_release_files.rst). CI (`.ci/run`,
-which calls `make test`) passed on a clean clone of CI_COMMIT with a bare
-environment and an empty home folder. The RTL is frozen at commit `be9c9ad`.
+which calls `make test`) passed on a clean clone of `f00b380` with a bare
+environment and an empty home folder, 14 checks in about 14 minutes; the
+commits after it change only the README. The RTL is frozen at commit
+`be9c9ad`.
 
 Release 1.0 differs from the layout of runs r06 to r08 in one respect.
 Timing models of both levels are now written without derates, and whoever
