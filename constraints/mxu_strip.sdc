@@ -105,18 +105,28 @@ set outside [at_mean_arrival clk]
 # Activations from the west neighbour and to the east neighbour
 # ----------------------------------------------------------------------------
 
-# The negative minimum leaves hold margin for clock skew between strips
+# Hold across a strip edge is settled once, in the receiving strip. The
+# sending strip holds its outputs at least 45 ps past its reference
+# register's clock at FF (the minimum output delay of -37 ps plus the 8 ps
+# hold uncertainty), where its own path gives about 59 ps. The receiver
+# takes 5 ps less, for the spread of the strips' clock arrivals (about
+# 1 ps in flat timing) and the lighter load of a real neighbour.
 set_input_delay  {*}$outside -max 650 [get_ports act_in_*]
-set_input_delay  {*}$outside -min -40 [get_ports act_in_*]
+set_input_delay  {*}$outside -min 40  [get_ports act_in_*]
 set_output_delay {*}$outside -max 650 [get_ports act_out_*]
-set_output_delay {*}$outside -min 0   [get_ports act_out_*]
+set_output_delay {*}$outside -min -37 [get_ports act_out_*]
 
 # ----------------------------------------------------------------------------
 # Weight load from the north band
 # ----------------------------------------------------------------------------
 
+# The top's weight and sequencer registers sit on its own tree, which
+# arrives up to 15 ps before the strips' mean at FF. Their outputs reach a
+# strip's pins at least 31 ps after its reference register's clock in
+# flat timing at FF, so the strip counts on 25 ps and the top's sign-off,
+# which reads the strip's own hold needs from its model, keeps the rest.
 set_input_delay {*}$outside -max 500 [get_ports wgt_load_*]
-set_input_delay {*}$outside -min 0   [get_ports wgt_load_*]
+set_input_delay {*}$outside -min 25  [get_ports wgt_load_*]
 
 # ----------------------------------------------------------------------------
 # Sequencer controls and reset from the west band
@@ -125,7 +135,7 @@ set_input_delay {*}$outside -min 0   [get_ports wgt_load_*]
 set control_inputs [get_ports {seq_start seq_bank seq_blocks* seq_drain rst_n}]
 
 set_input_delay {*}$outside -max 600 $control_inputs
-set_input_delay {*}$outside -min 0   $control_inputs
+set_input_delay {*}$outside -min 25  $control_inputs
 
 # ----------------------------------------------------------------------------
 # Drain to the south band

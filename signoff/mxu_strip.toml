@@ -62,16 +62,16 @@ reason = "scan chains are stitched by location after the first global placement"
 
 [[timing.port]]
 name      = ["act_in_*", "act_out_*"]
-input_ns  = [-0.040, 0.650]
-output_ns = [0.0, 0.650]
+input_ns  = [0.040, 0.650]
+output_ns = [-0.037, 0.650]
 
 [[timing.port]]
 name     = ["wgt_load_*"]
-input_ns = [0.0, 0.500]
+input_ns = [0.025, 0.500]
 
 [[timing.port]]
 name     = ["seq_start", "seq_bank", "seq_blocks*", "seq_drain", "rst_n"]
-input_ns = [0.0, 0.600]
+input_ns = [0.025, 0.600]
 
 [[timing.port]]
 name      = ["drain_data*"]
