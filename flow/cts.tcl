@@ -152,7 +152,9 @@ puts "clock: [llength $trunk_nets] trunk nets on $trunk_layers"
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns 100
+hold_cells_only
 repair_timing -hold -hold_margin $hold_margin
+all_cells_again
 detailed_placement
 check_placement
 

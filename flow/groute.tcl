@@ -36,8 +36,10 @@ estimate_parasitics -global_routing
 
 global_route -start_incremental
 repair_design
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
+hold_cells_only
 repair_timing -hold -hold_margin $hold_margin
+all_cells_again
 detailed_placement
 global_route -end_incremental
 check_placement

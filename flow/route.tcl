@@ -34,7 +34,9 @@ detailed_route -output_drc $report_dir/5_route_drc.rpt \
 # Repair on extracted parasitics
 # ----------------------------------------------------------------------------
 
+hold_cells_only
 source $root_dir/$::env(ROUTED_REPAIR_HOOK)
+all_cells_again
 
 source $root_dir/$::env(ROUTE_CLEANUP_HOOK)
 puts "detailed route: $markers markers left"

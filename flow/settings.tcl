@@ -225,7 +225,36 @@ set delay_buffer  BUFx2_ASAP7_75t_L
 
 # Skew aim of the tree at placement; routing adds some 10 ps
 set skew_aim      28.0
-set hold_margin   [dict get {mxu_strip 10 mxu_tile 5} $level]
+
+# Setup aim of the repair on global routes. The release keeps at least
+# 60 ps of setup slack at SS, and the sign-off command reads up to 4 ps
+# below the flow's routed slack.
+set setup_margin  75
+
+# Hold aim of the repairs on estimated wires, after the tree and after
+# global routing. The routed hold slack came out about 2 ps below the
+# global route's (run r09), so these aims stand 2 ps above the routed one.
+set hold_margin   5
+
+# Hold repair takes the kit's largest delay cell (about 30 ps at FF), one
+# in place of a chain of small buffers. The dont-use list bars it with the
+# other xp cells everywhere else, and the small buffers are barred while
+# hold is repaired, since the repair would otherwise take them first.
+set hold_delay_cells  {HB4xp67_ASAP7_75t_L}
+set hold_barred_cells {BUFx2_ASAP7_75t_* BUFx3_ASAP7_75t_* BUFx4_ASAP7_75t_* \
+  BUFx4f_ASAP7_75t_* BUFx5_ASAP7_75t_*}
+
+proc hold_cells_only {} {
+  global hold_delay_cells hold_barred_cells
+  unset_dont_use $hold_delay_cells
+  set_dont_use $hold_barred_cells
+}
+
+proc all_cells_again {} {
+  global hold_delay_cells hold_barred_cells
+  unset_dont_use $hold_barred_cells
+  set_dont_use $hold_delay_cells
+}
 
 proc is_tree_cell {inst} {
   return [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]
@@ -294,7 +323,7 @@ proc trunk_walk {net seen_var trunk_var} {
 # Routing
 # ----------------------------------------------------------------------------
 
-# Hold aim on extracted parasitics after detailed routing. Flat timing
-# across the hierarchy reads a strip's hold some 4 to 6 ps worse than the
-# strip alone, so the strip keeps more than the 8 ps uncertainty asks.
-set routed_hold_margin [dict get {mxu_strip 10 mxu_tile 8} $level]
+# Hold aim on extracted parasitics after detailed routing. On the same
+# paths the flow's routed hold slack stood between 0.5 ps above and 2 ps
+# below the sign-off command's (run r09, both levels, SS and FF).
+set routed_hold_margin 3
