@@ -76,7 +76,9 @@ bumps-check: $(BUILD)/mxu_tile/final/mxu_tile.def
 # ----------------------------------------------------------------------------
 
 FINAL_NETLISTS := NETLIST_mxu_strip=$(BUILD)/mxu_strip/final/mxu_strip.v \
-                  NETLIST_mxu_tile=$(BUILD)/mxu_tile/final/mxu_tile.v
+                  NETLIST_mxu_tile=$(BUILD)/mxu_tile/final/mxu_tile.v \
+                  CHAINS_mxu_strip=$(BUILD)/mxu_strip/4_cts_scan_chains.txt \
+                  CHAINS_mxu_tile=$(BUILD)/mxu_tile/4_cts_scan_chains.txt
 
 .PHONY: signoff-strip signoff-tile scan-shift-final xcheck-final
 

@@ -104,11 +104,14 @@ $(BUILD)/$(1)/3_place.png: $(BUILD)/$(1)/3_place.def scripts/layout_picture.tcl
 
 $(BUILD)/$(1)/4_cts.sha: STAMP_COMMAND = $(PNR_CMD) cts $(LAYOUT_CORNERS)
 $(BUILD)/$(1)/4_cts.sha: $(BUILD)/$(1)/3_place.odb flow/settings.tcl flow/cts.tcl \
-    flow/$(2)_clock.tcl $(CLOCK_TREE_HOOK) $(TRUNK_ROUTING_HOOK) flow/stage_reports.tcl constraints/$(1).sdc $(3) FORCE
+    flow/scan_order.tcl flow/$(2)_clock.tcl $(CLOCK_TREE_HOOK) $(TRUNK_ROUTING_HOOK) flow/stage_reports.tcl constraints/$(1).sdc $(3) FORCE
 	$$(content_stamp)
 
 $(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/4_cts.sha
 	$$(call layout_step,$(1),cts,4_cts)
+
+# The clock tree stage orders the chains again and writes their new order
+$(BUILD)/$(1)/4_cts_scan_chains.txt: $(BUILD)/$(1)/4_cts.odb ;
 
 $(BUILD)/$(1)/5_groute.sha: STAMP_COMMAND = $(PNR_CMD) groute $(LAYOUT_CORNERS)
 $(BUILD)/$(1)/5_groute.sha: $(BUILD)/$(1)/4_cts.odb flow/settings.tcl flow/groute.tcl \

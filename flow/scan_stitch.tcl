@@ -89,12 +89,6 @@ proc port_net {name} {
   return $net
 }
 
-# A chain must not end on the first stage of a synchronizer, where the
-# crossing check would see scan_out as an unsynchronized path
-proc synchronizer_first_stage {inst} {
-  return [regexp {(^|\.)stage1(\[|\$|$)} [$inst getName]]
-}
-
 set chain_file [open $build_dir/scan_chains.txt w]
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set first [expr {$chain * $chain_length}]

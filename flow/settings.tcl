@@ -213,6 +213,16 @@ set clock_layers  [dict get {mxu_strip M4-M6 mxu_tile M4-M7} $level]
 set scan_chain_count [dict get {mxu_strip 3 mxu_tile 2} $level]
 set scan_chain_limit 2000
 
+# Width in ps of the clock arrival bins by which chains are ordered after
+# the clock tree
+set scan_order_bin 3.0
+
+# A chain must not end on the first stage of a synchronizer, where the
+# crossing check would see scan_out as an unsynchronized path
+proc synchronizer_first_stage {inst} {
+  return [regexp {(^|\.)stage1(\[|\$|$)} [$inst getName]]
+}
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------

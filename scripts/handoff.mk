@@ -174,7 +174,7 @@ define handoff_level
 	@mkdir -p $(HANDOFF_DIR)/$(1)
 	@cp $(addprefix $(BUILD)/$(1)/final/,$(call view_files,$(1)) $(call resolved_sdcs,$(1))) \
 	  constraints/$(1).sdc $(PIN_ORDER_DIR)/pin_order_$(1).csv $(HANDOFF_DIR)/$(1)/
-	@cp $(BUILD)/$(1)/scan_chains.txt $(HANDOFF_DIR)/$(1)/$(1).scan_chains.txt
+	@cp $(BUILD)/$(1)/4_cts_scan_chains.txt $(HANDOFF_DIR)/$(1)/$(1).scan_chains.txt
 	@$(call manifest_line,$(1),$(1).gds,make $(1)-gds with scripts/def2stream.py (final DEF with the cell layouts of the kit))
 	@$(call manifest_line,$(1),$(1).lef,make $(2)-views with flow/strip_views.tcl (abstract of the routed block))
 	@$(foreach corner,$(HANDOFF_CORNERS),$(call manifest_line,$(1),$(1).$(corner).lib,make $(2)-views with flow/strip_views.tcl (timing model at $(shell echo $(corner) | tr a-z A-Z) without derates)))
@@ -183,7 +183,7 @@ define handoff_level
 	@$(call manifest_line,$(1),$(1).sdc,committed constraints/$(1).sdc (every mode and corner))
 	@$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call manifest_line,$(1),$(1).$(mode).$(corner).sdc,make handoff with flow/strip_views.tcl ($(mode) at $(shell echo $(corner) | tr a-z A-Z) with derates on the routed block))))
 	@$(call manifest_line,$(1),pin_order_$(1).csv,make pin-order with scripts/pin_order.tcl (checked by make pin-order-check))
-	@$(call manifest_line,$(1),$(1).scan_chains.txt,make $(1)-place with flow/scan_stitch.tcl (chain and flop in shift order))
+	@$(call manifest_line,$(1),$(1).scan_chains.txt,make $(1)-cts with flow/scan_order.tcl (chain and flop in shift order))
 endef
 
 handoff: strip-views tile-views mxu_strip-gds mxu_tile-gds pin-order-check handoff-sdc-check \
