@@ -189,3 +189,13 @@ the specification's derates and uncertainty. Area is the die.
      - 0
      - 0
      - 57,368
+   * - r11
+     - ``dc711dc``
+     - top
+     - strip edges on the release layout, no layout step
+     - +80.8 ps (flat)
+     - 0
+     - +10.7 ps (flat)
+     - n/a
+     - n/a
+     - 57,368
