@@ -116,9 +116,33 @@ sta::set_gated_clk_checks_enabled 1
 set problems {}
 foreach query $empty { lappend problems "matches nothing: $query" }
 
+# The timer lists an endpoint as unconstrained when no clocked path reaches
+# it, even where a set_max_delay from each of its unclocked inputs times it.
+# Such an endpoint passes only if every startpoint of its fan-in is a port
+# with a bounded path to it.
+proc bounded_from_ports {name} {
+  set pin [real_get_pins -quiet $name]
+  if {![llength $pin]} { return 0 }
+  set end [lindex [find_timing_paths -to $pin -path_delay max] 0]
+  if {$end eq "" || ![$end is_path_delay]} { return 0 }
+
+  set starts [get_fanin -to $pin -startpoints_only -flat -trace_arcs enabled]
+  if {![llength $starts]} { return 0 }
+  foreach start $starts {
+    if {![$start is_top_level_port]} { return 0 }
+    set bounded 0
+    foreach end [find_timing_paths -from $start -to $pin -path_delay max] {
+      if {[$end is_path_delay]} { set bounded 1 }
+    }
+    if {!$bounded} { return 0 }
+  }
+  return 1
+}
+
 # Flags: no input delay, no output delay, several clocks, no clock,
 # unconstrained endpoints, loops, generated clocks
 set findings [sta::check_timing_cmd 1 1 0 1 1 1 1]
+set bounded_ends {}
 foreach finding $findings {
   set message [lindex $finding 0]
   foreach name [lrange $finding 1 end] {
@@ -130,8 +154,18 @@ foreach finding $findings {
         if {[llength [find_timing_paths $way $port -path_delay max]]} continue
       }
     }
+    # So does an endpoint that only such ports reach (a reset through the
+    # synchronizer bypass in test mode)
+    if {[regexp {unconstrained endpoint} $message] && [bounded_from_ports $name]} {
+      lappend bounded_ends $name
+      continue
+    }
     lappend problems "[string trim $message]: $name"
   }
+}
+if {[llength $bounded_ends]} {
+  puts "check_sdc: $case: [llength $bounded_ends] endpoints timed by a bound alone"
+  foreach name [lsort $bounded_ends] { puts "  bounded: $name" }
 }
 
 if {[llength $problems]} {
