@@ -47,15 +47,23 @@ $(BUILD)/signoff/%.function/done: FORCE
 	touch $@
 
 # ----------------------------------------------------------------------------
-# Constraints read on the placed strip in every mode and corner
+# Constraints read on both placed levels in every mode and corner
 # ----------------------------------------------------------------------------
 
-KIT_LIB   := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-SLVT_LIBS := $(wildcard $(KIT_LIB)/asap7sc7p5t_*_SLVT_*_nldm_*.lib*)
+KIT_LIB         := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SLVT_LIBS       := $(wildcard $(KIT_LIB)/asap7sc7p5t_*_SLVT_*_nldm_*.lib*)
+SDC_CHECK       := sta -no_init -exit scripts/check_sdc.tcl
+SDC_STRIP_MODEL := $(BUILD)/mxu_strip/final/mxu_strip.ss.lib
 
-check-sdc: $(BUILD)/mxu_strip/3_place.v
-	CHECK_TOP=mxu_strip CHECK_NETLIST=$< CHECK_WORK=$(BUILD)/ci/check_sdc \
-	  CHECK_LIBS="$(SLVT_LIBS)" sta -no_init -exit scripts/check_sdc.tcl
+# The top reads the strip's SS model at every corner, because the check
+# looks at what the constraints reach and not at delays
+check-sdc: $(BUILD)/mxu_strip/3_place.v $(BUILD)/mxu_tile/3_place.v $(SDC_STRIP_MODEL)
+	@status=0; \
+	  CHECK_TOP=mxu_strip CHECK_NETLIST=$(BUILD)/mxu_strip/3_place.v CHECK_WORK=$(BUILD)/ci/check_sdc \
+	    CHECK_LIBS="$(SLVT_LIBS)" $(SDC_CHECK) || status=1; \
+	  CHECK_TOP=mxu_tile CHECK_NETLIST=$(BUILD)/mxu_tile/3_place.v CHECK_WORK=$(BUILD)/ci/check_sdc \
+	    CHECK_LIBS="$(SLVT_LIBS) $(SDC_STRIP_MODEL)" $(SDC_CHECK) || status=1; \
+	  exit $$status
 
 # ----------------------------------------------------------------------------
 # Feed points of the top grid, one a bump, generated from the top's DEF
@@ -110,7 +118,7 @@ release:
 # ----------------------------------------------------------------------------
 
 CI_CHECKS := model-test cases-check unit xcheck skid-check skid-check-selftest ring-map-selftest \
-             bench mxu_strip-place check-sdc \
+             bench mxu_strip-place strip-views mxu_tile-place check-sdc \
              check-floorplan scan-shift-mxu_strip equiv early
 
 test:
