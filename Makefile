@@ -19,7 +19,7 @@ include scripts/checks.mk
 include scripts/handoff.mk
 include scripts/own_checks.mk
 
-.PHONY: all test model-test cases cases-check bench check-sdc signoff release clean
+.PHONY: all test model-test cases cases-check bench check-sdc check-sdc-selftest signoff release clean
 
 all: test
 
@@ -64,6 +64,27 @@ check-sdc: $(BUILD)/mxu_strip/3_place.v $(BUILD)/mxu_tile/3_place.v $(SDC_STRIP_
 	  CHECK_TOP=mxu_tile CHECK_NETLIST=$(BUILD)/mxu_tile/3_place.v CHECK_WORK=$(BUILD)/ci/check_sdc \
 	    CHECK_LIBS="$(SLVT_LIBS) $(SDC_STRIP_MODEL)" $(SDC_CHECK) || status=1; \
 	  exit $$status
+
+# A copy of the top SDC whose reset bound ends at the synchronizers must
+# fail in shift on the seven endpoints that the bypassed resets reach
+SDC_FAULT      := $(BUILD)/ci/faults/mxu_tile.reset_bound.sdc
+SDC_FAULT_LOG  := $(BUILD)/ci/faults/mxu_tile.reset_bound.log
+SDC_FAULT_ENDS := u_strip0/rst_n u_strip1/rst_n u_strip2/rst_n u_strip3/rst_n \
+                  u_act_load.release_early u_cmd_queue.release_early u_wgt_dist.release_early
+
+check-sdc-selftest: $(BUILD)/mxu_tile/3_place.v $(SDC_STRIP_MODEL)
+	tclsh tests/faults/narrow_reset_bound.tcl constraints/mxu_tile.sdc $(SDC_FAULT)
+	@status=0; \
+	  CHECK_TOP=mxu_tile CHECK_NETLIST=$< CHECK_SDC=$(SDC_FAULT) CHECK_MODES=shift CHECK_ROLES=slow \
+	    CHECK_WORK=$(BUILD)/ci/check_sdc CHECK_LIBS="$(SLVT_LIBS) $(SDC_STRIP_MODEL)" \
+	    $(SDC_CHECK) > $(SDC_FAULT_LOG) 2>&1 || status=$$?; \
+	  grep -E '^  |^check_sdc: FAIL' $(SDC_FAULT_LOG); \
+	  if [ $$status -eq 0 ]; then echo "fault mxu_tile reset bound: NOT caught, see $(SDC_FAULT_LOG)"; exit 1; fi; \
+	  for end in $(SDC_FAULT_ENDS); do \
+	    grep -qF "unconstrained endpoints.: $$end" $(SDC_FAULT_LOG) \
+	      || { echo "fault mxu_tile reset bound: $$end not listed, see $(SDC_FAULT_LOG)"; exit 1; }; \
+	  done; \
+	  echo "fault mxu_tile reset bound: caught"
 
 # ----------------------------------------------------------------------------
 # Feed points of the top grid, one a bump, generated from the top's DEF
@@ -118,7 +139,7 @@ release:
 # ----------------------------------------------------------------------------
 
 CI_CHECKS := model-test cases-check unit xcheck skid-check skid-check-selftest ring-map-selftest \
-             bench mxu_strip-place strip-views mxu_tile-place check-sdc \
+             bench mxu_strip-place strip-views mxu_tile-place check-sdc check-sdc-selftest \
              check-floorplan scan-shift-mxu_strip equiv early
 
 test:
