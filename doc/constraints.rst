@@ -329,25 +329,108 @@ ordinary ``clk`` paths and are timed in full.
 
 ``scripts/check_sdc.tcl`` reads a level's SDC on a netlist in every mode
 (``func`` and ``shift`` at each corner, and the layout view) with the ASAP7
-LVT and SLVT Liberty files and the SRAM views. It fails on an unconstrained endpoint,
-an unclocked register, a port that neither a delay nor a bound constrains, a
-timing loop, and a query or pattern that matches nothing. The kit's ICG
-views disable the rising clock arc of a gate whose ``SE`` is held at 1, so
-the script reads a run-time copy of the sequential Liberty without that
-condition. Otherwise every register behind a clock gate would be unclocked
-in ``shift``.
+LVT and SLVT Liberty files and the SRAM views. It fails on an unconstrained
+endpoint, an unclocked register, a port that neither a delay nor a bound
+constrains, a timing loop, and a query or pattern that matches nothing. The
+kit's ICG views disable the rising clock arc of a gate whose ``SE`` is held
+at 1, so the script reads a run-time copy of the sequential Liberty without
+that condition. Otherwise every register behind a clock gate would be
+unclocked in ``shift``.
 
-The script has been run on quick netlists of the strip RTL and of a stand-in
-top level. Both levels passed in every mode and corner, and a copy of the
-strip SDC with a misspelled port and no scan input delays failed as it
-should. CI runs it on the strip's placed netlist.
+The timer lists an endpoint as unconstrained whenever no clocked path reaches
+it, even if a ``set_max_delay`` from an unclocked port times it. The script
+therefore passes such an endpoint only if every startpoint of its fan-in is
+an input port with a bounded path to it, and it prints each endpoint that it
+passes this way. The sign-off command's ``constrained`` check counts these
+paths as constrained too, and notes ``rst_n`` and ``ring_rst_n`` as timed by
+``set_max_delay`` alone.
 
-It was run once on the top's placed netlist of run r09, with the strip's SS
-model at every corner. ``func`` and the layout view passed at every corner.
-``shift`` reported seven unconstrained endpoints at each corner: the
-``rst_n`` inputs of the four strips and the ``release_early`` registers of
-the activation loader, the command queue and the weight distribution. The
-sign-off command's ``constrained``
-check passes in both modes on the routed netlist, and the difference between
-the two reads was not traced further. The top is therefore not in CI's run
-of this script.
+CI runs the script on the placed netlists of both levels. The top reads the
+strip's SS model in place of each strip at every corner, because the script
+checks what the constraints reach and not the delays. For this CI routes the
+strip, writes its views and places the top, as a signed-off build does. The
+top's synthesized netlist would be quicker, but scan flops are swapped in at
+the floorplan, so in ``shift`` it would hold no scan enable and time no scan
+path. The cost in an empty build folder is given in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+   * - Strip routing and views (``make strip-views``)
+     - 60 s
+   * - Top floorplan and placement (``make mxu_tile-place``)
+     - 14 s
+   * - Script on both levels (``make check-sdc``), about half of it the top
+     - 209 s
+   * - Fault (``make check-sdc-selftest``)
+     - 19 s
+
+With the top placed, CI's floorplan check and early sign-off judge the top's
+placed DEF as well, as they do in any build folder that holds one.
+
+The seven reset endpoints
+-------------------------
+
+The first run on the top's placed netlist (run r09) passed ``func`` and the
+layout view at every corner and reported seven unconstrained endpoints in
+``shift`` at every corner. In ``shift``, ``test_mode`` opens the bypass of
+``u_core_reset_sync``, so ``rst_n`` reaches the seven pins below and no clocked
+path does. The reset bound of section 7 times every one of them. The arrival
+and slack of each against the 10000 ps bound at SS, read on that netlist
+without parasitics, are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint
+     - Arrival from ``rst_n``
+     - Slack
+   * - ``u_act_load.release_early``, ``D``
+     - 128 ps
+     - 9848 ps
+   * - ``u_cmd_queue.release_early``, ``D``
+     - 178 ps
+     - 9800 ps
+   * - ``u_wgt_dist.release_early``, ``D``
+     - 154 ps
+     - 9823 ps
+   * - ``u_strip0``, ``rst_n``
+     - 220 ps
+     - 9817 ps
+   * - ``u_strip1``, ``rst_n``
+     - 242 ps
+     - 9794 ps
+   * - ``u_strip2``, ``rst_n``
+     - 285 ps
+     - 9751 ps
+   * - ``u_strip3``, ``rst_n``
+     - 306 ps
+     - 9731 ps
+
+The constraints were therefore right, and the script misread the timer. The
+ring clock mux was ruled out as well, because in ``shift`` no path starts or
+ends on ``ring_clk``. The results of the script on that netlist before and
+after the change are the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Before
+     - After
+   * - ``func``, three corners
+     - pass
+     - pass
+   * - ``shift``, three corners
+     - 7 unconstrained endpoints at each corner
+     - pass, with the 7 endpoints printed as timed by a bound alone
+   * - layout view
+     - pass
+     - pass
+
+``make check-sdc-selftest`` makes a copy of the top SDC whose reset bound
+ends at the pins of the reset synchronizers. The ports keep a bound, but in
+``shift`` nothing times the seven endpoints, and the script must fail on
+each of them. CI runs this fault after the check.

@@ -46,9 +46,11 @@ check of the project's own passed, and `make handoff` built the hand-off
 views, whose files, sizes and checksums are listed in
 [runs/r10_release_files.rst](runs/r10_release_files.rst). CI (`.ci/run`,
 which calls `make test`) passed on a clean clone of `f00b380` with a bare
-environment and an empty home folder, 14 checks in about 14 minutes; the
-commits after it change only the README. The RTL is frozen at commit
-`be9c9ad`.
+environment and an empty home folder, 14 checks in about 14 minutes. The
+commits after it add the strip's routing and views, the top's placement,
+the top's constraint check and its fault to `make test`, whose 17 checks
+passed in an empty build folder in about 14 minutes, though not yet from a
+clean clone. The RTL is frozen at commit `be9c9ad`.
 
 Release 1.0 differs from the layout of runs r06 to r08 in one respect.
 Timing models of both levels are now written without derates, and whoever
@@ -88,10 +90,14 @@ What rests on an estimate or an assumption, or is left open:
   so a build folder moved to another path reruns every stage.
 - In shift mode the ring ports are timed against `clk`, because in test mode
   the ring logic runs on `clk`; the 2.0 ns budget is unchanged.
-- The project's SDC check reports seven unconstrained reset endpoints on the
-  top's placed netlist in shift mode, which the sign-off command's own check
-  does not, and runs in CI on the strip only (section 8 of the timing
-  constraints).
+- In shift mode the core reset passes its synchronizer's bypass to the
+  `release_early` registers of the activation loader, the command queue and
+  the weight distribution and to the `rst_n` inputs of the four strips. Only
+  the one-period reset bound times these seven endpoints. The project's SDC
+  check had listed them as unconstrained. It now passes an endpoint only if
+  every port that reaches it has a bounded path to it, and CI runs it on both
+  placed levels, the top with the strip's SS model at every corner (section
+  8 of the timing constraints).
 
 ## Using the repository
 
@@ -100,9 +106,10 @@ reference model's self-tests, the unit benches, the four-state reset check,
 the command queue skid assertion in every bench run with its fault, the
 ring register map generator on its faults, the sign-off command's function
 groups at both levels (bench, coverage and mutants), the strip's flow
-through placement with its constraint, floorplan, scan shift and
-equivalence checks, and the early sign-off of both levels, and ends with a
-count of the checks passed and failed.
+through placement with its scan shift and equivalence checks, the strip's
+routing and views, the top's placement, the floorplan and constraint checks
+of both placed levels, the constraint check's fault, and the early sign-off
+of both levels, and ends with a count of the checks passed and failed.
 
 `make signoff` rebuilds both levels to GDS, runs the sign-off command on
 each, and then the project's own checks: clock layers, flat timing across
