@@ -109,8 +109,8 @@ proc ordered_chain {members} {
 # Stitch again
 # ----------------------------------------------------------------------------
 
-# Port nets are kept from repair, so their guard is lifted while the pins
-# move
+# Nets that repair must keep are guarded, so the guard is lifted while a
+# pin moves
 proc connect_kept {iterm net} {
   set old [$iterm getNet]
   set guarded {}
@@ -127,51 +127,25 @@ proc connect_kept {iterm net} {
   }
 }
 
-# The port itself, or the input of the first of the buffers that repair
-# put between the chain's last flop and the port
-proc chain_tail {chain last_net} {
-  set port [[ord::get_db_block] findBTerm scan_out\[$chain\]]
-  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
-    error "scan_order: no net on scan_out\[$chain\]"
-  }
-  set load $port
-  set net  [$port getNet]
-  for {set depth 0} {$depth < 64} {incr depth} {
-    if {$net eq $last_net} {
-      return $load
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} break
-    set load [[$driver getInst] findITerm A]
-    set net  [$load getNet]
-  }
-  error "scan_order: scan_out\[$chain\] is not reached from the chain's last flop"
-}
-
 set left_nets {}
 set chain_file [open $build_dir/4_cts_scan_chains.txt w]
 dict for {chain members} $chains {
-  set order [ordered_chain $members]
-  if {[synchronizer_first_stage [lindex $order end]]} {
-    set order [concat [lrange $order 0 end-2] [lindex $order end] [lindex $order end-1]]
-  }
+  # The first and last flops keep their places, so the port buffers and
+  # the repair buffers around the chain's ends stay as they are
+  set first [lindex $members 0]
+  set last  [lindex $members end]
+  set order [concat [list $first] [ordered_chain [lrange $members 1 end-1]] [list $last]]
 
-  # The chain keeps its head net, behind the scan input's port buffer, and
-  # the pin that leads its tail to scan_out
-  set first    [lindex $members 0]
-  set last     [lindex $members end]
-  set previous [[$first findITerm SI] getNet]
-  set tail     [chain_tail $chain [[$last findITerm QN] getNet]]
-
-  foreach inst $order {
-    lappend left_nets [[$inst findITerm SI] getNet]
+  set previous [[$first findITerm QN] getNet]
+  puts $chain_file "$chain [$first getName]"
+  foreach inst [lrange $order 1 end] {
+    lappend left_nets [[[$inst findITerm SI] getNet] getName]
     connect_kept [$inst findITerm SI] $previous
     set previous [[$inst findITerm QN] getNet]
     puts $chain_file "$chain [$inst getName]"
   }
-  connect_kept $tail $previous
-  puts [format "scan_order: chain %d  %4d flops in %s, first %s, last %s" $chain \
-    [llength $order] $order_scene [[lindex $order 0] getName] [[lindex $order end] getName]]
+  puts [format "scan_order: chain %d  %4d flops in %s, from %s to %s" $chain \
+    [llength $order] $order_scene [$first getName] [$last getName]]
 }
 close $chain_file
 
@@ -187,7 +161,8 @@ proc loads_of {net} {
 }
 
 set removed 0
-foreach net [lsort -unique $left_nets] {
+foreach name [lsort -unique $left_nets] {
+  set net [$block findNet $name]
   while {$net ne "NULL" && [loads_of $net] == 0} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![is_tree_cell [$driver getInst]]} break
