@@ -172,6 +172,26 @@ cell-classes:
 	exit $$status
 
 # ----------------------------------------------------------------------------
+# Hold buffers by protected endpoint
+# ----------------------------------------------------------------------------
+
+# $(1) level, $(2) DEF, $(3) table
+define hold_classes
+LEVEL=$(1) DEF=$(2) LEFS="$(LEFS_$(1))" TABLE=$(3) $(OWN_OPENROAD) scripts/hold_classes.tcl
+endef
+
+.PHONY: hold-classes
+
+hold-classes:
+	@mkdir -p $(OWN_DIR)/hold_classes
+	@status=0; \
+	$(foreach level,mxu_strip mxu_tile,rm -f $(OWN_DIR)/hold_classes/$(level).txt; \
+	  $(call hold_classes,$(level),$(FINAL_DEF_$(level)),$(OWN_DIR)/hold_classes/$(level).txt) \
+	  > $(OWN_DIR)/hold_classes/$(level).log 2>&1 || status=1; \
+	  grep -v '^\[' $(OWN_DIR)/hold_classes/$(level).log;) \
+	exit $$status
+
+# ----------------------------------------------------------------------------
 # Each check on its deliberate fault
 # ----------------------------------------------------------------------------
 
