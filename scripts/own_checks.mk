@@ -237,3 +237,14 @@ own-checks-faults:
 	@$(call expect_failure,$(call cell_classes,mxu_strip,$(FINAL_DEF_mxu_strip),$(OWN_FAULT_DIR)/cell_classes_missing.txt,NETLIST=$(OWN_FAULT_DIR)/missing.v) \
 	  >> $(OWN_FAULT_DIR)/cell_classes.log 2>&1,missing synthesized netlist)
 	@grep -E 'FAIL|cannot read' $(OWN_FAULT_DIR)/cell_classes.log
+	$(PYTHON) tests/faults/open_hold_buffer.py $(FINAL_DEF_mxu_strip) $(OWN_FAULT_DIR)/mxu_strip_hold_open.def open
+	$(PYTHON) tests/faults/open_hold_buffer.py $(FINAL_DEF_mxu_strip) $(OWN_FAULT_DIR)/mxu_strip_hold_unloaded.def unloaded
+	@$(call expect_failure,$(call hold_classes,mxu_strip,$(OWN_FAULT_DIR)/mxu_strip_hold_open.def,$(OWN_FAULT_DIR)/hold_classes_open.txt) \
+	  > $(OWN_FAULT_DIR)/hold_classes.log 2>&1,hold buffer with its output open)
+	@$(call expect_failure,$(call hold_classes,mxu_strip,$(OWN_FAULT_DIR)/mxu_strip_hold_unloaded.def,$(OWN_FAULT_DIR)/hold_classes_unloaded.txt) \
+	  >> $(OWN_FAULT_DIR)/hold_classes.log 2>&1,hold buffer that drives no load)
+	@$(call expect_failure,$(call hold_classes,mxu_strip,$(OWN_FAULT_DIR)/missing.def,$(OWN_FAULT_DIR)/hold_classes_missing.txt) \
+	  >> $(OWN_FAULT_DIR)/hold_classes.log 2>&1,missing DEF)
+	@grep -E 'FAIL|cannot read' $(OWN_FAULT_DIR)/hold_classes.log
+	@grep -q 'drives no net' $(OWN_FAULT_DIR)/hold_classes.log && grep -q 'reaches no input' $(OWN_FAULT_DIR)/hold_classes.log \
+	  || { echo "a broken chain was not named"; exit 1; }
