@@ -93,8 +93,8 @@ xcheck-final: mxu_strip-final mxu_tile-final
 	$(MAKE) --no-print-directory xcheck-netlist $(FINAL_NETLISTS)
 
 SIGNOFF_CHECKS := signoff-strip signoff-tile check-clock-layers flat-timing strip-edges \
-                  check-vt-util cell-classes ir-summary scan-shift-final xcheck xcheck-final \
-                  own-checks-faults
+                  check-vt-util cell-classes hold-classes ir-summary scan-shift-final xcheck \
+                  xcheck-final own-checks-faults
 
 signoff:
 	scripts/run_checks.sh $(SIGNOFF_CHECKS)

@@ -107,16 +107,17 @@ count of the checks passed and failed.
 `make signoff` rebuilds both levels to GDS, runs the sign-off command on
 each, and then the project's own checks: clock layers, flat timing across
 the hierarchy, the strip edges on the strip models beside flat timing, Vt
-share and floorplan, routed cells by class, IR drop per rail, the scan shift
-through every chain, the four-state simulation of the final netlists, and
-each of these checks on its deliberate fault. `make release` runs the same
-with the sign-off command's release bars and then `make handoff`, which
-collects GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode and
-corner, pin order, scan chains and the ring register map of both levels
-into `build/handoff/` with a manifest and checksums, as section 1 of the
-integration notes lists. `make handoff-record` writes a run record's file
-list from it. Each layout stage saves a database and reruns only when the
-content of its inputs changes; `build/` holds every result.
+share and floorplan, routed cells by class, hold buffers by the endpoint
+they protect, IR drop per rail, the scan shift through every chain, the
+four-state simulation of the final netlists, and each of these checks on its
+deliberate fault. `make release` runs the same with the sign-off command's
+release bars and then `make handoff`, which collects GDS, LEF, Liberty at
+SS, TT and FF, netlist, SPEF, SDC by mode and corner, pin order, scan chains
+and the ring register map of both levels into `build/handoff/` with a
+manifest and checksums, as section 1 of the integration notes lists.
+`make handoff-record` writes a run record's file list from it. Each layout
+stage saves a database and reruns only when the content of its inputs
+changes; `build/` holds every result.
 
 The project needs the sign-off command `signoff`, OpenROAD with `sta`,
 Verilator, KLayout, Python 3, and the synthesis, layout, simulation and
