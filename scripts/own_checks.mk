@@ -172,6 +172,26 @@ cell-classes:
 	exit $$status
 
 # ----------------------------------------------------------------------------
+# Hold buffers by protected endpoint
+# ----------------------------------------------------------------------------
+
+# $(1) level, $(2) DEF, $(3) table
+define hold_classes
+LEVEL=$(1) DEF=$(2) LEFS="$(LEFS_$(1))" TABLE=$(3) $(OWN_OPENROAD) scripts/hold_classes.tcl
+endef
+
+.PHONY: hold-classes
+
+hold-classes:
+	@mkdir -p $(OWN_DIR)/hold_classes
+	@status=0; \
+	$(foreach level,mxu_strip mxu_tile,rm -f $(OWN_DIR)/hold_classes/$(level).txt; \
+	  $(call hold_classes,$(level),$(FINAL_DEF_$(level)),$(OWN_DIR)/hold_classes/$(level).txt) \
+	  > $(OWN_DIR)/hold_classes/$(level).log 2>&1 || status=1; \
+	  grep -v '^\[' $(OWN_DIR)/hold_classes/$(level).log;) \
+	exit $$status
+
+# ----------------------------------------------------------------------------
 # Each check on its deliberate fault
 # ----------------------------------------------------------------------------
 
@@ -217,3 +237,14 @@ own-checks-faults:
 	@$(call expect_failure,$(call cell_classes,mxu_strip,$(FINAL_DEF_mxu_strip),$(OWN_FAULT_DIR)/cell_classes_missing.txt,NETLIST=$(OWN_FAULT_DIR)/missing.v) \
 	  >> $(OWN_FAULT_DIR)/cell_classes.log 2>&1,missing synthesized netlist)
 	@grep -E 'FAIL|cannot read' $(OWN_FAULT_DIR)/cell_classes.log
+	$(PYTHON) tests/faults/open_hold_buffer.py $(FINAL_DEF_mxu_strip) $(OWN_FAULT_DIR)/mxu_strip_hold_open.def open
+	$(PYTHON) tests/faults/open_hold_buffer.py $(FINAL_DEF_mxu_strip) $(OWN_FAULT_DIR)/mxu_strip_hold_unloaded.def unloaded
+	@$(call expect_failure,$(call hold_classes,mxu_strip,$(OWN_FAULT_DIR)/mxu_strip_hold_open.def,$(OWN_FAULT_DIR)/hold_classes_open.txt) \
+	  > $(OWN_FAULT_DIR)/hold_classes.log 2>&1,hold buffer with its output open)
+	@$(call expect_failure,$(call hold_classes,mxu_strip,$(OWN_FAULT_DIR)/mxu_strip_hold_unloaded.def,$(OWN_FAULT_DIR)/hold_classes_unloaded.txt) \
+	  >> $(OWN_FAULT_DIR)/hold_classes.log 2>&1,hold buffer that drives no load)
+	@$(call expect_failure,$(call hold_classes,mxu_strip,$(OWN_FAULT_DIR)/missing.def,$(OWN_FAULT_DIR)/hold_classes_missing.txt) \
+	  >> $(OWN_FAULT_DIR)/hold_classes.log 2>&1,missing DEF)
+	@grep -E 'FAIL|cannot read' $(OWN_FAULT_DIR)/hold_classes.log
+	@grep -q 'drives no net' $(OWN_FAULT_DIR)/hold_classes.log && grep -q 'reaches no input' $(OWN_FAULT_DIR)/hold_classes.log \
+	  || { echo "a broken chain was not named"; exit 1; }
