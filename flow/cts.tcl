@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] settings.tcl]
 
 read_libraries
 read_db $build_dir/3_place.odb
-read_sdc $sdc_file
+read_layout_constraints
 
 source $rc_file
 set_wire_rc -clock -layer $trunk_rc_layer
@@ -47,8 +47,7 @@ source $root_dir/$::env(CLOCK_TREE_HOOK)
 detailed_placement
 
 set ::clock_tree_built 1
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
+read_layout_constraints
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------

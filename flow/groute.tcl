@@ -7,8 +7,7 @@ source [file join [file dirname [info script]] settings.tcl]
 read_libraries
 read_db $build_dir/4_cts.odb
 set ::clock_tree_built 1
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
+read_layout_constraints
 
 source $rc_file
 set_dont_use $dont_use_cells

@@ -93,44 +93,70 @@ set dont_use_cells {
   DFFHQx4_* DFFLQ* DHL* DLL* DFFASRHQNx1_*
 }
 
+# With several corners, every corner's libraries are read and each corner
+# becomes a scene of its own in read_layout_constraints
 proc read_libraries {} {
   global tech_lef cell_lefs macro_lefs corners
   read_lef -tech $tech_lef
   foreach lef [concat $cell_lefs $macro_lefs] {
     read_lef -library $lef
   }
-  if {[llength $corners] == 1} {
-    foreach lib [libraries_of [lindex $corners 0]] {
+  foreach name $corners {
+    foreach lib [libraries_of $name] {
       read_liberty $lib
+    }
+  }
+}
+
+# The constraints in a mode of their own at each corner, so that each
+# corner takes its own derates, as the sign-off command times them. The
+# fast corner timed with the slow corner's late derate read every port's
+# hold some 8 ps worse at FF than sign-off does. Scenes are named after
+# the corner, with the mode's name appended for a further mode.
+proc read_corner_modes {mode} {
+  global sdc_file corners
+  set known [lmap scene [sta::scenes] {$scene name}]
+  foreach name $corners {
+    set scene [expr {$mode eq "layout" ? $name : "${name}_$mode"}]
+    if {$mode ne "layout"} {
+      set ::SIGNOFF_MODE $mode
+    }
+    set ::SIGNOFF_ROLE [dict get {SS slow TT typical FF fast} $name]
+    read_sdc -mode ${mode}_$name $sdc_file
+    unset -nocomplain ::SIGNOFF_MODE ::SIGNOFF_ROLE
+    if {$scene ni $known} {
+      define_scene $scene -mode ${mode}_$name -liberty [libraries_of $name]
+    }
+    set_mode ${mode}_$name
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+      set_propagated_clock [all_clocks]
+    }
+  }
+}
+
+proc read_layout_constraints {} {
+  global sdc_file corners
+  if {[llength $corners] == 1} {
+    read_sdc $sdc_file
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+      set_propagated_clock [all_clocks]
     }
     return
   }
-  define_corners {*}$corners
-  foreach name $corners {
-    foreach lib [libraries_of $name] {
-      read_liberty -corner $name $lib
-    }
-  }
+  read_corner_modes layout
+  set_mode layout_[lindex $corners 0]
 }
 
 # Constraints of the built tree in the layout mode, and a scene at every
 # corner for each further mode
 proc read_constraints {} {
-  global sdc_file corners extra_modes
+  global corners extra_modes
   set ::clock_tree_built 1
-  read_sdc -mode layout $sdc_file
-  set_propagated_clock [all_clocks]
+  read_layout_constraints
   foreach mode $extra_modes {
-    set ::SIGNOFF_MODE $mode
-    read_sdc -mode $mode $sdc_file
-    unset ::SIGNOFF_MODE
-    foreach name $corners {
-      define_scene ${name}_$mode -mode $mode -liberty [libraries_of $name]
-    }
-    set_mode $mode
-    set_propagated_clock [all_clocks]
+    read_corner_modes $mode
   }
-  set_mode layout
+  set_mode layout_[lindex $corners 0]
 }
 
 # ----------------------------------------------------------------------------
