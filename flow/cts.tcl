@@ -109,24 +109,42 @@ proc largest_gap {gaps} {
   return [tcl::mathfunc::max {*}[lmap gap $gaps {expr {abs($gap)}}]]
 }
 
+# Routing brought the top's own sinks 15 to 19 ps earlier at SS and 8 to
+# 11 ps earlier at FF against the strips than this stage's estimates (runs
+# r09 and r12), so the own sinks are aimed that much later here. Where they
+# stand too late, the strips' two branches are delayed instead, a buffer
+# each at a time.
+set routed_shift {SS 17.0 FF 9.5}
+
+proc aim_errors {gaps} {
+  global routed_shift
+  return [lmap gap $gaps scene [sta::scenes] {
+    expr {$gap + [dict get $routed_shift [$scene name]]}
+  }]
+}
+
 if {[llength $blocks] > 0} {
-  unset_dont_touch [get_cells $core_branch]
-  set core_input [get_pins $core_branch/A]
-  lassign [[$block findInst $core_branch] getLocation] x y
-  set gaps  [arrival_gaps]
-  set steps [lmap gap $gaps {expr {10.0}}]
+  unset_dont_touch [get_cells [concat $core_branch $block_branches]]
+  set errors [aim_errors [arrival_gaps]]
+  set steps  [lmap error $errors {expr {10.0}}]
   for {set round 1} {$round <= 24} {incr round} {
-    puts "clock: blocks' mean arrival less own mean [join [lmap gap $gaps {format %.1f $gap}] { }] ps"
-    set expected [lmap gap $gaps step $steps {expr {$gap - $step}}]
-    if {[largest_gap $expected] >= [largest_gap $gaps]} break
-    insert_buffer -buffer_cell $delay_buffer -load_pins [list $core_input] \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name clk_delay -net_name clk_delay_net
+    puts "clock: blocks' mean arrival less own mean, off its aim by [join [lmap error $errors {format %.1f $error}] { }] ps"
+    set own_late [expr {[mean $errors] < 0}]
+    set sign     [expr {$own_late ? -1 : 1}]
+    set expected [lmap error $errors step $steps {expr {$error - $sign * $step}}]
+    if {[largest_gap $expected] >= [largest_gap $errors]} break
+    set delayed [expr {$own_late ? $block_branches : [list $core_branch]}]
+    foreach branch $delayed {
+      lassign [[$block findInst $branch] getLocation] x y
+      insert_buffer -buffer_cell $delay_buffer -load_pins [list [get_pins $branch/A]] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name clk_delay -net_name clk_delay_net
+    }
     detailed_placement
     estimate_parasitics -placement
-    set previous $gaps
-    set gaps  [arrival_gaps]
-    set steps [lmap old $previous new $gaps {expr {$old - $new}}]
+    set previous $errors
+    set errors [aim_errors [arrival_gaps]]
+    set steps  [lmap old $previous new $errors {expr {abs($old - $new)}}]
   }
   foreach inst [$block getInsts] {
     if {[string match clk_delay* [$inst getName]]} {

@@ -56,6 +56,7 @@ set root_net [add_trunk_buffer clk_root BUFx16f_ASAP7_75t_L $pin_x $root_y $cloc
 
 set driver_y [expr {$strips_top + 0.3}]
 set trunk_cells {clk_root}
+set block_branches {}
 set index 0
 foreach {side first second} {west 0 1 east 2 3} {
   lassign [lindex $strip_pins $first]  first_x  first_iterm
@@ -63,6 +64,7 @@ foreach {side first second} {west 0 1 east 2 3} {
   set x [expr {($first_x + $second_x) / 2.0}]
   set branch_net [add_trunk_buffer clk_branch_$side BUFx12f_ASAP7_75t_L $x $band_y $root_net]
   lappend trunk_cells clk_branch_$side
+  lappend block_branches clk_branch_$side
   puts [format "clock: branch %-5s at %7.2f %6.2f to strips at %7.2f and %7.2f" \
     $side $x $band_y $first_x $second_x]
 
