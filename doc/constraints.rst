@@ -40,8 +40,9 @@ The modes and the views that each file gives are listed below.
      - 1250 ps
 
 The layout view leaves ``scan_en`` free, so that the placer and the repair
-steps see the shift paths as well as the functional ones, and it takes the
-slow corner's derates. The strip's layout view leaves ``test_mode`` free
+steps see the shift paths as well as the functional ones. The layout
+stages read it once for each corner, in a mode of their own, so that each
+corner takes its own derates as sign-off does. The strip's layout view leaves ``test_mode`` free
 too. The top's holds it at 0, so that the ring logic stays on ``ring_clk``,
 and the top's routing and final stages add ``shift`` as scenes of their own.
 In that view only, ``scan_en`` gets an input delay of 20% of the period at
@@ -149,7 +150,8 @@ asks away from SS. Every input, the clock ports included, is driven by a
 
 Every budget counts from the mean clock arrival at the port registers,
 through ``at_mean_arrival`` from the sign-off helper. The minimum delay of
-every port is 0. The budgets are the following.
+every port is 0, the highest that the specification's limits allow. The
+budgets are the following.
 
 .. list-table::
    :header-rows: 1
@@ -193,6 +195,18 @@ every port is 0. The budgets are the following.
 In ``shift`` the ring registers run on ``clk``, so the ring ports are timed
 against ``clk`` there with the same 2000 ps.
 
+A minimum input delay of 0 costs one delay cell on most load-stream bits.
+The delay counts from the reference register's early clock arrival, and
+the port register's clock is read late, with no clock reconvergence credit
+between them. In run r09 at SS the reference register's early arrival was
+271.0 ps and the port registers' late arrival up to 344.0 ps, of which
+about 64 ps is the spread of the early and late clock derates (0.91 and
+1.11) over the top's tree. The port buffer and the load gate give about
+40 ps at SS, so each bit needs some 40 ps more at SS and about 20 ps at FF.
+Release 1.0 filled that with five or six small buffers a bit; the hold
+repair now uses one ``HB4xp67_ASAP7_75t_L`` (section 9). The chip-side
+assumption behind the minimum of 0 is stated in the integration notes.
+
 6 Strip port budgets
 ====================
 
@@ -220,32 +234,32 @@ than the period with margin. The derivation is given in the following table.
      - Column 1 registers of the west strip
      - up to 26 um, the 8 um channel
      - 80 ps
-     - 650 ps, -40 ps
+     - 650 ps, 40 ps
      - 560 ps
    * - ``act_out_*``
      - Column 0 registers of the east strip
      - the 8 um channel, up to 26 um
      - 50 ps
-     - 650 ps, 0
+     - 650 ps, -37 ps
      - 560 ps
    * - ``wgt_load_*``
      - Weight distribution, north band
      - up to about 300 um
      - 240 ps
-     - 500 ps, 0
+     - 500 ps, 25 ps
      - 710 ps
    * - ``seq_start``, ``seq_bank``, ``seq_blocks``, ``rst_n``
      - Sequencer and reset synchronizer, west band
      - up to about 390 um (36.7 um band, three strips of 53.5 um and
        channels of 8.1 um, half a strip, and the climb to the north edge)
      - 290 ps
-     - 600 ps, 0
+     - 600 ps, 25 ps
      - 610 ps
    * - ``seq_drain``
      - Sequencer, west band, to the south edge
      - up to about 330 um
      - 260 ps
-     - 600 ps, 0
+     - 600 ps, 25 ps
      - 610 ps
    * - ``drain_data``
      - Drain collection, south band under strips 1 and 2
@@ -264,15 +278,48 @@ Activations pass flop to flop between strips with no register at the edge.
 The two strip shares and the channel add up to 560 + 560 + 5 = 1125 ps, which
 leaves 85 ps of the 1210 ps for the clock skew between two strips.
 
-Hold is the risk on that edge. The minimum input delay of ``act_in_*`` is
--40 ps, so each strip holds margin for the following: the launching register
-up to 20 ps early against its strip's mean (half the 40 ps strip tree
-spread), up to 20 ps between the two strips' means (the unallocated share of
-the 100 ps skew budget), and about 6 ps by which flat timing reads hold
-worse than the block alone. The 46 ps sum is reduced by the neighbour's own
-route to its edge. The strip repairs this hold inside itself. Inputs from the
-top's bands keep a minimum of 0, because the top repairs hold on its side
-against the strip's timing views.
+Hold is the risk on that edge, and it is repaired once, in the receiving
+strip. A port path gets no clock reconvergence credit: its minimum delay
+counts from the early clock arrival at the strip's reference register (the
+register that ``at_mean_arrival`` names), while the capturing register's
+clock is read late. On the strip's tree of about 135 ps at FF the early and
+late clock derates alone put some 25 ps between the two, so every minimum
+delay that understates the other side costs delay cells on every bit.
+
+The minimum delays are taken from flat timing of run r09 at FF, counted
+from the receiving strip's reference register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Earliest arrival in flat timing at FF
+     - Minimum delay
+   * - ``act_in_*`` of ``u_strip1`` to ``u_strip3``
+     - 56.6 to 57.0 ps
+     - 40 ps
+   * - ``act_out_*``, the strip's own path at FF
+     - 59.3 ps
+     - -37 ps (holds 45 ps)
+   * - ``wgt_load_*``
+     - 31.4 ps (``u_strip1``)
+     - 25 ps
+   * - ``seq_*``, ``rst_n``
+     - 31.3 ps (``u_strip1``)
+     - 25 ps
+
+The sending strip holds its ``act_out`` data at least 45 ps past its
+reference clock: a minimum output delay of -37 ps plus the 8 ps hold
+uncertainty. Its own path gives about 59 ps, so the sender needs no delay
+cells for it. The receiver counts on 5 ps less than that promise, for the
+spread of the strips' reference clocks (1.0 ps at FF and 1.2 ps at SS in
+flat timing) and for a real neighbour's load, which is lighter than the
+10 fF of the strip's own check. The weight load and sequencer inputs count
+on 25 ps of the 31 ps that the top delivered. ``act_in`` of ``u_strip0``
+comes from the top's row skew registers, 32.0 ps after the reference
+clock. The top's sign-off reads the strip's remaining hold need at these
+pins from the strip's timing model and repairs it on the top's side, and
+flat timing across the hierarchy checks every strip edge.
 
 7 Resets and crossings
 ======================
@@ -434,3 +481,44 @@ after the change are the following.
 ends at the pins of the reset synchronizers. The ports keep a bound, but in
 ``shift`` nothing times the seven endpoints, and the script must fail on
 each of them. CI runs this fault after the check.
+
+9 Repair aims
+=============
+
+The layout stages repair setup and hold against the aims in the following
+table, with the specification's uncertainties already in the constraints.
+Hold repair inserts ``HB4xp67_ASAP7_75t_L``, the kit's largest delay cell
+(about 30 ps at FF and 52 ps at SS, with the area of a ``BUFx4``). The
+dont-use list bars every ``xp`` cell, this one included, and the small
+buffers ``BUFx2`` to ``BUFx5`` are barred while hold is repaired, because
+the repair otherwise takes them first and builds chains of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup aim
+     - Hold aim
+     - Measured reason
+   * - Clock tree, on placement estimates
+     - 0
+     - 5 ps
+     - as for global routes
+   * - Global route, on routed estimates
+     - 75 ps
+     - 5 ps
+     - routed hold came out 2.1 ps below the global route's aim in run r09;
+       the release keeps 60 ps of setup at SS, and sign-off read up to
+       4 ps below the flow's routed setup slack
+   * - Detailed route, on extracted wires
+     - 0
+     - 3 ps
+     - on the same paths, the flow's routed hold slack stood between 0.5 ps
+       above and 2.0 ps below the sign-off command's (run r09, both levels,
+       SS and FF)
+
+Release 1.0 aimed hold at 10 ps in the strip and 5 and 8 ps at the top, and
+the clock tree stage timed the fast corner with the slow corner's late
+derate, so the top's port registers carried three times the delay they
+needed at FF.
+

@@ -303,3 +303,60 @@ check that covers it.
        and corrected.
      - The documents as released; the hand-off files of release run r10
        match section 1 of the integration notes
+
+4 Findings of the review of release 1.0
+=======================================
+
+Release 1.0 was read for its hold buffers, its constraint checks and its
+release naming. Each finding below gives its case, the change made and the
+run or check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R17
+     - Release 1.0 carried 16,738 hold buffers, one placed cell in seven,
+       in every tile of the part. Flat timing showed most of the paths they
+       protect with margin to spare: the strip's activation inputs assumed
+       data 40 ps before the clock where it came 57 ps after it, the layout
+       stages timed FF with the slow corner's late derate, scan chains were
+       ordered before the clock tree, hold was repaired with chains of
+       small buffers, and the repair aimed 10 ps past the uncertainty.
+     - serious
+     - Strip minimum port delays from flat timing (timing constraints,
+       section 6), each corner timed with its own derates, scan chains
+       ordered against the built tree, one delay cell in place of a chain,
+       and repair aims set from measured differences (section 9).
+     - ``make hold-classes``; runs r12 and r13
+   * - m13
+     - The project's SDC check reported seven unconstrained endpoints on
+       the top's placed netlist in ``shift``, where the sign-off command's
+       check passed, and the top was left out of CI's run of it.
+     - minor
+     - The seven are the strip resets and three ``release_early``
+       registers, which the reset bypass of test mode connects to
+       ``rst_n``. The reset bound times them; the check now accepts an
+       endpoint that only bounded paths from input ports reach, and CI runs
+       it on both placed levels (timing constraints, section 8).
+     - ``make check-sdc`` and its planted fault,
+       ``make check-sdc-selftest``
+   * - m14
+     - Paths into a strip read up to 45 ps optimistic on the strip's
+       models, because the top's cell derates miss the models' check arcs.
+     - minor
+     - A check derate on the strip instances was timed and not kept: it
+       scales each arc's net difference and leaves the gap at up to 44 ps.
+       Flat timing stays in ``make signoff``.
+     - Run r11
+   * - m15
+     - The README called release 1.0 tagged, while a clone of the project
+       carries no tag.
+     - minor
+     - Each release is named by its commit in the README and its run record.
+     - The README and runs r10 and r13

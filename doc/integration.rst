@@ -72,9 +72,9 @@ that made them.
      - ``scripts/pin_order.tcl``
    * - ``<level>.scan_chains.txt``
      - Scan chains in shift order (section 7)
-     - Placement
-     - ``mxu_strip-place``, ``mxu_tile-place``
-     - ``flow/scan_stitch.tcl``
+     - Clock tree
+     - ``mxu_strip-cts``, ``mxu_tile-cts``
+     - ``flow/scan_stitch.tcl``, ``flow/scan_order.tcl``
    * - ``ring_register_map.csv``, top only
      - Register map of the ring node (section 6)
      - None, from the interface specification
@@ -187,6 +187,17 @@ section 6. Every budget counts from the mean clock arrival at the port
 registers, and the timing models carry the resulting setup, hold and
 output arcs against ``clk`` and ``ring_clk``. The resets are bounded from
 the pin and carry no hold check (section 7 of the timing constraints).
+
+Every minimum input delay of the top is 0 against the mean clock arrival
+at its port registers. It rests on the following assumption about the
+chip. The register that launches a load-stream, command or ring input is
+clocked no earlier than the tile's ``clk`` (or ``ring_clk``) pin by more
+than its own clock-to-output delay and the route to the tile's pin, so
+that the data at the pin changes no earlier than the tile's reference
+register's clock edge. A chip that clocks those senders earlier than the
+tile must add the difference as delay on its side. The tile's timing
+models state the hold each input needs, at each corner, against the clock
+pin.
 
 4 Pin order
 ===========
@@ -310,7 +321,9 @@ The chains and their lengths are listed below.
      - 1296, 1296, 1295
 
 ``<level>.scan_chains.txt`` lists each chain's flops in shift order, from
-``scan_in``. Each flop passes its inverted output to the next, so a chain of
+``scan_in``. The order is set after the clock tree, from the latest leaf
+clock group to the earliest, so that the shift hold needs few delay cells,
+and ATPG patterns must be generated for the handed-over order. Each flop passes its inverted output to the next, so a chain of
 odd length delivers its data inverted at ``scan_out``. The reset
 synchronizer flops are the only registers left off the chains.
 
@@ -353,7 +366,8 @@ The following parts of the hand-off rest on estimates.
      - The specification's estimate per macro (section 8 of the
        specification), on top of the macros' Liberty power
    * - Strip port budgets
-     - Derived from wire estimates (section 6 of the timing constraints)
+     - Maximum delays derived from wire estimates, minimum delays from flat
+       timing of run r09 (section 6 of the timing constraints)
    * - Top IR drop
      - Supply fed at an assumed bump array of 43.2 um pitch with 16 um
        pads (section 5), not at the chip's real bumps
@@ -361,5 +375,7 @@ The following parts of the hand-off rest on estimates.
      - The strip's models carry no derates, and the top's constraints
        derate their delay arcs once. Their setup and hold checks stay
        underated, so the top's own sign-off reads paths into the strips up
-       to 45 ps optimistic at SS. Flat timing across the levels
-       (``make flat-timing``) times those paths in full and passes.
+       to 45 ps optimistic at SS. A check derate on the strip instances
+       scales each arc's net difference and leaves the gap at up to 44 ps
+       (run r11). Flat timing across the levels (``make flat-timing``)
+       times those paths in full and passes.

@@ -189,7 +189,8 @@ model for some of these macros, so the project's own models of all five stand
 in the testbench and in the sign-off configurations. Every macro view is
 typical-only, so SRAM timing is an estimate and is derated by 10% in place of
 5%. Every SRAM input needs about 50 ps of hold at every corner, so the
-floorplan leaves room for about five hold buffers on each input.
+floorplan leaves room for about five hold buffers on each input. With the
+kit's delay cell in the hold repair, one or two serve an input.
 
 5 Clocks, resets and test
 =========================
@@ -232,7 +233,11 @@ left from before the reset as a new request or answer.
 Scan is full scan with chains of at most 2,000 flops: three chains in each
 strip and two at the top, fourteen at the top's ports. Flops are swapped for
 their scan twins after the floorplan and stitched by location after the first
-global placement. The reset synchronizer flops are the only registers left off
+global placement. Once the clock tree is built, each chain keeps its flops
+and its two ends and is ordered again: flops on one leaf clock net stay
+together, and the leaf groups run from the latest clock arrival at FF to the
+earliest, in bins of 3 ps taken in placed order, so that a hop rarely
+launches earlier than it captures. The reset synchronizer flops are the only registers left off
 the chains. Test mode is entered and left with both resets asserted and both
 clocks running.
 

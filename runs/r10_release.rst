@@ -5,7 +5,7 @@ Run r10: release 1.0 from a clean clone
 1 What was run
 ==============
 
-Commit ``f13a903``, tagged ``v1.0``: ``make release`` from a fresh clone
+Release 1.0 is commit ``f13a903``: ``make release`` from a fresh clone
 with an empty build folder, on the kit as installed. It rebuilt both levels
 to GDS, ran the sign-off command on each with ``--release``, where nothing
 may be open, then the project's own checks and their faults, and
