@@ -36,6 +36,11 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
+
+# Slack beyond the setup aim goes back to power, mostly by swapping SLVT
+# cells back to LVT, which the aim's repair had taken for paths that never
+# needed them
+repair_timing -recover_power 100 -setup_margin $setup_margin
 hold_cells_only
 repair_timing -hold -hold_margin $hold_margin
 all_cells_again
