@@ -102,7 +102,7 @@ reason = "request and response words are held stable while their toggle is in fl
 
 [[crossing]]
 scheme = "other"
-from   = ["u_ring_node.request_write"]
+from   = ["u_ring_node.request_data"]
 to     = ["scan_out"]
 modes  = ["func"]
 reason = "a scan chain ends on a ring register; scan_out is read only in shift mode, where the ring logic runs on clk"
