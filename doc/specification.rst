@@ -336,7 +336,7 @@ below the estimates because a PE came out at about 1,900 cells, so ROWS stays
 at 4, the value nearest the planned size.
 
 The routed cells of each level are counted by class in the following table,
-from the final database of run r09 (``make cell-classes``). A placed cell is
+from the final database of run r12 (``make cell-classes``). A placed cell is
 every instance except fill, taps, end caps, SRAMs and strips. Logic from
 synthesis keeps its name through resizing and the scan flop swap. Placement
 buffers are those that timing-driven placement inserts, and design repair
@@ -349,32 +349,33 @@ covers slew, length and tie cells.
      - ``mxu_strip``
      - ``mxu_tile``, own cells
    * - Logic from synthesis
-     - 16,391
-     - 7,396
+     - 16,245
+     - 7,349
    * - Port buffers
      - 267
      - 437
    * - Clock tree
      - 486
-     - 187
+     - 197
    * - Placement buffers
-     - 3,040
-     - 2,365
+     - 3,314
+     - 2,091
    * - Design repair
-     - 52
-     - 457
+     - 172
+     - 615
    * - Setup repair
-     - 1,742
-     - 19
+     - 1,178
+     - 92
    * - Hold buffers
-     - 3,152
-     - 4,130
+     - 572
+     - 1,330
    * - Placed cells
-     - 25,130
-     - 14,991
+     - 22,234
+     - 12,111
 
-The tile holds 4 x 25,130 + 14,991 = 115,511 placed cells, 2.2% over the
-planned 113,000. The top is 5,991 cells over its estimate of 9,000, and
-hold buffers (4,130) with placement buffers (2,365) make up most of that
-excess. Its logic from synthesis (7,396) is under the estimate. No logic was
-added or removed to meet a size.
+The tile holds 4 x 22,234 + 12,111 = 101,047 placed cells, 10.6% under the
+planned 113,000, of which 3,618 are hold buffers. The top is 3,111 cells
+over its estimate of 9,000, and its placement buffers (2,091) and hold
+buffers (1,330) make up that excess. Its logic from synthesis (7,349) is
+under the estimate. Logic that setup and power repair rebuilt counts as
+setup repair. No logic was added or removed to meet a size.

@@ -199,3 +199,23 @@ the specification's derates and uncertainty. Area is the die.
      - n/a
      - n/a
      - 57,368
+   * - r12
+     - ``5890d1f``
+     - strip
+     - sign-off PASS
+     - +95.6 ps
+     - 0
+     - +5.1 ps
+     - 0
+     - 0
+     - 7,679
+   * - r12
+     - ``5890d1f``
+     - top
+     - sign-off PASS
+     - +133.2 ps
+     - 0
+     - +9.1 ps
+     - 0
+     - 0
+     - 57,368
