@@ -219,3 +219,23 @@ the specification's derates and uncertainty. Area is the die.
      - 0
      - 0
      - 57,368
+   * - r13
+     - ``69dc733``
+     - strip
+     - release PASS
+     - +95.6 ps
+     - 0
+     - +5.1 ps
+     - 0
+     - 0
+     - 7,679
+   * - r13
+     - ``69dc733``
+     - top
+     - release PASS
+     - +133.2 ps
+     - 0
+     - +9.1 ps
+     - 0
+     - 0
+     - 57,368

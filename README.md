@@ -10,33 +10,51 @@ three SRAMs each) under the top level `mxu_tile`, which holds five SRAMs, the
 load distribution, the sequencer, the drain collection and an 8-bit register
 ring on its own clock.
 
-![mxu_tile, routed: four strips, the west, north and south bands and the south-east keep-out](runs/r09_tile_final.png)
+![mxu_tile, routed: four strips, the west, north and south bands and the south-east keep-out](runs/r12_tile_final.png)
 
 ## Targets and results
 
-This is release 1.0 of the tile, commit `f13a903`, tagged `v1.0`.
-Every figure below comes from the release run (run r10), a `make release`
-from a clean clone of that commit with an empty build folder; the runs are
-recorded in [runs/](runs/runs.rst). Sign-off is the machine's `signoff`
-command with the specification's limits in `signoff/*.limits.toml`.
+This is release 1.1 of the tile, commit `69dc733`. Every figure below comes
+from its release run (run r13), a `make release` from a clean clone of that
+commit with an empty build folder; the runs are recorded in
+[runs/](runs/runs.rst). Sign-off is the machine's `signoff` command with the
+specification's limits in `signoff/*.limits.toml`. Release 1.0 is commit
+`f13a903`, which run r10 built from a clean clone; it was not built again
+for this release.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, end-of-life derates, 1.25 ns | met | +83.3 ps strip, +80.9 ps top | sign-off |
-| Hold at SS and FF, both modes | met | +10.8 ps strip, +10.7 ps top | sign-off |
-| Setup and hold across the hierarchy, flat | met | +80.8 ps, +10.7 ps | flat timing |
-| Clock skew across the hierarchy | at most 100 ps | 32.6 ps at SS, 23.9 ps at FF | flat timing |
-| Strip skew, top sinks against the strips' mean arrival | 40 ps, 40 ps | 26.8 ps; top sinks -12.1 to +9.4 ps at SS, -14.4 to 0.0 ps at FF | sign-off, final stage report |
-| Maximum transition at SS, data and clock nets | 90 ps, 60 ps | no pin over, clock pins at most 27.7 ps | sign-off |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, end-of-life derates, 1.25 ns | met; release goal at least +60 ps | +95.6 ps strip, +133.2 ps top | sign-off |
+| Hold at SS and FF, both modes | met | +5.1 ps strip, +9.1 ps top | sign-off |
+| Setup and hold across the hierarchy, flat | met | +95.6 ps, +5.1 ps | flat timing |
+| Clock skew across the hierarchy | at most 100 ps | 52.9 ps at SS, 31.8 ps at FF | flat timing |
+| Strip skew, top sinks against the strips' mean arrival | 40 ps, 40 ps | 26.4 ps; top sinks -29.4 to +0.1 ps at SS, -22.3 to -2.6 ps at FF | sign-off, final stage report |
+| Maximum transition at SS, data and clock nets | 90 ps, 60 ps | no pin over, clock pins at most 26.9 ps | sign-off |
 | Clock trunks above the last buffer stage | strip M5-M6, top M6-M7 | no segment off its layers | clock-layer check |
-| SLVT share of cells | at most 35% | 4.4% of the tile (strip 4.9%, top 0.7%) | Vt check |
-| Static IR drop per rail | 1.0% strip, 2.0% top, 3% in all | 0.26% strip, 0.93% top, 1.19% in all | sign-off |
+| SLVT share of cells | at most 35% | 5.2% of the tile (strip 5.9%, top 0.1%) | Vt check |
+| Static IR drop per rail | 1.0% strip, 2.0% top, 3% in all | 0.26% strip, 0.97% top, 1.20% in all | sign-off |
 | Throughput, back-to-back K = 64 | 32 MACs per cycle | 32.0 | bench `workload` |
 | Result latency | at most 44 cycles | 36 cycles | bench `workload` |
 | Strip outline and starting utilization | 1:2.5 to 1:4, 48% | 53.46 x 143.64 um (1:2.69), 48.2% | sign-off goal, Vt and floorplan check |
 | Channels between strips | at most 10 um | 8.08 to 8.12 um | Vt and floorplan check |
 | Keep-out, 40 x 40 um in the south-east corner | no cells, no routing on M1-M7 | none | Vt and floorplan check |
-| Size | about 26,000 cells a strip, 9,000 top, 113,000 in all | 25,130 a strip, 14,991 top, 115,511 in all | cells by class |
+| Size | about 26,000 cells a strip, 9,000 top, 113,000 in all | 22,234 a strip, 12,111 top, 101,047 in all | cells by class |
+| Hold buffers in the tile, release 1.1 goal | at most 8,400 (half of release 1.0) | 3,618: 572 a strip, 1,330 top | hold buffers by class |
+| Tile power at TT, bench activity, release 1.1 goal | not above release 1.0 (46.25 mW) | 45.11 mW: leakage 2.357 mW, switching 6.41 mW | sign-off |
+
+## Release 1.1
+
+Release 1.1 keeps the RTL of release 1.0 and recovers its hold buffers at
+their causes. The strip's minimum port delays come from flat timing, each
+layout corner is timed with its own derates, scan chains are ordered
+against the built clock tree, hold is repaired with one delay cell in place
+of a chain of small buffers, and the repair aims come from measured
+differences between the flow's timing and sign-off's (sections 6 and 9 of
+the timing constraints). The hold buffers fell from 16,738 to 3,618, the
+placed cells from 115,511 to 101,047, and the tile's power from 46.25 to
+45.11 mW with leakage, switching and internal power each lower.
+[runs/r13_release.rst](runs/r13_release.rst) gives the before-and-after
+table.
 
 ## Status
 
@@ -44,20 +62,11 @@ Both levels are signed off on the kit as installed. The release run gave
 SIGNOFF PASS for `mxu_strip` and `mxu_tile` with the release bars, every
 check of the project's own passed, and `make handoff` built the hand-off
 views, whose files, sizes and checksums are listed in
-[runs/r10_release_files.rst](runs/r10_release_files.rst). CI (`.ci/run`,
-which calls `make test`) passed on a clean clone of `f00b380` with a bare
-environment and an empty home folder, 14 checks in about 14 minutes. The
-commits after it add the strip's routing and views, the top's placement,
-the top's constraint check and its fault to `make test`, whose 17 checks
-passed in an empty build folder in about 14 minutes, though not yet from a
-clean clone. The RTL is frozen at commit `be9c9ad`.
-
-Release 1.0 differs from the layout of runs r06 to r08 in one respect.
-Timing models of both levels are now written without derates, and whoever
-reads a model derates it once (section 3 of the timing constraints); the top
-was laid out again on that rule (run r09). Run r08, a clean-clone sign-off on
-the kit as installed, repeated the earlier layout with every sign-off figure
-unchanged, so the DRC and LVS of the earlier runs hold for the installed kit.
+[runs/r13_release_files.rst](runs/r13_release_files.rst). CI's test command
+(`make test`, which `.ci/run` calls after installing the packages) passed
+on a clean clone of `69dc733` with a bare environment and an empty home
+folder, 17 checks; the commits after it change only documents and run
+records. The RTL is frozen at commit `be9c9ad`.
 
 What rests on an estimate or an assumption, or is left open:
 
@@ -66,6 +75,8 @@ What rests on an estimate or an assumption, or is left open:
   specification's macro power is added on top of the views' power.
 - The top's IR drop is measured from an assumed bump array (43.2 um a rail,
   16 um pads) written by `scripts/bump_sources.py`, not from a package model.
+- The top's minimum input delays of 0 rest on an assumption about the
+  chip's senders, stated in section 3 of the integration notes.
 - The DRC deck runs on a sample of windows that the sign-off command draws
   (36 of 90 in the strip, 118 of 588 at the top); other seeds draw others.
   The kit has no LVS deck, so LVS traces metal and vias to the cell pins and
@@ -76,13 +87,20 @@ What rests on an estimate or an assumption, or is left open:
   queue's skid entry, which never fills (`make skid-check`) and is listed in
   the design review as a known redundancy of about 66 cells.
 - A model's setup and hold checks stay underated when its reader derates its
-  cells, so the top's own sign-off reads paths into the strips up to 45 ps
-  more optimistic at SS than flat timing does (run r09). Flat timing across
-  the levels is part of `make signoff` and holds those paths.
-- The top holds 14,991 cells against its estimate of 9,000. Hold buffers
-  (4,130) and placement buffers (2,365) make up most of the excess, and the
-  tile is 2.2% over the 113,000 estimate. No logic was added or cut to meet
-  a size.
+  cells, so the top's own sign-off reads paths into the strips up to 46 ps
+  more optimistic at SS than flat timing does. A check derate on the strip
+  instances does not close the gap (run r11). Flat timing across the levels
+  is part of `make signoff` and holds those paths.
+- Flat clock skew at SS rose from 32.6 ps in release 1.0 to 52.9 ps, within
+  the 100 ps limit, because the top's own sinks now arrive up to 29.4 ps
+  before the strips' mean at SS.
+- Scan chain 1 of the top ends on a ring register that placement chooses,
+  and the sign-off configuration names it in a listed crossing to
+  `scan_out`. A placement that ends the chain elsewhere needs that entry
+  changed.
+- SRAM clock pins were not scheduled early in the tree, and the strip's
+  activation and weight load inputs still take one delay cell a bit, which
+  was not traced (run r12).
 - The timing-model sessions extract each block again rather than read the
   handed-over SPEF. The two extractions differ on one net of the strip at
   SS and TT.
@@ -93,11 +111,11 @@ What rests on an estimate or an assumption, or is left open:
 - In shift mode the core reset passes its synchronizer's bypass to the
   `release_early` registers of the activation loader, the command queue and
   the weight distribution and to the `rst_n` inputs of the four strips. Only
-  the one-period reset bound times these seven endpoints. The project's SDC
-  check had listed them as unconstrained. It now passes an endpoint only if
-  every port that reaches it has a bounded path to it, and CI runs it on both
-  placed levels, the top with the strip's SS model at every corner (section
-  8 of the timing constraints).
+  the one-period reset bound times these seven endpoints, which the
+  project's SDC check accepts only where every port that reaches an
+  endpoint has a bounded path to it. CI runs that check on both placed
+  levels, the top with the strip's SS model at every corner (section 8 of
+  the timing constraints).
 
 ## Using the repository
 
