@@ -62,11 +62,10 @@ Both levels are signed off on the kit as installed. The release run gave
 SIGNOFF PASS for `mxu_strip` and `mxu_tile` with the release bars, every
 check of the project's own passed, and `make handoff` built the hand-off
 views, whose files, sizes and checksums are listed in
-[runs/r13_release_files.rst](runs/r13_release_files.rst). CI's test command
-(`make test`, which `.ci/run` calls after installing the packages) passed
-on a clean clone of `69dc733` with a bare environment and an empty home
-folder, 17 checks; the commits after it change only documents and run
-records. The RTL is frozen at commit `be9c9ad`.
+[runs/r13_release_files.rst](runs/r13_release_files.rst). CI (`.ci/run`,
+which calls `make test`) passed on a clean clone of `8c25b93` with a bare
+environment and an empty home folder, 17 checks in about 16 minutes; the
+commits after it change only the README and a run record. The RTL is frozen at commit `be9c9ad`.
 
 What rests on an estimate or an assumption, or is left open:
 
