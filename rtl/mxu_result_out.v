@@ -17,7 +17,9 @@ module mxu_result_out (
   output reg  [5:0]   buffer_read_address,
   input  wire [255:0] buffer_read_data,
 
-  output reg          tile_done
+  output reg          tile_done,
+  output wire         beat_nan,
+  output wire         beat_infinity
 );
 
   // --------------------------------------------------------------------------
@@ -125,6 +127,24 @@ module mxu_result_out (
       tile_done <= res_valid & res_ready & res_last;
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Non-finite words of a transferred beat
+  // --------------------------------------------------------------------------
+
+  reg [3:0] word_nan;
+  reg [3:0] word_infinity;
+  integer   word;
+
+  always @(*) begin
+    for (word = 0; word < 4; word = word + 1) begin
+      word_nan[word]      = (res_data[32*word+23 +: 8] == 8'hFF) & (res_data[32*word +: 23] != 23'd0);
+      word_infinity[word] = (res_data[32*word+23 +: 8] == 8'hFF) & (res_data[32*word +: 23] == 23'd0);
+    end
+  end
+
+  assign beat_nan      = res_valid & res_ready & (word_nan != 4'd0);
+  assign beat_infinity = res_valid & res_ready & (word_infinity != 4'd0);
 
   // --------------------------------------------------------------------------
   // Row register data, clocked only when a row arrives

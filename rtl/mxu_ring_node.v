@@ -14,7 +14,9 @@ module mxu_ring_node (
   input  wire       error_opcode,
   input  wire       error_blocks,
   input  wire       busy,
-  input  wire       tile_done
+  input  wire       tile_done,
+  input  wire       result_nan,
+  input  wire       result_infinity
 );
 
   // --------------------------------------------------------------------------
@@ -26,8 +28,9 @@ module mxu_ring_node (
 
   localparam [7:0] ADDRESS_SCRATCH      = 8'h02;
   localparam [7:0] ADDRESS_CORE_SCRATCH = 8'h13;
+  localparam [7:0] ADDRESS_NONFINITE    = 8'h14;
   localparam [7:0] ID_VALUE             = 8'h4D;
-  localparam [7:0] REVISION_VALUE       = 8'h01;
+  localparam [7:0] REVISION_VALUE       = 8'h02;
 
   localparam [2:0] STATUS_DONE          = 3'd0;
   localparam [2:0] STATUS_CORE_RESET    = 3'd1;
@@ -196,8 +199,9 @@ module mxu_ring_node (
 
   // Address map
   wire address_ring     = (packet_address[7:2] == 6'b000000) & (packet_address[1:0] != 2'b11);
-  wire address_core     = (packet_address[7:2] == 6'b000100);
-  wire address_writable = (packet_address == ADDRESS_SCRATCH) | (packet_address == ADDRESS_CORE_SCRATCH);
+  wire address_core     = (packet_address[7:2] == 6'b000100) | (packet_address == ADDRESS_NONFINITE);
+  wire address_writable = (packet_address == ADDRESS_SCRATCH) | (packet_address == ADDRESS_CORE_SCRATCH) |
+                          (packet_address == ADDRESS_NONFINITE);
 
   reg  [7:0]  scratch;
   reg  [7:0]  ring_read_data;
@@ -243,7 +247,7 @@ module mxu_ring_node (
   // Ring side: request and answer
   // --------------------------------------------------------------------------
 
-  reg  [1:0]  request_index;
+  reg  [2:0]  request_index;
   reg         request_write;
   reg  [7:0]  request_data;
   reg  [7:0]  core_read_capture;
@@ -255,7 +259,7 @@ module mxu_ring_node (
   // change them while the core may still sample them.
   always @(posedge ring_clk) begin
     if (launch) begin
-      request_index <= packet_address[1:0];
+      request_index <= packet_address[2:0];
       request_write <= is_write;
       request_data  <= packet_data;
     end
@@ -394,7 +398,7 @@ module mxu_ring_node (
 
   reg         request_seen;
   reg         command_valid;
-  reg  [1:0]  command_index;
+  reg  [2:0]  command_index;
   reg         command_write;
   reg  [7:0]  command_data;
   reg  [7:0]  core_read_data;
@@ -404,6 +408,7 @@ module mxu_ring_node (
   reg         busy_q;
   reg  [7:0]  tiles_done_count;
   reg  [7:0]  core_scratch;
+  reg  [1:0]  nonfinite;
 
   wire request_event = core_run & (request_sync != request_seen);
 
@@ -418,10 +423,11 @@ module mxu_ring_node (
 
   always @(*) begin
     case (command_index)
-      2'd0:    core_read_data = {6'd0, busy_q, error_opcode_q | error_blocks_q};
-      2'd1:    core_read_data = {6'd0, error_blocks_q, error_opcode_q};
-      2'd2:    core_read_data = tiles_done_count;
-      default: core_read_data = core_scratch;
+      3'd0:    core_read_data = {6'd0, busy_q, error_opcode_q | error_blocks_q};
+      3'd1:    core_read_data = {6'd0, error_blocks_q, error_opcode_q};
+      3'd2:    core_read_data = tiles_done_count;
+      3'd3:    core_read_data = core_scratch;
+      default: core_read_data = {6'd0, nonfinite};
     endcase
   end
 
@@ -460,9 +466,25 @@ module mxu_ring_node (
       busy_q         <= busy;
       if (tile_done)
         tiles_done_count <= tiles_done_count + 8'd1;
-      if (core_run && command_valid && command_write && command_index == 2'd3)
+      if (core_run && command_valid && command_write && command_index == 3'd3)
         core_scratch <= command_data;
     end
+  end
+
+  // --------------------------------------------------------------------------
+  // Non-finite result flags
+  // --------------------------------------------------------------------------
+
+  // Write one to clear. A result beat in the cycle of the clear sets its flag
+  // again, so that no event is lost.
+  wire       clear_nonfinite = core_run & command_valid & command_write & (command_index == 3'd4);
+  wire [1:0] clear_mask      = {2{clear_nonfinite}} & command_data[1:0];
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      nonfinite <= 2'b00;
+    else
+      nonfinite <= (nonfinite & ~clear_mask) | {result_infinity, result_nan};
   end
 
 endmodule

@@ -225,6 +225,8 @@ module mxu_tile #(
   wire       tile_done;
   wire       status_busy;
   wire       status_tile_done;
+  wire       result_nan;
+  wire       result_infinity;
 
   mxu_sequencer u_sequencer (
     .clk                  (clk),
@@ -473,7 +475,9 @@ module mxu_tile #(
     .buffer_read_enable  (buffer_read_enable),
     .buffer_read_address (buffer_read_address),
     .buffer_read_data    (buffer_read_data),
-    .tile_done           (tile_done)
+    .tile_done           (tile_done),
+    .beat_nan            (result_nan),
+    .beat_infinity       (result_infinity)
   );
 
   // ==========================================================================
@@ -481,18 +485,20 @@ module mxu_tile #(
   // ==========================================================================
 
   mxu_ring_node u_ring_node (
-    .clk            (clk),
-    .rst_n          (core_rst_n),
-    .ring_clk       (ring_clock),
-    .ring_rst_n     (ring_rst_sync_n),
-    .ring_in_valid  (ring_in_valid),
-    .ring_in_data   (ring_in_data),
-    .ring_out_valid (ring_out_valid),
-    .ring_out_data  (ring_out_data),
-    .error_opcode   (error_opcode),
-    .error_blocks   (error_blocks),
-    .busy           (status_busy),
-    .tile_done      (status_tile_done)
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .ring_clk        (ring_clock),
+    .ring_rst_n      (ring_rst_sync_n),
+    .ring_in_valid   (ring_in_valid),
+    .ring_in_data    (ring_in_data),
+    .ring_out_valid  (ring_out_valid),
+    .ring_out_data   (ring_out_data),
+    .error_opcode    (error_opcode),
+    .error_blocks    (error_blocks),
+    .busy            (status_busy),
+    .tile_done       (status_tile_done),
+    .result_nan      (result_nan),
+    .result_infinity (result_infinity)
   );
 
 endmodule
