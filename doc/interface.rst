@@ -106,8 +106,9 @@ port registers.
 
 The activation, weight and command inputs are registered at the port and
 their readies leave registers. ``res_ready`` drives the result output register
-directly. Every output other than the readies, ``ring_out_valid`` and
-``scan_out`` leaves a register without logic after it. The readies and
+and the logic that sets the ``NONFINITE`` flags (section 8.3) directly. Every
+output other than the readies, ``ring_out_valid`` and ``scan_out`` leaves a
+register without logic after it. The readies and
 ``ring_out_valid`` are gated by their domain's synchronized reset.
 
 3 Commands
@@ -371,13 +372,17 @@ several codes apply, the first in the order ``0x02``, ``0x03``, ``0x01``,
    * - ``0x03``
      - Write to a read-only register. Nothing is written.
    * - ``0x04``
-     - The core did not answer in time. A write may still take effect.
+     - The core did not answer in time, and a write may still take effect.
+       Or an earlier core access was still in the crossing, and nothing is
+       accessed (section 8.2).
 
 8.2 Register map
 ----------------
 
 Every register is eight bits wide. Registers of the core domain are reached
-through a request and acknowledge handshake between the clocks.
+through a request and acknowledge handshake between the clocks, which
+carries one access at a time. The access is RO (read only), RW (read and
+write) or W1C (read, and a write clears each bit whose data bit is 1).
 
 .. list-table::
    :header-rows: 1
@@ -398,7 +403,7 @@ through a request and acknowledge handshake between the clocks.
      - ``REVISION``
      - ring
      - RO
-     - ``0x01``
+     - ``0x02``
      - Design revision
    * - ``0x02``
      - ``SCRATCH``
@@ -432,8 +437,78 @@ through a request and acknowledge handshake between the clocks.
      - RW
      - ``0x00``
      - Free for software
+   * - ``0x14``
+     - ``NONFINITE``
+     - core
+     - W1C
+     - ``0x00``
+     - Bit 0: NaN in a transferred result beat. Bit 1: infinity in a
+       transferred result beat. Both sticky, each cleared by writing 1.
 
-Bits not named read as zero.
+Bits not named read as zero. Every address not in the table, ``0x03`` to
+``0x0F`` and ``0x15`` upwards, is not mapped and is answered with status
+``0x02``.
+
+An access to a core register whose last request byte is taken while an
+earlier core access is still in the crossing is answered with status
+``0x04`` and is not performed: a write changes nothing and a read returns
+``0x00``. This happens only after an access that was itself answered with
+``0x04``, because an access answered with ``0x00`` has left the crossing
+before its response's data byte leaves the node.
+
+8.3 Non-finite flags
+--------------------
+
+``NONFINITE`` tells software whether a result was a NaN or an infinity since
+its flags were last cleared. Its rules are the following.
+
+- Bit 0, NaN, is set at the rising edge of ``clk`` at which a result beat is
+  transferred (``res_valid`` and ``res_ready`` high) and any of its four FP32
+  words is a NaN: exponent ``0xFF`` and a fraction that is not zero.
+- Bit 1, infinity, is set in the same way by an infinity of either sign:
+  exponent ``0xFF`` and a fraction of zero. A beat that holds a NaN and an
+  infinity sets both bits at the same edge. A word whose exponent is not
+  ``0xFF`` in all eight bits sets nothing.
+- A beat that is presented but not transferred sets nothing. A beat held by
+  ``res_ready`` low sets its flags once, at the edge at which it is
+  transferred.
+- Bits 7:2 read as zero.
+- A write clears each flag whose data bit is 1 (bit 0 the NaN flag, bit 1
+  the infinity flag) and leaves a flag whose data bit is 0. Data bits 7:2
+  are ignored. The write is answered with status ``0x00``, and its response
+  carries the write data, as for every write.
+- The core reset clears both flags, and a ring reset leaves them as they
+  are (section 9).
+
+A clear takes effect at one rising edge of ``clk``. A flag that a
+transferred beat sets at that same edge stays set, so that no event is lost.
+A flag set at an earlier edge is cleared if its data bit is 1, and a beat at
+a later edge sets its flag again.
+
+That edge is not visible at the ports. For a write answered with status
+``0x00`` it lies within a window that opens at the rising edge of
+``ring_clk`` that takes the request's last byte (byte 5) from
+``ring_in_data`` and closes at the rising edge of ``ring_clk`` at which the
+response's data byte (byte 4) appears on ``ring_out_data``. A flag whose
+data bit is 1 reads clear after the window unless a beat transferred within
+or after the window has set it again, and a beat transferred after the
+window always leaves its flag set. For a beat transferred within the window
+the order is free: its flag may read set or clear afterwards. A write
+answered with ``0x04`` may clear the flags at an edge after the window
+opens, even after its response has left, or not at all, and one answered
+with ``0x01`` clears nothing. Software reads ``NONFINITE`` again after
+either.
+
+A read answered with status ``0x00`` returns the flags as they stand at one
+rising edge of ``clk`` within the window of its own request, opened and
+closed as for a write. It includes every beat transferred before the window
+and no beat transferred after it. For a beat transferred within the window
+the order is free.
+
+A read and a clear never cross together, because the crossing carries one
+access at a time (section 8.2). A clear whose request arrives while a read
+is still in the crossing, or a read while a clear is, is answered with
+status ``0x04`` and not performed.
 
 9 Resets
 ========
@@ -445,14 +520,19 @@ cycles of its own clock with that clock running. The strips take the core
 reset through a further pipeline of two cycles.
 
 A core reset alone drops every queued command, loaded bank, tile in flight and
-buffered result, and clears the core registers. ``cmd_ready``, ``act_ready``
+buffered result, and clears the core registers. ``NONFINITE`` is cleared with
+them: a result beat transferred at a rising edge of ``clk`` while ``rst_n`` is
+low sets no flag, and a tile whose NaN or infinity was transferred before the
+reset leaves nothing in ``NONFINITE`` after it. ``cmd_ready``, ``act_ready``
 and ``wgt_ready`` fall as ``rst_n`` falls, and rise no earlier than the fifth
 rising edge of ``clk`` after ``rst_n`` rises. ``res_valid`` is low from the
 second rising edge of ``clk`` after ``rst_n`` falls until the next tile's
 results. The ring keeps forwarding, and an access to a core register during
 the core reset is answered with status ``0x01``.
 
-A ring reset alone clears ``SCRATCH`` and leaves the core running.
+A ring reset alone clears ``SCRATCH`` and leaves the core running. The core
+registers keep their values, and result beats keep setting the ``NONFINITE``
+flags during the ring reset.
 ``ring_out_valid`` falls as ``ring_rst_n`` falls. A packet that was in the node
 is dropped, and after the release the node forwards nothing until the first
 valid byte that follows an idle cycle. A packet whose first byte arrives in
