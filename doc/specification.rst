@@ -79,6 +79,30 @@ row, writes it into the output buffer, and the result stream sends each row
 as two 128-bit beats. The shadows are free again after four cycles, long
 before the next tile ends.
 
+2.5 Registers and non-finite flags
+----------------------------------
+
+The ring node holds eight registers, given in section 8.2 of the interface
+specification: ``ID`` (``0x4D``), ``REVISION``, ``SCRATCH``, ``STATUS``,
+``ERROR``, ``TILES_DONE``, ``CORE_SCRATCH`` and ``NONFINITE``. ``REVISION``
+reads ``0x02`` from release 1.2. The ring domain holds ``ID``,
+``REVISION`` and ``SCRATCH`` at ``0x00`` to ``0x02``, and the core domain
+the other five at ``0x10`` to ``0x14``. The ring side passes the low three
+address bits of a core access through the crossing as its index, so that
+``0x14`` reaches the core as index 4.
+
+``NONFINITE`` (release 1.2) gives training software that scales its loss
+dynamically the NaN and infinity results of a step. The result stream's
+output stage decodes the four FP32 words of its output register and, in a
+cycle in which ``res_valid`` and ``res_ready`` are both high, flags a NaN
+(exponent ``0xFF``, fraction not zero) or an infinity (exponent ``0xFF``,
+fraction zero) in any word. The ring node keeps the two flags as sticky
+core registers, cleared by the core reset and not by the ring reset. A
+write with index 4 clears the flags given by data bits 1:0 in the cycle in
+which the core applies the request, and a flag set in that cycle stays set.
+The flags add two flops and the word decode at the top, and the index a
+third bit on each side of the crossing. The strips do not change.
+
 3 Units
 =======
 
@@ -130,10 +154,12 @@ given in the following table.
      - Four drain slices into 256-bit output buffer writes
    * - ``mxu_result_out``
      - top
-     - Output buffer reads, 256-to-128 split, result stream
+     - Output buffer reads, 256-to-128 split, result stream, NaN and
+       infinity words of a transferred beat
    * - ``mxu_ring_node``
      - top
-     - Ring protocol, register map, crossings to and from the core
+     - Ring protocol, register map, ``NONFINITE`` flags, crossings to and
+       from the core
    * - ``mxu_tile``
      - top
      - Top level
@@ -336,11 +362,12 @@ below the estimates because a PE came out at about 1,900 cells, so ROWS stays
 at 4, the value nearest the planned size.
 
 The routed cells of each level are counted by class in the following table,
-from the final database of run r12 (``make cell-classes``). A placed cell is
-every instance except fill, taps, end caps, SRAMs and strips. Logic from
-synthesis keeps its name through resizing and the scan flop swap. Placement
-buffers are those that timing-driven placement inserts, and design repair
-covers slew, length and tie cells.
+from the final database of run r12 (``make cell-classes``), which is release
+1.1 and holds none of the ``NONFINITE`` logic of release 1.2 (section 2.5).
+A placed cell is every instance except fill, taps, end caps, SRAMs and
+strips. Logic from synthesis keeps its name through resizing and the scan
+flop swap. Placement buffers are those that timing-driven placement inserts,
+and design repair covers slew, length and tie cells.
 
 .. list-table::
    :header-rows: 1
