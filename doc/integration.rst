@@ -121,9 +121,11 @@ cell and the corner's derates are included.
 
 The register map is taken from section 8.2 of the interface specification
 and holds one register a row, with the columns ``address``, ``name``,
-``domain``, ``access``, ``reset`` and ``content``. The generator fails on a
-missing section, a row with a missing cell, an address or reset value that
-is not a byte in hexadecimal and an address given twice.
+``domain``, ``access``, ``reset`` and ``content``. The access is ``RO``,
+``RW`` or ``W1C`` (read, and a write of 1 clears the bit, section 6). The
+generator fails on a missing section, a row with a missing cell, an address
+or reset value that is not a byte in hexadecimal and an address given
+twice.
 
 ``make handoff-record HANDOFF_RECORD=runs/<name>.rst HANDOFF_TITLE=...``
 writes a record of the folder as it stands, with the commit and each file's
@@ -290,6 +292,65 @@ The tile is one node of the register ring. The packet format, the hop count,
 the status codes and the register map are given in section 8 of the
 interface specification. The ring ports are on the west edge beside
 ``ring_clk``.
+
+``REVISION`` (``0x01``) reads ``0x02`` from release 1.2 and ``0x01`` in
+releases 1.0 and 1.1. Release 1.2 adds one register, ``NONFINITE`` at
+``0x14``, and leaves every other register, address and status code as it
+was. ``0x15`` upwards stay unmapped and are answered with status ``0x02``.
+
+``NONFINITE`` holds two sticky flags for training software that scales its
+loss dynamically. They are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Flag
+     - Set when
+   * - 0
+     - NaN
+     - A result beat is transferred on the result stream with any of its
+       four FP32 words a NaN
+   * - 1
+     - Infinity
+     - A result beat is transferred with any of its words an infinity of
+       either sign
+   * - 7:2
+     - None
+     - Never, read as zero
+
+A beat counts only when it is transferred, so a result beat held by
+``res_ready`` low sets nothing until the chip takes it. Software reads and
+clears the flags as follows.
+
+- It reads ``0x14`` once the step's last result beat has been taken, for
+  example when bit 1 of ``STATUS`` is low. A response with status ``0x00``
+  carries the flags.
+- It clears the flags that it has seen by writing them back: a write clears
+  each flag whose data bit is 1 and leaves the others, and is answered with
+  status ``0x00``. A result beat transferred in the ``clk`` cycle in which
+  the clear takes effect still sets its flag.
+- A write answered with status ``0x04`` may or may not have cleared the
+  flags, so software reads ``NONFINITE`` again before it relies on them.
+  Status ``0x01`` means that the core is in reset, which clears the flags.
+
+The cycle in which a clear takes effect is not visible on the ring. It lies
+between the request's last byte and the response's data byte (section 8.3
+of the interface specification), and a beat transferred in that window may
+be cleared with the flag or leave it set. Writing back the value read
+clears only flags that were seen, but a beat that sets a seen flag again
+before the clear takes effect is cleared with it. Software that reads and
+clears while the next step's results flow can therefore lose that step's
+first NaN or infinity. Reading and clearing at a step boundary, with no
+result beat in flight, loses none.
+
+The core reset clears ``NONFINITE``, so software reads it before a core
+reset if the flags of the results already transferred matter. A ring reset
+leaves ``NONFINITE`` as it is, like every core register, and the result
+stream keeps setting the flags during it. Only ``SCRATCH`` is cleared. A
+clear that was inside the node when the ring reset came may have taken
+effect although its response is lost, so software reads ``NONFINITE`` again
+after a ring reset.
 
 7 Scan
 ======
