@@ -360,3 +360,57 @@ run or check that covers it.
      - minor
      - Each release is named by its commit in the README and its run record.
      - The README and runs r10 and r13
+
+5 Findings of the review of release 1.2
+=======================================
+
+Release 1.2 adds the sticky ``NONFINITE`` flags at ring address ``0x14``
+and raises ``REVISION`` to ``0x02`` (interface specification, sections 8.2
+and 8.3). The change was read for every case in which a result beat, a
+clear, a read and the two resets meet on the flags, and against the plan's
+budgets. The finding below gives its cases, the rules now in the design and
+the runs that cover them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R18
+     - The flags miss or invent a NaN or an infinity, and loss-scaling
+       software then keeps a step it must skip. A beat held by ``res_ready``
+       low sets a flag while it is only presented, or again in each cycle
+       it waits. A clear in the ``clk`` cycle of a set drops the new event.
+       A core reset during a tile that produced a NaN leaves the flag set
+       after the reset, or a ring reset clears the flags or stops their
+       setting. A beat with a NaN and an infinity sets only one flag. An
+       access to ``0x15`` reaches the core as index 5 and reads or clears
+       the flags. A clear that crosses while a read is in flight replaces
+       the held request, so the read returns flags already cleared or the
+       clear is lost.
+     - serious
+     - Flags set only at the edge at which a beat is transferred, from the
+       four words of the result output register, both at once when a beat
+       holds both. A set wins over a clear in the same cycle. The core
+       reset clears the flags and the ring reset does not. ``0x15`` upwards
+       stay unmapped (status ``0x02``). The crossing carries one access at a
+       time, and a second one is answered ``0x04`` and not performed.
+       Reviewed against the plan's budgets: the change adds the word decode
+       on the result stream's output register and four flops at the top,
+       the two flags and a third index bit on each side of the crossing:
+       about 50 cells in ``mxu_result_out`` and 27 in ``mxu_ring_node``
+       when both units are synthesized before and after the change (yosys
+       on the kit's LVT cells, not the flow's synthesis), against a top of
+       12,111 placed cells. The new path from ``res_ready`` to the flags
+       falls under the result stream's 560 ps budget and has yet to be
+       timed in the sign-off of the ECO on release 1.1's layout. The strips
+       do not change.
+     - Bench runs ``test=nonfinite_nan``, ``test=nonfinite_infinity``,
+       ``test=nonfinite_both``, ``test=nonfinite_clear`` and
+       ``test=nonfinite_reset`` (core and ring resets), unit bench of the
+       ring node (case ``clear_during_set``), ``REVISION`` in
+       ``test=ring_map``
