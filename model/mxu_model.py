@@ -339,3 +339,71 @@ def decode_result_beats(beats):
         for lane in range(4):
             c[r][4 * h + lane] = (beat >> (32 * lane)) & MASK32
     return c
+
+
+# ----------------------------------------------------------------------------
+# Ring registers: REVISION and NONFINITE
+# ----------------------------------------------------------------------------
+
+REVISION = 0x02
+
+NONFINITE_ADDRESS = 0x14
+NONFINITE_NAN = 0x01
+NONFINITE_INFINITY = 0x02
+NONFINITE_MASK = NONFINITE_NAN | NONFINITE_INFINITY
+
+
+def beat_nonfinite(beat):
+    """NONFINITE bits that one transferred 128-bit result beat sets.
+
+    Bit 0 for any of the four FP32 words a NaN (exponent 0xFF, fraction not
+    zero), bit 1 for any an infinity of either sign (exponent 0xFF, fraction
+    zero).
+    """
+    if not 0 <= beat <= MASK128:
+        raise ValueError("result beat out of range")
+    flags = 0
+    for lane in range(4):
+        word = (beat >> (32 * lane)) & MASK32
+        if is_nan(word):
+            flags |= NONFINITE_NAN
+        elif is_inf(word):
+            flags |= NONFINITE_INFINITY
+    return flags
+
+
+class NonfiniteRegister:
+    """NONFINITE at ring address 0x14, advanced one rising edge of clk at a time.
+
+    Flags are set by a result beat that is transferred at the edge, and a
+    clear that takes effect at the edge clears each flag whose data bit is 1.
+    A flag set at the edge of its clear stays set. The core reset clears both
+    flags, whatever else happens at the edge; the ring reset leaves them.
+    """
+
+    def __init__(self):
+        self.value = 0x00
+
+    def read(self):
+        """Read data of the register, bits 7:2 zero."""
+        return self.value & NONFINITE_MASK
+
+    def edge(self, beat=None, ready=True, clear=None, core_reset=False, ring_reset=False):
+        """One rising edge of clk; return the register after it.
+
+        beat is the result beat presented (res_valid high) or None, ready is
+        res_ready, clear is the write data of a clear that takes effect at
+        this edge or None, and core_reset and ring_reset say whether each
+        reset is asserted at the edge.
+        """
+        if clear is not None and not 0 <= clear <= 0xFF:
+            raise ValueError("write data out of range")
+        # ring_reset is taken so that a caller can state it. The ring reset
+        # does not reach the core's registers, so it changes nothing here.
+        if core_reset:
+            self.value = 0x00
+            return self.value
+        cleared = self.value & ~(clear if clear is not None else 0) & NONFINITE_MASK
+        transferred = beat is not None and ready
+        self.value = cleared | (beat_nonfinite(beat) if transferred else 0)
+        return self.value

@@ -387,6 +387,198 @@ class StreamTest(unittest.TestCase):
 
 
 # ----------------------------------------------------------------------------
+# NONFINITE flags
+# ----------------------------------------------------------------------------
+
+FINITE = 0x3F800000
+
+
+def beat_of(words):
+    """128-bit beat from four FP32 words, word 0 in bits [31:0]."""
+    beat = 0
+    for lane, word in enumerate(words):
+        beat |= (word & mx.MASK32) << (32 * lane)
+    return beat
+
+
+class NonfiniteBeatTest(unittest.TestCase):
+
+    def flags(self, word, lane=0):
+        words = [FINITE] * 4
+        words[lane] = word
+        return mx.beat_nonfinite(beat_of(words))
+
+    def test_nan(self):
+        for word in (mx.QNAN, 0x7F800001, 0x7FFFFFFF, 0xFFC00000, 0xFF800001):
+            for lane in range(4):
+                with self.subTest(word="%08x" % word, lane=lane):
+                    self.assertEqual(self.flags(word, lane), mx.NONFINITE_NAN)
+
+    def test_quiet_nan(self):
+        self.assertEqual(mx.beat_nonfinite(0x7FC00000), mx.NONFINITE_NAN)
+        self.assertEqual(mx.beat_nonfinite(mx.QNAN << 96), mx.NONFINITE_NAN)
+
+    def test_infinity_of_either_sign(self):
+        for word in (mx.POS_INF, mx.NEG_INF):
+            for lane in range(4):
+                with self.subTest(word="%08x" % word, lane=lane):
+                    self.assertEqual(self.flags(word, lane), mx.NONFINITE_INFINITY)
+        self.assertEqual(mx.beat_nonfinite(0xFF800000), mx.NONFINITE_INFINITY)
+
+    def test_nan_and_infinity_in_one_beat(self):
+        both = mx.NONFINITE_NAN | mx.NONFINITE_INFINITY
+        self.assertEqual(mx.beat_nonfinite(beat_of([mx.QNAN, mx.NEG_INF, FINITE, FINITE])), both)
+        self.assertEqual(mx.beat_nonfinite(beat_of([FINITE, mx.POS_INF, FINITE, 0xFFC00000])), both)
+        self.assertEqual(mx.beat_nonfinite(beat_of([mx.QNAN, mx.QNAN, mx.POS_INF, mx.NEG_INF])), both)
+
+    def test_exponent_partly_ones_is_not_flagged(self):
+        # Exponents with some but not all of their eight bits set, with a
+        # fraction of zero and of all ones and either sign.
+        exponents = [0xFF & ~(1 << bit) for bit in range(8)] + [0x7F, 0x80, 0xF0, 0x0F, 0x00]
+        for exponent in exponents:
+            for fraction in (0, 1, 0x400000, 0x7FFFFF):
+                for sign in (0, 1):
+                    word = (sign << 31) | (exponent << 23) | fraction
+                    with self.subTest(word="%08x" % word):
+                        self.assertEqual(self.flags(word), 0)
+                        self.assertEqual(self.flags(word, 3), 0)
+        # The largest finite values carry a byte of ones that is not the
+        # exponent.
+        self.assertEqual(mx.beat_nonfinite(beat_of([0xFF7FFFFF, 0x7F7FFFFF, 0x7F000000, 0xFF000000])), 0)
+
+    def test_ones_across_word_edges_are_not_flagged(self):
+        # Eight ones that straddle two words are no exponent.
+        for shift in (28, 60, 92):
+            self.assertEqual(mx.beat_nonfinite(0xFF << shift), 0)
+        self.assertEqual(mx.beat_nonfinite(beat_of([0x007FFFFF, 0x00000001, 0, 0])), 0)
+
+    def test_finite_words(self):
+        for words in ([mx.POS_ZERO, mx.NEG_ZERO, FINITE, 0xBF800000],
+                      [0x00000001, 0x807FFFFF, 0x00800000, 0x7F7FFFFF]):
+            self.assertEqual(mx.beat_nonfinite(beat_of(words)), 0)
+
+    def test_range_checked(self):
+        with self.assertRaises(ValueError):
+            mx.beat_nonfinite(1 << 128)
+        with self.assertRaises(ValueError):
+            mx.beat_nonfinite(-1)
+
+    def test_cases(self):
+        # The finite cases set nothing, and the cases with specials set both.
+        for name, expected in (("workload", 0), ("k512", 0), ("mixed", 0), ("k32", 0),
+                               ("arith", 3), ("corners", 3)):
+            flags = 0
+            for beat in read_hex(os.path.join(CASE_DIR, name + ".res.hex")):
+                flags |= mx.beat_nonfinite(beat)
+            with self.subTest(case=name):
+                self.assertEqual(flags, expected)
+
+
+class NonfiniteRegisterTest(unittest.TestCase):
+
+    NAN_BEAT = beat_of([FINITE, mx.QNAN, FINITE, FINITE])
+    INF_BEAT = beat_of([FINITE, FINITE, FINITE, mx.NEG_INF])
+    BOTH_BEAT = beat_of([mx.POS_INF, FINITE, mx.QNAN, FINITE])
+    FINITE_BEAT = beat_of([FINITE] * 4)
+
+    def test_reset_value_and_register_constants(self):
+        register = mx.NonfiniteRegister()
+        self.assertEqual(register.read(), 0x00)
+        self.assertEqual(mx.NONFINITE_ADDRESS, 0x14)
+        self.assertEqual(mx.REVISION, 0x02)
+
+    def test_set_by_transferred_beat_only(self):
+        register = mx.NonfiniteRegister()
+        # Presented and held by res_ready low: nothing is set.
+        for _ in range(3):
+            register.edge(self.NAN_BEAT, ready=False)
+            self.assertEqual(register.read(), 0x00)
+        register.edge(None)
+        self.assertEqual(register.read(), 0x00)
+        # Transferred: set at that edge.
+        register.edge(self.NAN_BEAT, ready=True)
+        self.assertEqual(register.read(), mx.NONFINITE_NAN)
+        register.edge(self.INF_BEAT, ready=False)
+        self.assertEqual(register.read(), mx.NONFINITE_NAN)
+        register.edge(self.INF_BEAT)
+        self.assertEqual(register.read(), mx.NONFINITE_NAN | mx.NONFINITE_INFINITY)
+
+    def test_both_in_one_beat(self):
+        register = mx.NonfiniteRegister()
+        self.assertEqual(register.edge(self.BOTH_BEAT), 0x03)
+
+    def test_sticky(self):
+        register = mx.NonfiniteRegister()
+        register.edge(self.INF_BEAT)
+        for _ in range(5):
+            register.edge(self.FINITE_BEAT)
+            register.edge(None)
+        self.assertEqual(register.read(), mx.NONFINITE_INFINITY)
+
+    def test_write_one_to_clear(self):
+        for data, left in ((0x01, 0x02), (0x02, 0x01), (0x03, 0x00), (0x00, 0x03),
+                           (0xFC, 0x03), (0xFD, 0x02), (0xFF, 0x00)):
+            with self.subTest(data="%02x" % data):
+                register = mx.NonfiniteRegister()
+                register.edge(self.BOTH_BEAT)
+                self.assertEqual(register.edge(clear=data), left)
+                self.assertEqual(register.read(), left)
+        with self.assertRaises(ValueError):
+            mx.NonfiniteRegister().edge(clear=0x100)
+
+    def test_set_wins_over_clear_in_the_same_cycle(self):
+        register = mx.NonfiniteRegister()
+        register.edge(self.NAN_BEAT)
+        self.assertEqual(register.edge(self.NAN_BEAT, clear=0x01), mx.NONFINITE_NAN)
+        # The other flag is still cleared.
+        register.edge(self.INF_BEAT)
+        self.assertEqual(register.edge(self.NAN_BEAT, clear=0x03), mx.NONFINITE_NAN)
+        # A flag clear before the edge is set by it too.
+        register = mx.NonfiniteRegister()
+        self.assertEqual(register.edge(self.BOTH_BEAT, clear=0x03), 0x03)
+        # A beat that is only presented does not hold off the clear.
+        self.assertEqual(register.edge(self.BOTH_BEAT, ready=False, clear=0x03), 0x00)
+
+    def test_clear_then_set(self):
+        register = mx.NonfiniteRegister()
+        register.edge(self.NAN_BEAT)
+        register.edge(clear=0x01)
+        self.assertEqual(register.read(), 0x00)
+        register.edge(self.NAN_BEAT)
+        self.assertEqual(register.read(), mx.NONFINITE_NAN)
+
+    def test_core_reset_clears(self):
+        register = mx.NonfiniteRegister()
+        register.edge(self.BOTH_BEAT)
+        self.assertEqual(register.edge(core_reset=True), 0x00)
+        # A beat transferred while the core reset is asserted sets nothing.
+        register.edge(self.BOTH_BEAT)
+        self.assertEqual(register.edge(self.NAN_BEAT, core_reset=True), 0x00)
+        self.assertEqual(register.edge(self.INF_BEAT, core_reset=True, ring_reset=True), 0x00)
+
+    def test_ring_reset_keeps(self):
+        register = mx.NonfiniteRegister()
+        register.edge(self.NAN_BEAT)
+        for _ in range(4):
+            self.assertEqual(register.edge(ring_reset=True), mx.NONFINITE_NAN)
+        # Beats still set the flags while the ring is in reset.
+        self.assertEqual(register.edge(self.INF_BEAT, ring_reset=True), 0x03)
+        self.assertEqual(register.read(), 0x03)
+
+    def test_tile_with_nan_then_core_reset(self):
+        # The results of a tile that produced a NaN: its beats set the flag
+        # as they are transferred, and a core reset clears it again.
+        c = [[FINITE] * 8 for _ in range(4)]
+        c[2][5] = mx.QNAN
+        register = mx.NonfiniteRegister()
+        for number, beat in enumerate(mx.result_beats(c)):
+            register.edge(beat)
+            self.assertEqual(register.read(), mx.NONFINITE_NAN if number >= 5 else 0)
+        register.edge(core_reset=True)
+        self.assertEqual(register.read(), 0x00)
+
+
+# ----------------------------------------------------------------------------
 # Tile
 # ----------------------------------------------------------------------------
 
