@@ -15,6 +15,7 @@ export FLOW_HOME
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/eco.mk
 include scripts/checks.mk
 include scripts/handoff.mk
 include scripts/own_checks.mk
@@ -123,7 +124,8 @@ scan-shift-final: mxu_strip-final mxu_tile-final
 xcheck-final: mxu_strip-final mxu_tile-final
 	$(MAKE) --no-print-directory xcheck-netlist $(FINAL_NETLISTS)
 
-SIGNOFF_CHECKS := signoff-strip signoff-tile check-clock-layers flat-timing strip-edges \
+SIGNOFF_CHECKS := base-check base-check-selftest eco-patch-check strip-unchanged \
+                  signoff-strip signoff-tile check-clock-layers flat-timing strip-edges \
                   check-vt-util cell-classes hold-classes ir-summary scan-shift-final xcheck \
                   xcheck-final own-checks-faults
 

@@ -102,6 +102,38 @@ $(BUILD)/$(1)/3_place.png: $(BUILD)/$(1)/3_place.def scripts/layout_picture.tcl
 	  $(VIEWER_CMD) scripts/layout_picture.tcl > $(BUILD)/$(1)/logs/3_place_picture.log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/logs/3_place_picture.log; exit 1; }
 
+$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/$(1).def scripts/def2stream.py $(4) $(5)
+	$$(STREAM_CMD) -rd def=$$< -rd gds=$$@ -rd blocks="$(5)" -rd lefs="$(4)" \
+	  > $(BUILD)/$(1)/logs/7_gds.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/logs/7_gds.log; exit 1; }
+
+$(BUILD)/$(1)/%.png: $(BUILD)/$(1)/%.def scripts/layout_picture.tcl
+	DEF=$$< PICTURE=$$@ PICTURE_WIDTH=$(PICTURE_WIDTH_$(1)) \
+	  LEFS="$(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
+	    $(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+	    $(PLATFORM_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(4)" \
+	  $(VIEWER_CMD) scripts/layout_picture.tcl > $(BUILD)/$(1)/logs/$$*_picture.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/logs/$$*_picture.log; exit 1; }
+
+synth:     $(BUILD)/$(1)/synth/$(1).v
+floorplan: $(BUILD)/$(1)/2_floorplan.odb
+place:     $(BUILD)/$(1)/3_place.odb
+pictures:  $(BUILD)/$(1)/3_place.png
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-final $(1)-gds
+$(1)-synth:     $(BUILD)/$(1)/synth/$(1).v
+$(1)-floorplan: $(BUILD)/$(1)/2_floorplan.odb
+$(1)-place:     $(BUILD)/$(1)/3_place.odb $(BUILD)/$(1)/3_place.png
+$(1)-final:     $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.png
+$(1)-gds:       $(BUILD)/$(1)/final/$(1).gds
+
+endef
+
+# Clock tree, routing and finish of a level that is built from placement
+#
+# $(1) level, $(2) short name of its clock script, $(3) further layout inputs
+define level_back_rules
+
 $(BUILD)/$(1)/4_cts.sha: STAMP_COMMAND = $(PNR_CMD) cts $(LAYOUT_CORNERS)
 $(BUILD)/$(1)/4_cts.sha: $(BUILD)/$(1)/3_place.odb flow/settings.tcl flow/cts.tcl \
     flow/scan_order.tcl flow/$(2)_clock.tcl $(CLOCK_TREE_HOOK) $(TRUNK_ROUTING_HOOK) flow/stage_reports.tcl constraints/$(1).sdc $(3) FORCE
@@ -139,34 +171,10 @@ $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/final/$(1).def $(BUILD)/$(1)/final/$(1).
     $(BUILD)/$(1)/6_final.sha
 	$$(call layout_step,$(1),finish,6_final)
 
-$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/$(1).def scripts/def2stream.py $(4) $(5)
-	$$(STREAM_CMD) -rd def=$$< -rd gds=$$@ -rd blocks="$(5)" -rd lefs="$(4)" \
-	  > $(BUILD)/$(1)/logs/7_gds.log 2>&1 \
-	  || { tail -20 $(BUILD)/$(1)/logs/7_gds.log; exit 1; }
-
-$(BUILD)/$(1)/%.png: $(BUILD)/$(1)/%.def scripts/layout_picture.tcl
-	DEF=$$< PICTURE=$$@ PICTURE_WIDTH=$(PICTURE_WIDTH_$(1)) \
-	  LEFS="$(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
-	    $(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
-	    $(PLATFORM_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(4)" \
-	  $(VIEWER_CMD) scripts/layout_picture.tcl > $(BUILD)/$(1)/logs/$$*_picture.log 2>&1 \
-	  || { tail -20 $(BUILD)/$(1)/logs/$$*_picture.log; exit 1; }
-
-synth:     $(BUILD)/$(1)/synth/$(1).v
-floorplan: $(BUILD)/$(1)/2_floorplan.odb
-place:     $(BUILD)/$(1)/3_place.odb
-pictures:  $(BUILD)/$(1)/3_place.png
-
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-groute $(1)-route \
-  $(1)-final $(1)-gds
-$(1)-synth:     $(BUILD)/$(1)/synth/$(1).v
-$(1)-floorplan: $(BUILD)/$(1)/2_floorplan.odb
-$(1)-place:     $(BUILD)/$(1)/3_place.odb $(BUILD)/$(1)/3_place.png
+.PHONY: $(1)-cts $(1)-groute $(1)-route
 $(1)-cts:       $(BUILD)/$(1)/4_cts.odb
 $(1)-groute:    $(BUILD)/$(1)/5_groute.odb
 $(1)-route:     $(BUILD)/$(1)/5_route.odb
-$(1)-final:     $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.png
-$(1)-gds:       $(BUILD)/$(1)/final/$(1).gds
 
 endef
 
@@ -237,8 +245,10 @@ tile-views: $(TILE_VIEWS) $(BUILD)/mxu_tile/final/mxu_tile.tt.lib \
 
 $(eval $(call level_rules,mxu_strip,strip,,\
   $(PLATFORM_LEF)/fakeram7_128x64.lef $(PLATFORM_LEF)/fakeram7_64x21.lef))
+$(eval $(call level_back_rules,mxu_strip,strip,))
 
-# The top's clock tree and routing stages read the strip's SS and FF models
+# The top is built to placement from its RTL, for the checks of CI. Its
+# routed database is release 1.1's with the ECO of flow/eco.mk applied.
 $(eval $(call level_rules,mxu_tile,tile,$(STRIP_VIEWS) $(BUILD)/mxu_strip/final/mxu_strip.ff.lib,\
   $(PLATFORM_LEF)/fakeram_256x64.lef $(PLATFORM_LEF)/fakeram_32x46.lef \
   $(PLATFORM_LEF)/fakeram7_64x256.lef $(BUILD)/mxu_strip/final/mxu_strip.lef,\

@@ -23,6 +23,21 @@ if {[info exists ::env(PICTURE_WIDTH)]} {
   set width $::env(PICTURE_WIDTH)
 }
 
+# Cells listed in MARKED, one name a line, are highlighted
+if {[info exists ::env(MARKED)] && $::env(MARKED) ne ""} {
+  set stream [open $::env(MARKED)]
+  set marked 0
+  while {[gets $stream name] >= 0} {
+    if {$name eq ""} continue
+    select -type Inst -name $name -highlight 0
+    incr marked
+  }
+  close $stream
+  if {$marked == 0} {
+    error "layout_picture: no cell listed in $::env(MARKED)"
+  }
+}
+
 # Cells, macros and regions without the grid, which hides them at this scale
 save_image -width $width \
   -display_option {Nets/Power false} \

@@ -11,6 +11,15 @@ def   = "build/mxu_strip/final/mxu_strip.def"
 gds   = "build/mxu_strip/final/mxu_strip.gds"
 
 # ----------------------------------------------------------------------------
+# Release 1.1's strip, unchanged by the ECO of the top level
+# ----------------------------------------------------------------------------
+
+[frozen]
+start  = "build/base/src/build/mxu_strip/6_final.def"
+keep   = ["netlist", "placement", "base_layers"]
+reason = "release 1.2 changes only the top level, so each strip keeps release 1.1's layout"
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 
