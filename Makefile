@@ -112,10 +112,10 @@ FINAL_NETLISTS := NETLIST_mxu_strip=$(BUILD)/mxu_strip/final/mxu_strip.v \
 
 .PHONY: signoff-strip signoff-tile scan-shift-final xcheck-final
 
-signoff-strip: mxu_strip-gds strip-views
+signoff-strip: mxu_strip-gds strip-views $(BASE_STRIP_START)
 	$(SIGNOFF) run signoff/mxu_strip.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mxu_strip
 
-signoff-tile: mxu_tile-gds bumps-check
+signoff-tile: mxu_tile-gds bumps-check $(BUILD)/base/checked
 	$(SIGNOFF) run signoff/mxu_tile.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mxu_tile
 
 scan-shift-final: mxu_strip-final mxu_tile-final

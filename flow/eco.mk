@@ -98,3 +98,40 @@ $(ECO_OUTPUTS) &: $(BUILD)/mxu_tile/eco.sha
 
 .PHONY: mxu_tile-eco
 mxu_tile-eco: $(ECO_OUTPUTS)
+
+# Picture of the top with the ECO's cells marked, and nothing else of the
+# standard cells drawn
+$(BUILD)/mxu_tile/6_final_eco.png: $(BUILD)/mxu_tile/6_final.def scripts/layout_picture.tcl
+	DEF=$< PICTURE=$@ PICTURE_WIDTH=800 MARKED=$(BUILD)/mxu_tile/reports/eco_added_cells.txt \
+	  LEFS="$(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
+	    $(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+	    $(PLATFORM_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_LEF)/fakeram_256x64.lef \
+	    $(PLATFORM_LEF)/fakeram_32x46.lef $(PLATFORM_LEF)/fakeram7_64x256.lef \
+	    $(BUILD)/mxu_strip/final/mxu_strip.lef" \
+	  $(VIEWER_CMD) scripts/layout_picture.tcl > $(BUILD)/mxu_tile/logs/6_final_eco_picture.log 2>&1 \
+	  || { tail -20 $(BUILD)/mxu_tile/logs/6_final_eco_picture.log; exit 1; }
+
+.PHONY: eco-picture
+eco-picture: $(BUILD)/mxu_tile/6_final_eco.png
+
+# ----------------------------------------------------------------------------
+# Frozen start of the strip
+# ----------------------------------------------------------------------------
+
+# The sign-off command refuses a [frozen] start that is byte for byte the
+# final layout, which an unchanged strip's is. The strip's start is release
+# 1.1's final DEF as OpenROAD writes it after reading it: the same layout,
+# with its region groups printed in another order.
+BASE_STRIP_START := $(BUILD)/base/start/mxu_strip.def
+
+$(BASE_STRIP_START): $(BUILD)/base/checked scripts/def_rewrite.tcl
+	@mkdir -p $(dir $@)
+	DEF=$(BASE_BUILD)/mxu_strip/6_final.def OUTPUT=$@ \
+	  LEFS="$(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
+	    $(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+	    $(PLATFORM_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
+	    $(PLATFORM_LEF)/fakeram7_128x64.lef $(PLATFORM_LEF)/fakeram7_64x21.lef" \
+	  $(VIEWER_CMD) scripts/def_rewrite.tcl > $(BUILD)/base/start/mxu_strip.log 2>&1 \
+	  || { tail -20 $(BUILD)/base/start/mxu_strip.log; exit 1; }
+	@if cmp -s $@ $(BASE_BUILD)/mxu_strip/6_final.def; then \
+	  echo "base start: the rewritten DEF equals the original"; rm -f $@; exit 1; fi

@@ -668,17 +668,40 @@ check_placement
 source $root_dir/$::env(WIRING_CHECK_HOOK)
 puts "eco: $markers router markers, $wiring_faults wiring faults"
 
+# Cells added, by class: the patch's logic and scan registers, the
+# repeaters of its long wires, and the repair's buffers
 set added [dict create]
+set classes [dict create]
+set register_names [lmap inst $patch_registers {$inst getName}]
 set stream [open $report_dir/eco_added_cells.txt w]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match FILLER* $master] || [dict exists $base_insts [$inst getName]]} continue
+  set name [$inst getName]
+  if {[string match FILLER* $master] || [dict exists $base_insts $name]} continue
   dict incr added $master
-  puts $stream [$inst getName]
+  if {$name in $register_names} {
+    set class scan_registers
+  } elseif {[string match eco_repeater_* $name]} {
+    set class repeaters
+  } elseif {[string match eco_* $name]} {
+    set class patch_logic
+  } elseif {[string match HB* $master]} {
+    set class hold_buffers
+  } else {
+    set class design_and_setup_repair
+  }
+  dict incr classes $class
+  puts $stream $name
 }
 close $stream
 set stream [open $report_dir/eco_added.rpt w]
-puts $stream "# master count (cells added to the base, fill aside)"
+puts $stream "# class count (cells added to the base, fill aside)"
+foreach class {patch_logic scan_registers repeaters design_and_setup_repair hold_buffers} {
+  puts $stream [format "%-24s %d" $class [expr {[dict exists $classes $class] ? [dict get $classes $class] : 0}]]
+}
+puts $stream [format "%-24s %d" total [tcl::mathop::+ {*}[dict values $classes]]]
+puts $stream ""
+puts $stream "# master count"
 dict for {master count} $added {
   puts $stream "$master $count"
 }

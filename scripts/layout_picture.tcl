@@ -23,18 +23,37 @@ if {[info exists ::env(PICTURE_WIDTH)]} {
   set width $::env(PICTURE_WIDTH)
 }
 
-# Cells listed in MARKED, one name a line, are highlighted
+# Cells listed in MARKED, one name a line, are drawn as placement
+# blockages a little larger than the cell, in this session's copy only,
+# since a picture without the GUI shows no highlight
+set marked 0
 if {[info exists ::env(MARKED)] && $::env(MARKED) ne ""} {
+  set block [ord::get_db_block]
+  set margin [expr {[[ord::get_db_tech] getDbUnitsPerMicron] * 2}]
+  set marked_names [dict create]
   set stream [open $::env(MARKED)]
-  set marked 0
   while {[gets $stream name] >= 0} {
     if {$name eq ""} continue
-    select -type Inst -name $name -highlight 0
+    dict set marked_names $name 1
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "layout_picture: no cell $name in $::env(DEF)"
+    }
+    set box [$inst getBBox]
+    odb::dbBlockage_create $block [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
     incr marked
   }
   close $stream
   if {$marked == 0} {
     error "layout_picture: no cell listed in $::env(MARKED)"
+  }
+
+  # Other standard cells and the wires would hide the marks at this scale
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    if {[dict exists $marked_names [$inst getName]]} continue
+    odb::dbInst_destroy $inst
   }
 }
 
@@ -43,4 +62,7 @@ save_image -width $width \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Misc/Regions true} \
+  -display_option [list Blockages/Placement [expr {$marked > 0}]] \
+  -display_option [list Nets/Signal [expr {$marked == 0}]] \
+  -display_option [list Nets/Clock [expr {$marked == 0}]] \
   $::env(PICTURE)
