@@ -1129,6 +1129,115 @@ def random_tiles():
 
 
 # ----------------------------------------------------------------------------
+# Non-finite tiles
+# ----------------------------------------------------------------------------
+
+# Exponent fields with one bit clear, the nearest a finite word comes to 0xFF
+NEAR_EXPONENTS = [0xFE, 0xFD, 0xFB, 0xF7, 0xEF, 0xDF, 0xBF, 0x7F]
+
+NAN_COLUMNS = [0, 5, 2, 7]
+INFINITY_COLUMNS = [4, 1, 6, 3]
+
+
+def word_flags(bits):
+    """NONFINITE bits that one result word sets, NaN bit 0, infinity bit 1."""
+    return (1 if mx.is_nan(bits) else 0) | (2 if mx.is_inf(bits) else 0)
+
+
+def result_flags(item):
+    """NONFINITE bits of each PE's result."""
+    return {(i, j): word_flags(item.result[i][j]) for i, j in PES}
+
+
+def near_tile(rng):
+    """Finite results, every near exponent field in every lane of the beats."""
+    t = TileBuilder(mx.ROWS, rng)
+    for i, j in PES:
+        lane, place = j % 4, 2 * i + j // 4
+        field = NEAR_EXPONENTS[(place + lane) % len(NEAR_EXPONENTS)]
+        s = rng.choice((1, 255)) * rng.choice((1, -1))
+        msb = abs(s).bit_length() - 1
+        t.values(i, j, [(i, s, field - 127 - msb)])
+    item = t.build()
+    for i, j in PES:
+        assert mx.fp32_exponent(item.result[i][j]) in NEAR_EXPONENTS
+    return item
+
+
+def column_tile(rng, column, kind):
+    """K = 32 tile whose column alone is NaN from a weight scale of 0xFF, or
+    holds infinities of both signs."""
+    while True:
+        a, w = random_data(rng, mx.BLOCK)
+        a_scale, w_scale = random_scales(rng, 1, 120, 134)
+        if kind == "nan":
+            w_scale[0][column] = mx.SCALE_NAN
+        else:
+            # ea + ew of at least 394 overflows any nonzero block sum, and
+            # at most 284 keeps the other columns below 2^38
+            a_scale = [[rng.int(140, 150)] for _ in range(mx.ROWS)]
+            w_scale[0][column] = 254
+        item = Tile(a, w, a_scale, w_scale)
+        flags = result_flags(item)
+        wanted = 1 if kind == "nan" else 2
+        signs = {mx.fp32_sign(item.result[i][column]) for i in range(mx.ROWS)}
+        if all(flags[(i, j)] == (wanted if j == column else 0) for i, j in PES) \
+                and (kind == "nan" or signs == {0, 1}):
+            return item
+
+
+def nan_row_tile(rng, row):
+    """K = 64 tile whose row turns NaN in its second block."""
+    a, w = random_data(rng, 2 * mx.BLOCK)
+    a_scale, w_scale = random_scales(rng, 2, 120, 134)
+    a_scale[row][1] = mx.SCALE_NAN
+    item = Tile(a, w, a_scale, w_scale)
+    flags = result_flags(item)
+    assert all(flags[(i, j)] == (1 if i == row else 0) for i, j in PES)
+    return item
+
+
+def overflow_add_tile(rng, row):
+    """Two finite block values of at least 2^127 whose sum overflows, either sign."""
+    t = TileBuilder(2, rng)
+    for j in range(mx.COLS):
+        sign = 1 if j % 2 else -1
+        values = []
+        for block in range(2):
+            s = sign * rng.int(1 << 10, (1 << 13) - 1)
+            values.append((block, s, 127 - (abs(s).bit_length() - 1)))
+        t.values(row, j, values, mx.POS_INF if sign > 0 else mx.NEG_INF)
+    return t.build()
+
+
+def both_tile(rng, nan_column, infinity_column):
+    """K = 32 tile with a NaN and an infinity in the same beats."""
+    assert nan_column // 4 == infinity_column // 4
+    while True:
+        a, w = random_data(rng, mx.BLOCK)
+        a_scale = [[rng.int(140, 150)] for _ in range(mx.ROWS)]
+        w_scale = [[rng.int(100, 134) for _ in range(mx.COLS)]]
+        w_scale[0][nan_column] = mx.SCALE_NAN
+        w_scale[0][infinity_column] = 254
+        item = Tile(a, w, a_scale, w_scale)
+        flags = result_flags(item)
+        if all(flags[(i, j)] == {nan_column: 1, infinity_column: 2}.get(j, 0) for i, j in PES):
+            return item
+
+
+def nonfinite_tiles():
+    """Tiles in the order that the bench's nonfinite runs take them."""
+    rng = Random(0x4E4F0001)
+    tiles = [near_tile(rng)]
+    tiles += [column_tile(rng, j, "nan") for j in NAN_COLUMNS]
+    tiles.append(nan_row_tile(rng, mx.ROWS - 1))
+    tiles += [column_tile(rng, j, "infinity") for j in INFINITY_COLUMNS]
+    tiles.append(overflow_add_tile(rng, 0))
+    tiles.append(both_tile(rng, 1, 2))
+    return tiles
+
+
+# ----------------------------------------------------------------------------
 # Case files
 # ----------------------------------------------------------------------------
 
@@ -1172,6 +1281,8 @@ def tile_files():
                             "every FP corner in every PE"))
     files.update(case_files("random", random_tiles(),
                             "random depth, data and scales"))
+    files.update(case_files("nonfinite", nonfinite_tiles(),
+                            "NaN and infinity by lane and by beat"))
     return files
 
 
