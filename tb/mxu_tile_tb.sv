@@ -44,6 +44,7 @@ module mxu_tile_tb;
   localparam logic [7:0] REG_ERROR        = 8'h11;
   localparam logic [7:0] REG_TILES_DONE   = 8'h12;
   localparam logic [7:0] REG_CORE_SCRATCH = 8'h13;
+  localparam logic [7:0] REG_NONFINITE    = 8'h14;
 
   localparam logic [7:0] ST_DONE          = 8'h00;
   localparam logic [7:0] ST_CORE_RESET    = 8'h01;
@@ -1262,7 +1263,7 @@ module mxu_tile_tb;
     ring_idle(5);
     ring_rst_n = 1'b1;
     ring_idle(3);
-    ring_expect(1'b0, REG_REVISION, 8'h00, 8'h01, ST_DONE);
+    ring_expect(1'b0, REG_REVISION, 8'h00, 8'h02, ST_DONE);
     ring_expect(1'b0, REG_SCRATCH,  8'h00, 8'h00, ST_DONE);
 
     // Core registers through the crossing while tiles run
@@ -1336,7 +1337,7 @@ module mxu_tile_tb;
     ring_drive(1'b1, 8'h80);
     ring_drive(1'b1, 8'h00);
     ring_idle(1);
-    ring_expect(1'b0, REG_REVISION, 8'h00, 8'h01, ST_DONE);
+    ring_expect(1'b0, REG_REVISION, 8'h00, 8'h02, ST_DONE);
     ring_drive(1'b1, 8'h81);
     ring_drive(1'b1, 8'h00);
     ring_idle(1);
@@ -1535,7 +1536,7 @@ module mxu_tile_tb;
 
     // Reset values
     ring_expect(1'b0, REG_ID,           8'h00, 8'h4D, ST_DONE);
-    ring_expect(1'b0, REG_REVISION,     8'h00, 8'h01, ST_DONE);
+    ring_expect(1'b0, REG_REVISION,     8'h00, 8'h02, ST_DONE);
     ring_expect(1'b0, REG_SCRATCH,      8'h00, 8'h00, ST_DONE);
     ring_expect(1'b0, REG_STATUS,       8'h00, 8'h00, ST_DONE);
     ring_expect(1'b0, REG_ERROR,        8'h00, 8'h00, ST_DONE);
@@ -1559,13 +1560,13 @@ module mxu_tile_tb;
     ring_expect(1'b1, REG_ERROR,        8'h03, 8'h03, ST_READ_ONLY);
     ring_expect(1'b1, REG_TILES_DONE,   8'h21, 8'h21, ST_READ_ONLY);
     ring_expect(1'b0, REG_ID,           8'h00, 8'h4D, ST_DONE);
-    ring_expect(1'b0, REG_REVISION,     8'h00, 8'h01, ST_DONE);
+    ring_expect(1'b0, REG_REVISION,     8'h00, 8'h02, ST_DONE);
     ring_expect(1'b0, REG_STATUS,       8'h00, 8'h00, ST_DONE);
     ring_expect(1'b0, REG_ERROR,        8'h00, 8'h00, ST_DONE);
     ring_expect(1'b0, REG_TILES_DONE,   8'h00, 8'h00, ST_DONE);
 
     // Unmapped addresses
-    unmapped = '{8'h03, 8'h0F, 8'h14, 8'h20, 8'h7F, 8'h90, 8'hFF};
+    unmapped = '{8'h03, 8'h0F, 8'h15, 8'h20, 8'h7F, 8'h90, 8'hFF};
     foreach (unmapped[i]) begin
       ring_expect(1'b0, unmapped[i], 8'h00, 8'h00, ST_UNMAPPED);
       ring_expect(1'b1, unmapped[i], 8'h96, 8'h96, ST_UNMAPPED);
