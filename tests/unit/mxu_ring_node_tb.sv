@@ -22,6 +22,8 @@ module tb;
   logic       error_blocks = 1'b0;
   logic       busy = 1'b0;
   logic       tile_done = 1'b0;
+  logic       result_nan = 1'b0;
+  logic       result_infinity = 1'b0;
 
   // The core period changes during the run, mostly to non-integer ratios
   real ring_half = 2.5;
@@ -48,7 +50,9 @@ module tb;
     .error_opcode   (error_opcode),
     .error_blocks   (error_blocks),
     .busy           (busy),
-    .tile_done      (tile_done)
+    .tile_done      (tile_done),
+    .result_nan     (result_nan),
+    .result_infinity(result_infinity)
   );
 
   // --------------------------------------------------------------------------
@@ -97,6 +101,8 @@ module tb;
   logic [7:0] m_alt = 8'h00;
   logic       m_core_known = 1'b1;
   logic [7:0] m_tiles = 8'h00;
+  logic [1:0] m_nonfinite = 2'b00;
+  logic       m_nonfinite_known = 1'b1;
   int         core_mode = CORE_DOWN;
   int         core_epoch = 0;
 
@@ -163,14 +169,14 @@ module tb;
         if (address == 8'h00)
           rec_expect[r] = 8'h4D;
         else if (address == 8'h01)
-          rec_expect[r] = 8'h01;
+          rec_expect[r] = 8'h02;
         else
           rec_expect[r] = m_scratch;
         if (write)
           m_scratch = data;
       end
-    end else if (address >= 8'h10 && address <= 8'h13) begin
-      if (write && address != 8'h13) begin
+    end else if (address >= 8'h10 && address <= 8'h14) begin
+      if (write && address != 8'h13 && address != 8'h14) begin
         rec_allowed[r] = 5'b01000;
       end else begin
         case (core_mode)
@@ -192,6 +198,10 @@ module tb;
             rec_check[r]  = 1'b1;
             rec_expect[r] = m_tiles;
           end
+          8'h14: begin
+            rec_check[r]  = m_nonfinite_known;
+            rec_expect[r] = {6'd0, m_nonfinite};
+          end
           default: begin
             rec_check[r]  = m_core_known;
             rec_expect[r] = m_core_scratch;
@@ -199,7 +209,9 @@ module tb;
             rec_alt[r]    = m_alt;
           end
         endcase
-        if (write && rec_allowed[r] == 5'b00001) begin
+        if (write && address == 8'h14 && rec_allowed[r] == 5'b00001) begin
+          m_nonfinite = m_nonfinite & ~data[1:0];
+        end else if (write && rec_allowed[r] == 5'b00001) begin
           m_core_scratch = data;
           m_alt_valid = 1'b0;
           m_core_known = 1'b1;
@@ -233,6 +245,14 @@ module tb;
     end else if (rec_check[r]) begin
       if (data !== rec_expect[r] && !(rec_alt_ok[r] && data === rec_alt[r]))
         fail($sformatf("read %02h = %02h, expected %02h", rec_address[r], data, rec_expect[r]));
+    end
+
+    // Late outcome of a clear, which is unknown after a timeout
+    if (rec_epoch[r] == core_epoch && rec_address[r] == 8'h14 && rec_deferred[r]) begin
+      if (status == 8'h00)
+        m_nonfinite = m_nonfinite & ~rec_wdata[r][1:0];
+      else if (status == 8'h04 && (m_nonfinite & rec_wdata[r][1:0]) != 2'b00)
+        m_nonfinite_known = 1'b0;
     end
 
     // Late outcomes of core writes and reads of an uncertain value
@@ -440,6 +460,8 @@ module tb;
     m_alt_valid = 1'b0;
     m_core_known = 1'b1;
     m_tiles = 8'h00;
+    m_nonfinite = 2'b00;
+    m_nonfinite_known = 1'b1;
   endtask
 
   // Pulse of reset_hold core cycles, reset_delay cycles from now
@@ -539,8 +561,8 @@ module tb;
     read_register(8'h03);
     write_register(8'h03, 8'hEE);
     read_register(8'h0F);
-    read_register(8'h14);
-    write_register(8'h14, 8'hEE);
+    read_register(8'h15);
+    write_register(8'h15, 8'hEE);
     read_register(8'h20);
     read_register(8'h82);
     write_register(8'hFF, 8'hEE);
