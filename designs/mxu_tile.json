@@ -67,12 +67,12 @@
       "+test=mixed",
       "+test=k32",
       "+test=pairing",
-      "+test=arith",
+      "+test=arith +then=nonfinite_nan,nonfinite_infinity,nonfinite_both",
       "+test=flow",
-      "+test=core_reset",
+      "+test=core_reset +then=nonfinite_reset",
       "+test=short_reset",
       "+test=ring_reset",
-      "+test=ring_map",
+      "+test=ring_map +then=nonfinite_clear",
       "+test=errors"
     ],
     "timescale": "1ns/1ps"

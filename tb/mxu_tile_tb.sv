@@ -1847,39 +1847,440 @@ module mxu_tile_tb;
   endtask
 
   // ==========================================================================
+  // Tests: non-finite result flags
+  // ==========================================================================
+
+  // Tiles of the nonfinite case, in case order
+  localparam int NF_FINITE    = 0;
+  localparam int NF_NAN_LANES = 1;
+  localparam int NF_NAN_ROW   = 5;
+  localparam int NF_INF_LANES = 6;
+  localparam int NF_INF_ADD   = 10;
+  localparam int NF_BOTH      = 11;
+  localparam int NF_TILES     = 12;
+
+  localparam logic [7:0] FLAGS_NONE    = 8'h00;
+  localparam logic [7:0] FLAG_NAN      = 8'h01;
+  localparam logic [7:0] FLAG_INFINITY = 8'h02;
+  localparam logic [7:0] FLAGS_BOTH    = 8'h03;
+
+  function automatic logic [7:0] word_flags(input logic [31:0] word);
+    if (word[30:23] != 8'hFF)
+      return FLAGS_NONE;
+    return word[22:0] != 23'd0 ? FLAG_NAN : FLAG_INFINITY;
+  endfunction
+
+  // Flags that the expected result beats of tile n set
+  function automatic logic [7:0] tile_flags(input int n);
+    logic [7:0] flags;
+    flags = FLAGS_NONE;
+    for (int b = 0; b < BEATS_PER_TILE; b++)
+      for (int c = 0; c < 4; c++)
+        flags |= word_flags(res_mem[n * BEATS_PER_TILE + b][32 * c +: 32]);
+    return flags;
+  endfunction
+
+  task automatic nonfinite_start();
+    stop_streams();
+    load_case("nonfinite");
+    if (tile_count != NF_TILES) begin
+      report_error($sformatf("nonfinite case of %0d tiles, expected %0d", tile_count, NF_TILES));
+      tile_count = 0;
+      return;
+    end
+    reset_both();
+    set_gaps(0, 0);
+    ready_percent  = 100;
+    res_quiet_from = -1;
+  endtask
+
+  // The sampler takes the new result index at the next clk edge, and a
+  // tile earlier in the case than the last one would otherwise look done
+  task automatic start_tile(input int n);
+    start_tiles(n, n + 1);
+    tick();
+  endtask
+
+  // One tile at full rate, with the flags that its expected results set
+  task automatic run_tile(input int n, input logic [7:0] flags);
+    if (tile_flags(n) !== flags)
+      report_error($sformatf("nonfinite tile %0d sets flags %02h in the case, expected %02h", n,
+                             tile_flags(n), flags));
+    set_gaps(0, 0);
+    ready_percent = 100;
+    start_tile(n);
+    wait_results((n + 1) * BEATS_PER_TILE, 3000);
+    wait_cycles(20);
+    if (res_index != (n + 1) * BEATS_PER_TILE)
+      report_error($sformatf("tile %0d: %0d result beats, expected %0d", n,
+                             res_index - n * BEATS_PER_TILE, BEATS_PER_TILE));
+    stop_streams();
+  endtask
+
+  // A read carries data that would clear both flags if it were taken as a write
+  task automatic expect_flags(input logic [7:0] flags);
+    ring_expect(1'b0, REG_NONFINITE, 8'hFF, flags, ST_DONE);
+  endtask
+
+  task automatic clear_flags(input logic [7:0] data);
+    ring_expect(1'b1, REG_NONFINITE, data, data, ST_DONE);
+  endtask
+
+  task automatic test_nonfinite_nan();
+    logic [7:0] clears [5];
+
+    nonfinite_start();
+    if (tile_count == 0)
+      return;
+    expect_flags(FLAGS_NONE);
+
+    // Exponent fields one bit short of 0xFF in every lane
+    run_tile(NF_FINITE, FLAGS_NONE);
+    expect_flags(FLAGS_NONE);
+
+    // NaN in lanes 0 to 3 in turn, then in a whole row
+    clears = '{8'h01, 8'h03, 8'hFD, 8'hFF, 8'h05};
+    for (int n = NF_NAN_LANES; n <= NF_NAN_ROW; n++) begin
+      run_tile(n, FLAG_NAN);
+      expect_flags(FLAG_NAN);
+      clear_flags(clears[n - NF_NAN_LANES]);
+      expect_flags(FLAGS_NONE);
+    end
+  endtask
+
+  task automatic test_nonfinite_infinity();
+    logic [7:0] clears [5];
+
+    nonfinite_start();
+    if (tile_count == 0)
+      return;
+    run_tile(NF_FINITE, FLAGS_NONE);
+    expect_flags(FLAGS_NONE);
+
+    // Infinities in lanes 0 to 3 in turn, then from the add in a whole row
+    clears = '{8'h02, 8'hFE, 8'h03, 8'h06, 8'hFF};
+    for (int n = NF_INF_LANES; n <= NF_INF_ADD; n++) begin
+      run_tile(n, FLAG_INFINITY);
+      expect_flags(FLAG_INFINITY);
+      clear_flags(clears[n - NF_INF_LANES]);
+      expect_flags(FLAGS_NONE);
+    end
+  endtask
+
+  task automatic test_nonfinite_both();
+    nonfinite_start();
+    if (tile_count == 0)
+      return;
+
+    // NaN in lane 1 and an infinity in lane 2 of the same beats
+    run_tile(NF_BOTH, FLAGS_BOTH);
+    expect_flags(FLAGS_BOTH);
+    clear_flags(8'h03);
+    expect_flags(FLAGS_NONE);
+
+    // Flags of separate tiles add up and stay through a finite tile
+    run_tile(NF_NAN_LANES + 3, FLAG_NAN);
+    expect_flags(FLAG_NAN);
+    run_tile(NF_INF_LANES + 1, FLAG_INFINITY);
+    expect_flags(FLAGS_BOTH);
+    run_tile(NF_FINITE, FLAGS_NONE);
+    expect_flags(FLAGS_BOTH);
+    clear_flags(8'hFF);
+    expect_flags(FLAGS_NONE);
+  endtask
+
+  task automatic test_nonfinite_clear();
+    logic [7:0] neighbours [8];
+    logic [7:0] clear;
+    logic [7:0] flags_read;
+    logic [7:0] flags_after;
+    logic [7:0] status_write;
+    int         mark;
+    int         first;
+    int         limit;
+
+    nonfinite_start();
+    if (tile_count == 0)
+      return;
+
+    // Reads, and writes of zero, clear nothing
+    run_tile(NF_BOTH, FLAGS_BOTH);
+    expect_flags(FLAGS_BOTH);
+    ring_expect(1'b0, REG_NONFINITE, 8'h03, FLAGS_BOTH, ST_DONE);
+    clear_flags(8'h00);
+    expect_flags(FLAGS_BOTH);
+    clear_flags(8'hFC);
+    expect_flags(FLAGS_BOTH);
+
+    // One flag at a time
+    clear_flags(8'h01);
+    expect_flags(FLAG_INFINITY);
+    clear_flags(8'h01);
+    expect_flags(FLAG_INFINITY);
+    clear_flags(8'h02);
+    expect_flags(FLAGS_NONE);
+    clear_flags(8'h03);
+    expect_flags(FLAGS_NONE);
+    run_tile(NF_BOTH, FLAGS_BOTH);
+    clear_flags(8'hFE);
+    expect_flags(FLAG_NAN);
+    clear_flags(8'hFD);
+    expect_flags(FLAGS_NONE);
+
+    // Other registers and unmapped neighbours leave the flags alone
+    run_tile(NF_BOTH, FLAGS_BOTH);
+    ring_expect(1'b1, REG_CORE_SCRATCH, 8'h03, 8'h03, ST_DONE);
+    ring_expect(1'b1, REG_STATUS,       8'h03, 8'h03, ST_READ_ONLY);
+    ring_expect(1'b1, REG_SCRATCH,      8'h03, 8'h03, ST_DONE);
+    neighbours = '{8'h15, 8'h16, 8'h17, 8'h1C, 8'h04, 8'h0C, 8'h34, 8'h94};
+    foreach (neighbours[i]) begin
+      ring_expect(1'b1, neighbours[i], 8'hFF, 8'hFF, ST_UNMAPPED);
+      ring_expect(1'b0, neighbours[i], 8'hFF, 8'h00, ST_UNMAPPED);
+    end
+    expect_flags(FLAGS_BOTH);
+    ring_expect(1'b1, REG_CORE_SCRATCH, 8'h5A, 8'h5A, ST_DONE);
+    clear_flags(8'hFF);
+    ring_expect(1'b0, REG_CORE_SCRATCH, 8'h00, 8'h5A, ST_DONE);
+    ring_expect(1'b0, REG_STATUS,       8'hFF, 8'h00, ST_DONE);
+    expect_flags(FLAGS_NONE);
+
+    // A clear one idle cycle behind a read of the flags, and a read behind
+    // it. The clear is either performed or refused with 0x04, never lost
+    // behind a DONE or taken over by the read.
+    for (int i = 0; i < 4; i++) begin
+      clear = i % 2 == 0 ? FLAG_NAN : FLAG_INFINITY;
+      run_tile(NF_BOTH, FLAGS_BOTH);
+      ring_idle(i);
+      mark = response_count;
+      ring_send(8'h80, 8'h00, 8'h00, REG_NONFINITE, 8'hFF, 8'h00);
+      ring_idle(1);
+      ring_send(8'h81, 8'h00, 8'h00, REG_NONFINITE, clear, 8'h00);
+      ring_idle(1);
+      ring_send(8'h80, 8'h00, 8'h00, REG_NONFINITE, 8'hFF, 8'h00);
+      ring_wait_responses(mark + 3);
+      if (response_count != mark + 3) begin
+        report_error($sformatf("%0d responses to a read, a clear and a read of the flags",
+                               response_count - mark));
+      end else begin
+        flags_read   = response_data[mark % MAX_RESPONSES];
+        status_write = response_status[(mark + 1) % MAX_RESPONSES];
+        flags_after  = response_data[(mark + 2) % MAX_RESPONSES];
+        $display("INFO  clear %02h behind a read of the flags answered %02h", clear, status_write);
+        if (response_status[mark % MAX_RESPONSES] !== ST_DONE || flags_read !== FLAGS_BOTH)
+          report_error($sformatf("flags read %02h status %02h ahead of a clear, expected 03 00",
+                                 flags_read, response_status[mark % MAX_RESPONSES]));
+        if (status_write !== ST_DONE && status_write !== ST_TIMEOUT)
+          report_error($sformatf("clear behind a read answered %02h", status_write));
+        if (response_status[(mark + 2) % MAX_RESPONSES] !== ST_DONE
+            || flags_after !== (status_write === ST_DONE ? FLAGS_BOTH & ~clear : FLAGS_BOTH))
+          report_error($sformatf("flags %02h status %02h after a clear of %02h answered %02h",
+                                 flags_after, response_status[(mark + 2) % MAX_RESPONSES],
+                                 clear, status_write));
+      end
+      clear_flags(8'h03);
+    end
+    expect_flags(FLAGS_NONE);
+
+    // A NaN beat held by res_ready low for the whole read sets nothing
+    first = NF_NAN_LANES * BEATS_PER_TILE;
+    if (word_flags(res_mem[first][31:0]) !== FLAG_NAN)
+      report_error("the first beat of the held tile holds no NaN in the case");
+    ready_percent = 0;
+    start_tile(NF_NAN_LANES);
+    limit = cycle + 2000;
+    while (res_valid !== 1'b1 && cycle < limit)
+      tick();
+    wait_cycles(8);
+    expect_flags(FLAGS_NONE);
+    if (res_valid !== 1'b1 || res_index != first)
+      report_error("the NaN beat was not held through the read of the flags");
+    ready_percent = 100;
+    wait_results(first + BEATS_PER_TILE, 2000);
+    wait_cycles(20);
+    stop_streams();
+    expect_flags(FLAG_NAN);
+    clear_flags(8'h01);
+
+    // The last beat, a NaN, stays in the output register with res_valid low
+    // and res_ready high, which sets nothing
+    run_tile(NF_NAN_ROW, FLAG_NAN);
+    if (word_flags(res_mem[(NF_NAN_ROW + 1) * BEATS_PER_TILE - 1][127:96]) !== FLAG_NAN)
+      report_error("the last beat of the NaN row tile holds no NaN in the case");
+    clear_flags(8'h01);
+    wait_cycles(40);
+    expect_flags(FLAGS_NONE);
+  endtask
+
+  // Core reset with accesses to the flags inside it and in the first ring
+  // cycle after its release
+  task automatic nonfinite_core_reset();
+    logic [7:0] read_data;
+    logic [7:0] status;
+
+    // The streams stop inside the reset, because a restart rewinds the
+    // result index of a tile still in delivery
+    tick();
+    core_reset_assert();
+    stop_streams();
+    ready_percent = 100;
+    ring_idle(4);
+    ring_expect(1'b0, REG_NONFINITE, 8'hFF, 8'h00, ST_CORE_RESET);
+    ring_expect(1'b1, REG_NONFINITE, 8'h03, 8'h03, ST_CORE_RESET);
+    core_reset_release();
+    ring_access(1'b0, REG_NONFINITE, 8'hFF, 1'b1, read_data, status);
+    $display("INFO  flags read right after the core reset release answered %02h %02h", read_data,
+             status);
+    if (!(status === ST_CORE_RESET && read_data === 8'h00)
+        && !(status === ST_DONE && read_data === 8'h00))
+      report_error($sformatf("flags read right after the core reset: data %02h status %02h",
+                             read_data, status));
+    wait_cycles(40);
+    res_quiet_from = -1;
+  endtask
+
+  task automatic test_nonfinite_reset();
+    logic [7:0] read_data;
+    logic [7:0] status;
+    string      outcome;
+    int         first;
+    int         limit;
+    int         taken;
+
+    nonfinite_start();
+    if (tile_count == 0)
+      return;
+    ring_expect(1'b1, REG_SCRATCH, 8'h3E, 8'h3E, ST_DONE);
+
+    // Core reset during a tile whose first beat carried a NaN
+    first = NF_NAN_LANES * BEATS_PER_TILE;
+    if (word_flags(res_mem[first][31:0]) !== FLAG_NAN)
+      report_error("the first beat of the cut tile holds no NaN in the case");
+    start_tile(NF_NAN_LANES);
+    limit = cycle + 2000;
+    while (res_index == first && cycle < limit)
+      tick();
+    ready_percent = 0;
+    wait_cycles(2);
+    expect_flags(FLAG_NAN);
+    if (res_index >= first + BEATS_PER_TILE)
+      report_error("the tile ended before the core reset meant to cut it");
+    nonfinite_core_reset();
+    expect_flags(FLAGS_NONE);
+    ring_expect(1'b0, REG_SCRATCH, 8'h00, 8'h3E, ST_DONE);
+
+    // Set again after the reset, then a core reset between tiles
+    run_tile(NF_NAN_ROW, FLAG_NAN);
+    expect_flags(FLAG_NAN);
+    nonfinite_core_reset();
+    expect_flags(FLAGS_NONE);
+
+    // A ring reset leaves the flags, with an access in its first ring cycle
+    run_tile(NF_BOTH, FLAGS_BOTH);
+    ring_reset_assert();
+    ring_idle(5);
+    ring_rst_n = 1'b1;
+    optional_outcome = 0;
+    ring_access(1'b0, REG_NONFINITE, 8'hFF, 1'b0, read_data, status);
+    outcome = optional_outcome == 1 ? "answered" : "dropped";
+    $display("INFO  flags read in the first ring cycle after the release %s, %02h %02h", outcome,
+             read_data, status);
+    if (status !== ST_NONE && (status !== ST_DONE || read_data !== FLAGS_BOTH))
+      report_error($sformatf("flags read after a ring reset: data %02h status %02h", read_data,
+                             status));
+    expect_flags(FLAGS_BOTH);
+    ring_expect(1'b0, REG_SCRATCH, 8'h00, 8'h00, ST_DONE);
+    clear_flags(8'h03);
+
+    // Beats taken during a ring reset still set their flags. Beats 1, 3, 5
+    // and 7 hold the infinities.
+    first = NF_INF_LANES * BEATS_PER_TILE;
+    start_tile(NF_INF_LANES);
+    limit = cycle + 2000;
+    while (res_valid !== 1'b1 && cycle < limit)
+      tick();
+    ring_reset_assert();
+    taken = res_index - first;
+    ring_idle(6);
+    if (taken > 1 || res_index - first < 2)
+      report_error($sformatf("result beats %0d to %0d taken in the ring reset, expected beat 1 among them",
+                             taken, res_index - first - 1));
+    ring_rst_n = 1'b1;
+    ring_idle(4);
+    wait_results(first + BEATS_PER_TILE, 2000);
+    wait_cycles(20);
+    stop_streams();
+    expect_flags(FLAG_INFINITY);
+    clear_flags(8'h02);
+    expect_flags(FLAGS_NONE);
+  endtask
+
+  // ==========================================================================
   // Main sequence and watchdog
   // ==========================================================================
 
   string test_name;
+  string then_names;
 
+  task automatic run_test(input string name);
+    if (name == "workload")
+      test_workload();
+    else if (name == "k512" || name == "mixed" || name == "k32" || name == "pairing")
+      test_full_rate(name);
+    else if (name == "arith")
+      test_arith();
+    else if (name == "flow")
+      test_flow();
+    else if (name == "core_reset")
+      test_core_reset();
+    else if (name == "ring_reset")
+      test_ring_reset();
+    else if (name == "short_reset")
+      test_short_reset();
+    else if (name == "ring_map")
+      test_ring_map();
+    else if (name == "errors")
+      test_errors();
+    else if (name == "nonfinite_nan")
+      test_nonfinite_nan();
+    else if (name == "nonfinite_infinity")
+      test_nonfinite_infinity();
+    else if (name == "nonfinite_both")
+      test_nonfinite_both();
+    else if (name == "nonfinite_clear")
+      test_nonfinite_clear();
+    else if (name == "nonfinite_reset")
+      test_nonfinite_reset();
+    else
+      report_error({"unknown test ", name});
+  endtask
+
+  // +then=NAME,NAME runs further tests after the first, in the same run
   initial begin
+    int    start;
+    string name;
+
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    if (!$value$plusargs("then=%s", then_names))
+      then_names = "";
     if (!$value$plusargs("case_dir=%s", case_dir))
       case_dir = "tests/cases/";
     $display("TEST %s  clk %0.3f ns  ring_clk %0.3f ns", test_name, period_ns, RING_PERIOD_NS);
+    run_test(test_name);
 
-    if (test_name == "workload")
-      test_workload();
-    else if (test_name == "k512" || test_name == "mixed" || test_name == "k32"
-             || test_name == "pairing")
-      test_full_rate(test_name);
-    else if (test_name == "arith")
-      test_arith();
-    else if (test_name == "flow")
-      test_flow();
-    else if (test_name == "core_reset")
-      test_core_reset();
-    else if (test_name == "ring_reset")
-      test_ring_reset();
-    else if (test_name == "short_reset")
-      test_short_reset();
-    else if (test_name == "ring_map")
-      test_ring_map();
-    else if (test_name == "errors")
-      test_errors();
-    else
-      report_error({"unknown test ", test_name});
+    start = 0;
+    for (int i = 0; then_names.len() > 0 && i <= then_names.len(); i++) begin
+      if (i < then_names.len() && then_names.getc(i) != ",")
+        continue;
+      name  = then_names.substr(start, i - 1);
+      start = i + 1;
+      if (name.len() == 0) begin
+        report_error({"empty test name in +then=", then_names});
+        continue;
+      end
+      $display("TEST %s  after %s", name, test_name);
+      run_test(name);
+    end
 
     finish_bench();
   end
