@@ -997,6 +997,122 @@ module tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Flag pulses against a clear
+  // --------------------------------------------------------------------------
+
+  // The cycle in which the core applies an access is the clk edge that
+  // samples command_valid with core_run, as the replay check counts it. A
+  // flag input sampled at that same edge must win over the clear.
+  int clk_cycle   = 0;
+  int apply_cycle = -1;
+  int pulse_cycle = -1;
+
+  always @(posedge clk) begin
+    clk_cycle++;
+    if (dut.core_run === 1'b1 && dut.command_valid === 1'b1)
+      apply_cycle = clk_cycle;
+    if (result_nan === 1'b1 || result_infinity === 1'b1)
+      pulse_cycle = clk_cycle;
+  end
+
+  // One clk cycle of the flag inputs, delay falling edges from now
+  task automatic flag_pulse_later(input logic [1:0] flags, input int delay);
+    fork
+      begin
+        repeat (delay) @(negedge clk);
+        {result_infinity, result_nan} = flags;
+        @(negedge clk);
+        {result_infinity, result_nan} = 2'b00;
+      end
+    join_none
+  endtask
+
+  task automatic set_flags(input logic [1:0] flags);
+    flag_pulse_later(flags, 1);
+    idle(2);
+    m_nonfinite = m_nonfinite | flags;
+  endtask
+
+  task automatic test_clear_during_set;
+    logic [1:0] pulse;
+    logic [1:0] mask;
+    logic [1:0] expected;
+    int         start;
+    int         base;
+    int         delay;
+    int         offset;
+    int         errors_before;
+    int         seen_before = 0;
+    int         seen_same = 0;
+    int         seen_after = 0;
+
+    // Reads whose data byte would clear both flags if taken as a write
+    set_flags(2'b11);
+    for (int i = 0; i < 2; i++) begin
+      send_packet(8'h80, 16'h0000, 8'h14, 8'hFF);
+      idle(1);
+    end
+
+    // Delay from the end of a clear packet to the cycle the core applies it
+    apply_cycle = -1;
+    send_packet(8'h81, 16'h0000, 8'h14, 8'h03);
+    start = clk_cycle;
+    drain();
+    m_nonfinite = 2'b00;
+    if (apply_cycle < 0) begin
+      fail("clear_during_set: the clear was never applied");
+      return;
+    end
+    base = apply_cycle - start;
+
+    // Pulses from three cycles before the clear to three after, in every
+    // flag and mask combination
+    for (int trial = 0; trial < 63; trial++) begin
+      pulse = 2'(trial % 3 + 1);
+      mask  = 2'((trial / 3) % 3 + 1);
+      delay = base - 3 + (trial / 9) % 7;
+      set_flags(2'b11);
+      apply_cycle = -1;
+      pulse_cycle = -1;
+      send_packet(8'h81, 16'h0000, 8'h14, {6'($urandom), mask});
+      flag_pulse_later(pulse, delay > 0 ? delay : 0);
+      drain();
+      if (apply_cycle < 0 || pulse_cycle < 0) begin
+        fail($sformatf("clear_during_set: clear applied in cycle %0d, pulse in %0d", apply_cycle,
+                       pulse_cycle));
+        continue;
+      end
+
+      // Before the clear the pulse is cleared with the flag, in its cycle
+      // and after it the flag stays set
+      offset = pulse_cycle - apply_cycle;
+      for (int b = 0; b < 2; b++)
+        expected[b] = mask[b] ? (pulse[b] && offset >= 0) : 1'b1;
+      m_nonfinite = expected;
+      errors_before = errors;
+      read_register(8'h14);
+      drain();
+      if (errors != errors_before)
+        fail($sformatf("clear_during_set: pulse %b %0d cycles after a clear of %b", pulse, offset,
+                       mask));
+      if (offset == -1)
+        seen_before++;
+      else if (offset == 0)
+        seen_same++;
+      else if (offset == 1)
+        seen_after++;
+      write_register(8'h14, 8'h03);
+      drain();
+      m_nonfinite = 2'b00;
+    end
+
+    $display("clear_during_set: pulses one cycle before, in and after the clear: %0d %0d %0d",
+             seen_before, seen_same, seen_after);
+    if (seen_before == 0 || seen_same == 0 || seen_after == 0)
+      fail("clear_during_set: a pulse one cycle before, in or after the clear was never placed");
+  endtask
+
+  // --------------------------------------------------------------------------
   // Sequence
   // --------------------------------------------------------------------------
 
@@ -1049,6 +1165,10 @@ module tb;
     test_timeout();
     random_traffic(200);
     drain();
+
+    test_clear_during_set();
+    set_core_period(2.9);
+    test_clear_during_set();
 
     // Coverage of the cases above
     for (int s = 0; s < 5; s++)
