@@ -58,8 +58,10 @@ xcheck: $(XCHECK_CASE_DIR)/$(XCHECK_CASE).len.hex
 	  --top reset_xcheck_tb $(XCHECK_ARGS),$(SIM_DIR)/xcheck/mxu_tile.log)
 
 # Each fault patch is applied to a copy of rtl/ and run on the check of
-# its own level, which must fail. The skid fault belongs to skid-check.
-XCHECK_FAULTS := $(filter-out cmd_queue_skid_fill,$(basename $(notdir $(wildcard tests/faults/*.patch))))
+# its own level, which must fail. The skid fault belongs to skid-check and
+# the non-finite faults to nonfinite-selftest.
+NONFINITE_FAULTS := nonfinite_clear_wins nonfinite_presented_beat
+XCHECK_FAULTS := $(filter-out cmd_queue_skid_fill $(NONFINITE_FAULTS),$(basename $(notdir $(wildcard tests/faults/*.patch))))
 XCHECK_FAULT_TB_cmd_queue_pointer_reset := reset_xcheck_tb
 XCHECK_FAULT_TB_pe_tile_start_reset     := reset_xcheck_strip_tb
 
@@ -159,6 +161,40 @@ skid-check-selftest: tests/faults/cmd_queue_skid_fill.patch
 	hits=$$(grep -l ': FAIL, skid_valid' $(SKID_FAULT_DIR)/runs/batch/rows/*/stdout | wc -l); \
 	[ $$hits -gt 0 ] || { echo "skid-check-selftest: FAIL, the check failed but not on the assertion"; exit 1; }; \
 	echo "skid-check-selftest: PASS, the assertion failed in $$hits runs"
+
+# ----------------------------------------------------------------------------
+# Non-finite flag checks on their deliberate faults
+# ----------------------------------------------------------------------------
+
+.PHONY: nonfinite-selftest
+
+NONFINITE_FAULT_DIR := $(SIM_DIR)/nonfinite-fault
+
+# Passes only on a nonzero exit with the given message in the log
+define sim_expect_message
+	@mkdir -p $(dir $(2))
+	@$(1) > $(2) 2>&1; status=$$?; \
+	grep -m 3 -F '$(3)' $(2); \
+	if [ $$status -ne 0 ] && grep -qF '$(3)' $(2); then \
+	  echo "$(notdir $(2)): failed as it should"; \
+	else \
+	  echo "$(notdir $(2)): exit $$status, the fault was not seen"; exit 1; \
+	fi
+endef
+
+# A clear that wins over a set in its own cycle must fail clear_during_set
+# in the unit bench, and flags set by a beat that is only presented must
+# fail nonfinite_clear in the top-level bench
+nonfinite-selftest: $(NONFINITE_FAULTS:%=tests/faults/%.patch)
+	rm -rf $(NONFINITE_FAULT_DIR)
+	for fault in $(NONFINITE_FAULTS); do \
+	  mkdir -p $(NONFINITE_FAULT_DIR)/$$fault && cp -r rtl $(NONFINITE_FAULT_DIR)/$$fault/rtl && \
+	  patch -s -p1 -d $(NONFINITE_FAULT_DIR)/$$fault < tests/faults/$$fault.patch || exit 1; \
+	done
+	$(call sim_expect_message,$(SIM_CMD) $(NONFINITE_FAULT_DIR)/nonfinite_clear_wins/rtl/mxu_ring_node.v \
+	  rtl/mxu_sync.v tests/unit/mxu_ring_node_tb.sv --top tb,$(NONFINITE_FAULT_DIR)/clear_wins.log,clear_during_set: pulse)
+	$(call sim_expect_message,$(SIM_CMD) tb/mxu_tile_tb.sv $(NONFINITE_FAULT_DIR)/nonfinite_presented_beat/rtl/*.v \
+	  $(MODEL_FILES) --top mxu_tile_tb +test=nonfinite_clear +period_ns=1.25,$(NONFINITE_FAULT_DIR)/presented_beat.log,read 14: data 01 status 00)
 
 # ----------------------------------------------------------------------------
 # Scan shift through every chain of the netlists
