@@ -140,7 +140,7 @@ release:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-CI_CHECKS := model-test cases-check unit xcheck skid-check skid-check-selftest ring-map-selftest \
+CI_CHECKS := model-test cases-check unit nonfinite-selftest xcheck skid-check skid-check-selftest ring-map-selftest \
              bench mxu_strip-place strip-views mxu_tile-place check-sdc check-sdc-selftest \
              check-floorplan scan-shift-mxu_strip equiv early
 

@@ -119,14 +119,15 @@ What rests on an estimate or an assumption, or is left open:
 ## Using the repository
 
 `make test` is the test command, and `.ci/run` calls it. It runs the
-reference model's self-tests, the unit benches, the four-state reset check,
-the command queue skid assertion in every bench run with its fault, the
-ring register map generator on its faults, the sign-off command's function
-groups at both levels (bench, coverage and mutants), the strip's flow
-through placement with its scan shift and equivalence checks, the strip's
-routing and views, the top's placement, the floorplan and constraint checks
-of both placed levels, the constraint check's fault, and the early sign-off
-of both levels, and ends with a count of the checks passed and failed.
+reference model's self-tests, the unit benches, the non-finite flag checks on
+their faults, the four-state reset check, the command queue skid assertion in
+every bench run with its fault, the ring register map generator on its
+faults, the sign-off command's function groups at both levels (bench,
+coverage and mutants), the strip's flow through placement with its scan shift
+and equivalence checks, the strip's routing and views, the top's placement,
+the floorplan and constraint checks of both placed levels, the constraint
+check's fault, and the early sign-off of both levels, and ends with a count
+of the checks passed and failed.
 
 `make signoff` rebuilds both levels to GDS, runs the sign-off command on
 each, and then the project's own checks: clock layers, flat timing across
