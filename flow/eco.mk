@@ -38,11 +38,11 @@ BASE_FAULT := $(BUILD)/ci/faults/base_record.rst
 
 base-check-selftest: $(BUILD)/base/checked
 	@mkdir -p $(dir $(BASE_FAULT))
-	sed -E '0,/``[0-9a-f]{64}``/s/``([0-9a-f]{63})[0-9a-f]``/``\10``/' $(BASE_RECORD) > $(BASE_FAULT).tmp
-	sed -E '0,/``[0-9a-f]{64}``/s/``([0-9a-f]{63})0``/``\11``/' $(BASE_FAULT).tmp > $(BASE_FAULT)
-	@if cmp -s $(BASE_RECORD) $(BASE_FAULT); then echo "fault base record: not planted"; exit 1; fi
+	$(PYTHON) tests/faults/alter_record_digest.py $(BASE_RECORD) mxu_tile/mxu_tile.gds $(BASE_FAULT)
 	@if $(PYTHON) scripts/base_check.py $(BASE_FAULT) $(BASE_BUILD) $(BASE_FILES) > $(BASE_FAULT).log 2>&1; then \
 	  echo "fault base record: NOT caught, see $(BASE_FAULT).log"; exit 1; fi
+	@grep -q 'FAIL mxu_tile/mxu_tile.gds' $(BASE_FAULT).log \
+	  || { echo "fault base record: failed for another reason, see $(BASE_FAULT).log"; exit 1; }
 	@grep 'FAIL' $(BASE_FAULT).log
 	@echo "fault base record: caught"
 
