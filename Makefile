@@ -124,7 +124,7 @@ scan-shift-final: mxu_strip-final mxu_tile-final
 xcheck-final: mxu_strip-final mxu_tile-final
 	$(MAKE) --no-print-directory xcheck-netlist $(FINAL_NETLISTS)
 
-SIGNOFF_CHECKS := base-check base-check-selftest eco-patch-check strip-unchanged \
+SIGNOFF_CHECKS := base-check base-check-selftest eco-patch-check eco-patch-check-selftest strip-unchanged \
                   signoff-strip signoff-tile check-clock-layers flat-timing strip-edges \
                   check-vt-util cell-classes hold-classes ir-summary scan-shift-final xcheck \
                   xcheck-final own-checks-faults

@@ -58,7 +58,7 @@ strip-unchanged: mxu_strip-gds mxu_strip-final
 
 # Written from the base's synthesis and this checkout's, and committed; the
 # check regenerates it and compares
-ECO_PATCH := eco/nonfinite_patch.tcl
+ECO_PATCH ?= eco/nonfinite_patch.tcl
 
 eco-patch: $(BUILD)/base/checked $(BUILD)/mxu_tile/synth/mxu_tile.v
 	$(PYTHON) eco/make_patch.py $(BASE_BUILD)/mxu_tile/synth/mxu_tile.v \
@@ -70,6 +70,21 @@ eco-patch-check: $(BUILD)/base/checked $(BUILD)/mxu_tile/synth/mxu_tile.v
 	  $(BUILD)/mxu_tile/synth/mxu_tile.v $(BUILD)/mxu_tile/reports/eco_patch.tcl \
 	  $(BUILD)/mxu_tile/reports/eco_patch.rpt
 	sed -n '/^[^#]/,$$p' $(ECO_PATCH) | diff - <(sed -n '/^[^#]/,$$p' $(BUILD)/mxu_tile/reports/eco_patch.tcl)
+
+# A copy of the patch with one gate of another function must fail the check
+PATCH_FAULT := $(BUILD)/ci/faults/nonfinite_patch.tcl
+
+.PHONY: eco-patch-check-selftest
+eco-patch-check-selftest: $(BUILD)/base/checked $(BUILD)/mxu_tile/synth/mxu_tile.v
+	@mkdir -p $(dir $(PATCH_FAULT))
+	sed '0,/ OR2x2_ASAP7_75t_L /s// AND2x2_ASAP7_75t_L /' \
+	  $(ECO_PATCH) > $(PATCH_FAULT)
+	@if cmp -s $(ECO_PATCH) $(PATCH_FAULT); then echo "fault patch: not planted"; exit 1; fi
+	@if $(MAKE) --no-print-directory eco-patch-check ECO_PATCH=$(PATCH_FAULT) > $(PATCH_FAULT).log 2>&1; then \
+	  echo "fault patch: NOT caught, see $(PATCH_FAULT).log"; exit 1; fi
+	@grep -q 'AND2x2_ASAP7_75t_L' $(PATCH_FAULT).log \
+	  || { echo "fault patch: failed for another reason, see $(PATCH_FAULT).log"; exit 1; }
+	@echo "fault patch: caught"
 
 # ----------------------------------------------------------------------------
 # ECO stage on the base's routed top level
