@@ -114,6 +114,12 @@ $(ECO_OUTPUTS) &: $(BUILD)/mxu_tile/eco.sha
 .PHONY: mxu_tile-eco
 mxu_tile-eco: $(ECO_OUTPUTS)
 
+# The top's cells by class start from release 1.1's synthesis and placement,
+# with the ECO's own cells as a class of their own
+SYNTH_NETLIST_mxu_tile := $(BASE_BUILD)/mxu_tile/synth/mxu_tile.v
+PLACED_DEF_mxu_tile    := $(BASE_BUILD)/mxu_tile/3_place.def
+ECO_CELLS_mxu_tile     := $(BUILD)/mxu_tile/reports/eco_added_cells.txt
+
 # Picture of the top with the ECO's cells marked, and nothing else of the
 # standard cells drawn
 $(BUILD)/mxu_tile/6_final_eco.png: $(BUILD)/mxu_tile/6_final.def scripts/layout_picture.tcl

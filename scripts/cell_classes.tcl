@@ -105,8 +105,24 @@ foreach lef [lrange $lef_files 1 end] {
 read_def $def_file
 set block [ord::get_db_block]
 
+# Cells that an ECO added, one name a line, where ECO_CELLS names the list
+set eco_cells [dict create]
+if {[info exists ::env(ECO_CELLS)] && $::env(ECO_CELLS) ne ""} {
+  set stream [open $::env(ECO_CELLS)]
+  while {[gets $stream line] >= 0} {
+    if {$line ne ""} {
+      dict set eco_cells [plain $line] 1
+    }
+  }
+  close $stream
+  if {[dict size $eco_cells] == 0} {
+    puts "cell_classes: no cell listed in $::env(ECO_CELLS)"
+    exit 1
+  }
+}
+
 proc cell_class {inst} {
-  global synthesized placed
+  global synthesized placed eco_cells
   set name   [plain [$inst getName]]
   set leaf   [lindex [split $name /] end]
   set master [$inst getMaster]
@@ -142,6 +158,11 @@ proc cell_class {inst} {
   if {[string match TIE* [$master getName]]} {
     return design
   }
+
+  # The patch's gates, registers and repeaters of an ECO, which lists them
+  if {[dict exists $eco_cells $name]} {
+    return eco
+  }
   return other
 }
 
@@ -161,6 +182,7 @@ set rows {
   design    "design repair"
   setup     "setup repair"
   hold      "hold buffers"
+  eco       "ECO patch"
   other     "other"
 }
 set apart {
