@@ -101,7 +101,9 @@ core registers, cleared by the core reset and not by the ring reset. A
 write with index 4 clears the flags given by data bits 1:0 in the cycle in
 which the core applies the request, and a flag set in that cycle stays set.
 The flags add two flops and the word decode at the top, and the index a
-third bit on each side of the crossing. The strips do not change.
+third bit on each side of the crossing. The strips do not change. Release
+1.2 is built as a functional ECO on release 1.1's routed top level, which
+``make`` rebuilds from release 1.1's commit (run r14).
 
 3 Units
 =======
@@ -362,12 +364,15 @@ below the estimates because a PE came out at about 1,900 cells, so ROWS stays
 at 4, the value nearest the planned size.
 
 The routed cells of each level are counted by class in the following table,
-from the final database of run r12 (``make cell-classes``), which is release
-1.1 and holds none of the ``NONFINITE`` logic of release 1.2 (section 2.5).
-A placed cell is every instance except fill, taps, end caps, SRAMs and
-strips. Logic from synthesis keeps its name through resizing and the scan
-flop swap. Placement buffers are those that timing-driven placement inserts,
-and design repair covers slew, length and tie cells.
+from the final databases of run r14 (``make cell-classes``), which is
+release 1.2. The strip is release 1.1's, and the top is release 1.1's with
+the ECO of section 2.5, whose own gates, registers and repeaters are
+counted apart. A placed cell is every instance except fill, taps, end caps,
+SRAMs and strips. Logic from synthesis keeps its name through resizing and
+the scan flop swap, and at the top it is release 1.1's synthesis less the
+62 gates that the ECO replaced. Placement buffers are those that
+timing-driven placement inserts, and design repair covers slew, length and
+tie cells.
 
 .. list-table::
    :header-rows: 1
@@ -377,7 +382,7 @@ and design repair covers slew, length and tie cells.
      - ``mxu_tile``, own cells
    * - Logic from synthesis
      - 16,245
-     - 7,349
+     - 7,287
    * - Port buffers
      - 267
      - 437
@@ -386,23 +391,27 @@ and design repair covers slew, length and tie cells.
      - 197
    * - Placement buffers
      - 3,314
-     - 2,091
+     - 2,089
    * - Design repair
      - 172
-     - 615
+     - 638
    * - Setup repair
      - 1,178
      - 92
    * - Hold buffers
      - 572
-     - 1,330
+     - 1,333
+   * - ECO patch (gates, registers, repeaters)
+     - 0
+     - 159
    * - Placed cells
      - 22,234
-     - 12,111
+     - 12,232
 
-The tile holds 4 x 22,234 + 12,111 = 101,047 placed cells, 10.6% under the
-planned 113,000, of which 3,618 are hold buffers. The top is 3,111 cells
-over its estimate of 9,000, and its placement buffers (2,091) and hold
-buffers (1,330) make up that excess. Its logic from synthesis (7,349) is
-under the estimate. Logic that setup and power repair rebuilt counts as
-setup repair. No logic was added or removed to meet a size.
+The tile holds 4 x 22,234 + 12,232 = 101,168 placed cells, 10.5% under the
+planned 113,000, of which 3,621 are hold buffers. The top is 3,232 cells
+over its estimate of 9,000, and its placement buffers (2,089) and hold
+buffers (1,333) make up that excess. Its logic from synthesis and the ECO
+patch together (7,446) are under the estimate. Logic that setup and power
+repair rebuilt counts as setup repair. No logic was added or removed to
+meet a size.

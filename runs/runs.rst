@@ -239,3 +239,23 @@ the specification's derates and uncertainty. Area is the die.
      - 0
      - 0
      - 57,368
+   * - r14
+     - ``10d05da``
+     - strip
+     - sign-off PASS, release 1.1's strip rebuilt
+     - +95.6 ps
+     - 0
+     - +5.1 ps
+     - 0
+     - 0
+     - 7,679
+   * - r14
+     - ``10d05da``
+     - top
+     - sign-off PASS, ECO on release 1.1
+     - +128.0 ps
+     - 0
+     - +9.1 ps
+     - 0
+     - 0
+     - 57,368

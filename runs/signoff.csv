@@ -17,16 +17,16 @@ mxu_strip,wire_length_um,93343
 mxu_tile,bench_cycles,1623
 mxu_tile,bench_macs_per_cycle,32
 mxu_tile,bench_result_latency_cycles,36
-mxu_tile,cell_area_um2,1737.05
+mxu_tile,cell_area_um2,1750.11
 mxu_tile,core_area_um2,56327.1
 mxu_tile,die_area_um2,57368.1
-mxu_tile,excepted_endpoints,2372
+mxu_tile,excepted_endpoints,2382
 mxu_tile,exceptions,8
-mxu_tile,hold_slack_ns,0.0091
+mxu_tile,hold_slack_ns,0.009101
 mxu_tile,max_delays_ns,11.25
 mxu_tile,period_ns,1.25
-mxu_tile,power_mw,45.1101
-mxu_tile,setup_slack_ns,0.13317
-mxu_tile,synth_cells,7415
-mxu_tile,timed_endpoints,11454
-mxu_tile,wire_length_um,107858
+mxu_tile,power_mw,45.1181
+mxu_tile,setup_slack_ns,0.128027
+mxu_tile,synth_cells,7456
+mxu_tile,timed_endpoints,11470
+mxu_tile,wire_length_um,110217
