@@ -405,12 +405,14 @@ the runs that cover them.
        about 50 cells in ``mxu_result_out`` and 27 in ``mxu_ring_node``
        when both units are synthesized before and after the change (yosys
        on the kit's LVT cells, not the flow's synthesis), against a top of
-       12,111 placed cells. The new path from ``res_ready`` to the flags
-       falls under the result stream's 560 ps budget and has yet to be
-       timed in the sign-off of the ECO on release 1.1's layout. The strips
-       do not change.
-     - Bench runs ``test=nonfinite_nan``, ``test=nonfinite_infinity``,
-       ``test=nonfinite_both``, ``test=nonfinite_clear`` and
-       ``test=nonfinite_reset`` (core and ring resets), unit bench of the
-       ring node (case ``clear_during_set``), ``REVISION`` in
-       ``test=ring_map``
+       12,111 placed cells. The ECO added 185 cells at the top (run
+       r14). The new path from ``res_ready`` to the flags falls under the
+       result stream's 560 ps budget. The strips do not change.
+     - Bench tests ``nonfinite_nan``, ``nonfinite_infinity`` and
+       ``nonfinite_both`` (run ``test=arith,then=...``),
+       ``nonfinite_clear`` (run ``test=ring_map,then=nonfinite_clear``,
+       with ``REVISION`` and ``0x15`` in ``ring_map``) and
+       ``nonfinite_reset``, core and ring resets (run
+       ``test=core_reset,then=nonfinite_reset``); unit bench of the ring
+       node, case ``clear_during_set``; ``make nonfinite-selftest``; the
+       ECO's sign-off in run r14, top setup +128.0 ps at SS
