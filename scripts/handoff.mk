@@ -170,7 +170,7 @@ endef
 ROUTED_BY_mxu_strip := make mxu_strip-final with flow/finish.tcl
 ROUTED_BY_mxu_tile  := make mxu_tile-eco with flow/eco.tcl
 CHAINS_BY_mxu_strip := make mxu_strip-cts with flow/scan_order.tcl
-CHAINS_BY_mxu_tile  := make mxu_tile-eco with flow/eco.tcl on release 1.1's order
+CHAINS_BY_mxu_tile  := make mxu_tile-eco with flow/eco.tcl on the order of release 1.1
 
 # The kit has one set of extraction rules and each level is extracted once,
 # so one SPEF a level serves every corner
