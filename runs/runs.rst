@@ -259,3 +259,23 @@ the specification's derates and uncertainty. Area is the die.
      - 0
      - 0
      - 57,368
+   * - r15
+     - ``8efcabb``
+     - strip
+     - release PASS
+     - +95.6 ps
+     - 0
+     - +5.1 ps
+     - 0
+     - 0
+     - 7,679
+   * - r15
+     - ``8efcabb``
+     - top
+     - release PASS, ECO
+     - +128.0 ps
+     - 0
+     - +9.1 ps
+     - 0
+     - 0
+     - 57,368
