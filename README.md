@@ -80,7 +80,8 @@ in [runs/r15_release_files.rst](runs/r15_release_files.rst); the strip's
 16 files equal release 1.1's. CI (`.ci/run`, which calls `make test`) passed on a
 clean clone of `135dcdf` with a bare environment and an empty home
 folder, 18 checks in about 20 minutes on a loaded machine; the commits
-after it change only the README and run records. The RTL is frozen at
+after it change only the hand-off manifest's text, the README and run
+records. The RTL is frozen at
 commit `161889a`, for release 1.2's `NONFINITE` flags.
 
 What rests on an estimate or an assumption, or is left open:
