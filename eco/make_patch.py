@@ -321,9 +321,7 @@ class Netlist:
                 for position, net in enumerate(nets):
                     if net == "":
                         continue
-                    if known is None and net not in self.loads or (known is None and (name, pin) not in self.loads.get(net, [])):
-                        continue
-                    if known is None and net in self.driver and False:
+                    if known is None and (name, pin) not in self.loads.get(net, []):
                         continue
                     points[(key, pin, width - 1 - position)] = (name, net)
         for port in self.outputs:
@@ -347,21 +345,17 @@ def main():
     for net in list(base.driver) + sorted(base.inputs) + list(base.macro_pins):
         base_by_signature.setdefault(base.signature(net), net)
 
-    # Macro outputs are leaves of both netlists: only their inputs count
-    def endpoint_net_signature(netlist, net):
-        return netlist.signature(net)
-
     base_points = base.endpoints()
     new_points = new.endpoints()
     changed = []
     for point, (inst, net) in sorted(new_points.items()):
+        # A macro pin alone on its net is a macro output, not an endpoint
         if point[0] != "port" and new.directions.get(new.insts[inst][0]) is None:
             if net in new.macro_pins and net not in new.driver and net not in new.inputs:
-                # a macro's own output, or a net between two macros
                 owners = [p for p in new.macro_pins[net] if p[0] == inst and p[1] == point[1]]
                 if owners and len(new.macro_pins[net]) == 1:
                     continue
-        signature = new.signature(net) if point[0] != "port" else new.signature(inst if False else point[1])
+        signature = new.signature(net) if point[0] != "port" else new.signature(point[1])
         if point not in base_points:
             changed.append((point, inst, net, "new"))
             continue
