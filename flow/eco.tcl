@@ -354,7 +354,6 @@ proc distance {a b} {
   return [expr {abs($ax - $bx) + abs($ay - $by)}]
 }
 
-set register_siblings [dict create]
 foreach inst $patch_registers {
   set name [$inst getName]
   if {![dict exists $register_clocks $name]} {
@@ -376,7 +375,6 @@ foreach inst $patch_registers {
   }
   [$inst findITerm CLK] connect [[$best findITerm CLK] getNet]
   [$inst findITerm SE] connect [[$best findITerm SE] getNet]
-  dict set register_siblings $name [$best getName]
   lassign [inst_center $inst] x y
   puts [format "eco: %s at (%.1f, %.1f) clocked from the leaf of %s" $name \
     [expr {$x / 1000.0}] [expr {$y / 1000.0}] [$best getName]]
@@ -414,7 +412,7 @@ foreach inst $patch_registers {
   set best_distance 0
   for {set index 0} {$index < [llength $chains]} {incr index} {
     set successor [chain_successor $chains $index]
-    if {$successor eq "" || [string match eco* [lindex $chains $index 1]]} continue
+    if {$successor eq ""} continue
     set other [$block findInst [lindex $chains $index 1]]
     if {$other eq "NULL"} {
       error "eco: chain register [lindex $chains $index 1] not found"
