@@ -77,11 +77,12 @@ fault in the manifest's text; after the fix (`f2fbab1`) the hand-off and
 its two self-tests passed in the same build folder, and the whole release
 run was not repeated. The hand-off files, sizes and checksums are listed
 in [runs/r15_release_files.rst](runs/r15_release_files.rst); the strip's
-16 files equal release 1.1's. CI (`.ci/run`, which calls `make test`) passed on a
-clean clone of `135dcdf` with a bare environment and an empty home
-folder, 18 checks in about 20 minutes on a loaded machine; the commits
-after it change only the hand-off manifest's text, the README and run
-records. The RTL is frozen at
+16 files equal release 1.1's. CI (`.ci/run`, which calls `make test`) passed on a clean
+clone of `516a377` with a bare environment and an empty home folder, 18
+checks in about 23 minutes, over the 20 minutes that CI aims at; the
+bench's function groups took 11 of them. The commits after it remove dead
+code from the patch generator and the ECO stage, whose outputs are
+unchanged, and edit the README. The RTL is frozen at
 commit `161889a`, for release 1.2's `NONFINITE` flags.
 
 What rests on an estimate or an assumption, or is left open:
