@@ -15,7 +15,6 @@ export FLOW_HOME
 
 include tools/tools.mk
 include flow/flow.mk
-include flow/eco.mk
 include scripts/checks.mk
 include scripts/handoff.mk
 include scripts/own_checks.mk
@@ -112,10 +111,10 @@ FINAL_NETLISTS := NETLIST_mxu_strip=$(BUILD)/mxu_strip/final/mxu_strip.v \
 
 .PHONY: signoff-strip signoff-tile scan-shift-final xcheck-final
 
-signoff-strip: mxu_strip-gds strip-views $(BASE_STRIP_START)
+signoff-strip: mxu_strip-gds strip-views
 	$(SIGNOFF) run signoff/mxu_strip.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mxu_strip
 
-signoff-tile: mxu_tile-gds bumps-check $(BUILD)/base/checked
+signoff-tile: mxu_tile-gds bumps-check
 	$(SIGNOFF) run signoff/mxu_tile.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mxu_tile
 
 scan-shift-final: mxu_strip-final mxu_tile-final
@@ -124,8 +123,7 @@ scan-shift-final: mxu_strip-final mxu_tile-final
 xcheck-final: mxu_strip-final mxu_tile-final
 	$(MAKE) --no-print-directory xcheck-netlist $(FINAL_NETLISTS)
 
-SIGNOFF_CHECKS := base-check base-check-selftest eco-patch-check eco-patch-check-selftest strip-unchanged \
-                  signoff-strip signoff-tile check-clock-layers flat-timing strip-edges \
+SIGNOFF_CHECKS := signoff-strip signoff-tile check-clock-layers flat-timing strip-edges \
                   check-vt-util cell-classes hold-classes ir-summary scan-shift-final xcheck \
                   xcheck-final own-checks-faults
 

@@ -247,11 +247,11 @@ $(eval $(call level_rules,mxu_strip,strip,,\
   $(PLATFORM_LEF)/fakeram7_128x64.lef $(PLATFORM_LEF)/fakeram7_64x21.lef))
 $(eval $(call level_back_rules,mxu_strip,strip,))
 
-# The top is built to placement from its RTL, for the checks of CI. Its
-# routed database is release 1.1's with the ECO of flow/eco.mk applied.
+# The top's clock tree and routing stages read the strip's SS and FF models
 $(eval $(call level_rules,mxu_tile,tile,$(STRIP_VIEWS) $(BUILD)/mxu_strip/final/mxu_strip.ff.lib,\
   $(PLATFORM_LEF)/fakeram_256x64.lef $(PLATFORM_LEF)/fakeram_32x46.lef \
   $(PLATFORM_LEF)/fakeram7_64x256.lef $(BUILD)/mxu_strip/final/mxu_strip.lef,\
   $(BUILD)/mxu_strip/final/mxu_strip.gds))
+$(eval $(call level_back_rules,mxu_tile,tile,$(STRIP_VIEWS) $(BUILD)/mxu_strip/final/mxu_strip.ff.lib))
 
 FORCE:

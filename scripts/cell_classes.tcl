@@ -105,24 +105,8 @@ foreach lef [lrange $lef_files 1 end] {
 read_def $def_file
 set block [ord::get_db_block]
 
-# Cells that an ECO added, one name a line, where ECO_CELLS names the list
-set eco_cells [dict create]
-if {[info exists ::env(ECO_CELLS)] && $::env(ECO_CELLS) ne ""} {
-  set stream [open $::env(ECO_CELLS)]
-  while {[gets $stream line] >= 0} {
-    if {$line ne ""} {
-      dict set eco_cells [plain $line] 1
-    }
-  }
-  close $stream
-  if {[dict size $eco_cells] == 0} {
-    puts "cell_classes: no cell listed in $::env(ECO_CELLS)"
-    exit 1
-  }
-}
-
 proc cell_class {inst} {
-  global synthesized placed eco_cells
+  global synthesized placed
   set name   [plain [$inst getName]]
   set leaf   [lindex [split $name /] end]
   set master [$inst getMaster]
@@ -134,6 +118,10 @@ proc cell_class {inst} {
   }
   if {[dict exists $synthesized $name]} {
     return synthesis
+  }
+  # Spares and their tie cells carry the prefix of the spare step
+  if {[regexp {^spare_} $leaf]} {
+    return [expr {[string match TIE* [$master getName]] ? "spare_ties" : "spares"}]
   }
   switch -regexp -- $leaf {
     {^FILLER_}                                    { return fill }
@@ -159,10 +147,6 @@ proc cell_class {inst} {
     return design
   }
 
-  # The patch's gates, registers and repeaters of an ECO, which lists them
-  if {[dict exists $eco_cells $name]} {
-    return eco
-  }
   return other
 }
 
@@ -175,15 +159,16 @@ proc counted {master} {
 }
 
 set rows {
-  synthesis "logic from synthesis"
-  ports     "port buffers"
-  clock     "clock tree"
-  placement "placement buffers"
-  design    "design repair"
-  setup     "setup repair"
-  hold      "hold buffers"
-  eco       "ECO patch"
-  other     "other"
+  synthesis  "logic from synthesis"
+  ports      "port buffers"
+  clock      "clock tree"
+  placement  "placement buffers"
+  design     "design repair"
+  setup      "setup repair"
+  hold       "hold buffers"
+  spares     "spare cells"
+  spare_ties "spare tie cells"
+  other      "other"
 }
 set apart {
   taps   "taps and end caps"

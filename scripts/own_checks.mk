@@ -157,7 +157,7 @@ CELL_OTHER_LIMIT        ?= 0
 # $(1) level, $(2) DEF, $(3) table, $(4) further settings
 define cell_classes
 LEVEL=$(1) DEF=$(2) LEFS="$(LEFS_$(1))" NETLIST=$(SYNTH_NETLIST_$(1)) PLACED_DEF=$(PLACED_DEF_$(1)) \
-  ECO_CELLS=$(ECO_CELLS_$(1)) OTHER_LIMIT=$(CELL_OTHER_LIMIT) TABLE=$(3) $(4) $(OWN_OPENROAD) scripts/cell_classes.tcl
+  OTHER_LIMIT=$(CELL_OTHER_LIMIT) TABLE=$(3) $(4) $(OWN_OPENROAD) scripts/cell_classes.tcl
 endef
 
 .PHONY: cell-classes

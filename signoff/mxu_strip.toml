@@ -11,18 +11,6 @@ def   = "build/mxu_strip/final/mxu_strip.def"
 gds   = "build/mxu_strip/final/mxu_strip.gds"
 
 # ----------------------------------------------------------------------------
-# Release 1.1's strip, unchanged by the ECO of the top level
-# ----------------------------------------------------------------------------
-
-# The start is release 1.1's final DEF as OpenROAD writes it back, since a
-# start equal byte for byte to the final layout is refused (flow/eco.mk)
-
-[frozen]
-start  = "build/base/start/mxu_strip.def"
-keep   = ["netlist", "placement", "base_layers"]
-reason = "release 1.2 changes only the top level, so each strip keeps release 1.1's layout"
-
-# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 

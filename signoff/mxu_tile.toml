@@ -11,30 +11,6 @@ def   = "build/mxu_tile/final/mxu_tile.def"
 gds   = "build/mxu_tile/final/mxu_tile.gds"
 
 # ----------------------------------------------------------------------------
-# ECO against release 1.1's routed top level
-# ----------------------------------------------------------------------------
-
-[frozen]
-start  = "build/base/src/build/mxu_tile/6_final.def"
-keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-
-# The placement changes are the base gates that the patch replaces, as the
-# ECO stage lists them in reports/eco_removed.rpt. The clock tree changes
-# are the four new registers, each on the tree leaf of a base register.
-except = ["_09253_", "_09255_", "_09256_", "_09261_", "_09262_", "_09282_", "_09283_", "_09285_",
-          "_09286_", "_09287_", "_09314_", "_09316_", "_09317_", "_09318_", "_09319_", "_09320_",
-          "_09321_", "_09322_", "_09323_", "_09324_", "_09325_", "_09326_", "_09328_", "_09329_",
-          "_09331_", "_09332_", "_09334_", "_09335_", "_09337_", "_09338_", "_09340_", "_09341_",
-          "_09343_", "_09344_", "_09489_", "_09490_", "_09491_", "_09493_", "_09494_", "_09495_",
-          "_09496_", "_09497_", "_09498_", "_09499_", "_09500_", "_09501_", "_09563_", "_09564_",
-          "_09566_", "_09567_", "_09568_", "_09576_", "_09577_", "_09578_", "_09579_", "_09580_",
-          "_09581_", "_09582_", "_09583_", "_13249_", "_13250_", "_13407_", "rebuffer1997",
-          "rebuffer2003", "u_ring_node.command_index[2]$_DFFE_PP_",
-          "u_ring_node.nonfinite[0]$_SDFF_PP0_", "u_ring_node.nonfinite[1]$_SDFF_PP0_",
-          "u_ring_node.request_index[2]$_DFFE_PP_"]
-reason = "release 1.2 adds the NONFINITE flags and a third request index bit as a functional ECO: the replaced gates are removed and the four new registers join the existing clock tree as sinks"
-
-# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 
