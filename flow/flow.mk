@@ -84,7 +84,7 @@ $(BUILD)/$(1)/2_floorplan.odb $(BUILD)/$(1)/2_floorplan.def &: $(BUILD)/$(1)/2_f
 
 $(BUILD)/$(1)/3_place.sha: STAMP_COMMAND = $(PNR_CMD) place
 $(BUILD)/$(1)/3_place.sha: $(BUILD)/$(1)/2_floorplan.odb flow/settings.tcl \
-    flow/place.tcl flow/scan_stitch.tcl constraints/$(1).sdc $(3) FORCE
+    flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/spare_plan.txt constraints/$(1).sdc $(3) FORCE
 	$$(content_stamp)
 
 $(BUILD)/$(1)/3_place.odb $(BUILD)/$(1)/3_place.def &: $(BUILD)/$(1)/3_place.sha

@@ -94,7 +94,15 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set first [expr {$chain * $chain_length}]
   set last  [expr {min($first + $chain_length, $flop_count) - 1}]
   set members [lmap entry [lrange $flops $first $last] {lindex $entry 3}]
-  if {[synchronizer_first_stage [lindex $members end]]} {
+  if {[dict exists $scan_chain_ends $chain]} {
+    set pattern [string map {[ \\[ ] \\]} [dict get $scan_chain_ends $chain]]
+    set names   [lmap inst $members {string map {\\ ""} [$inst getName]}]
+    set index   [lsearch -all -glob $names $pattern]
+    if {[llength $index] != 1} {
+      error "scan_stitch: [llength $index] flops of chain $chain match its named end [dict get $scan_chain_ends $chain]"
+    }
+    set members [concat [lreplace $members $index $index] [list [lindex $members $index]]]
+  } elseif {[synchronizer_first_stage [lindex $members end]]} {
     set members [concat [lrange $members 0 end-2] \
       [lindex $members end] [lindex $members end-1]]
   }

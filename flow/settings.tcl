@@ -249,6 +249,13 @@ proc synchronizer_first_stage {inst} {
   return [regexp {(^|\.)stage1(\[|\$|$)} [$inst getName]]
 }
 
+# The top's chain 1 ends on a named ring register, so that the crossing
+# entry for the path from that register to scan_out holds on any placement
+set scan_chain_ends [dict get {
+  mxu_strip {}
+  mxu_tile  {1 {u_ring_node.request_data[7]*}}
+} $level]
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
