@@ -10,7 +10,7 @@ set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 # Plan
 # ----------------------------------------------------------------------------
 
-set spare_mix      {}
+set spare_mixes    [dict create]
 set spare_settings [dict create]
 set spare_anchors  {}
 set stream [open $flow_dir/spare_plan.txt]
@@ -18,7 +18,7 @@ while {[gets $stream line] >= 0} {
   set line [string trim $line]
   if {$line eq "" || [string index $line 0] eq "#"} continue
   switch -- [lindex $line 0] {
-    mix     { lappend spare_mix [lrange $line 1 3] }
+    mix     { dict lappend spare_mixes [lindex $line 1] [lrange $line 2 4] }
     setting { dict set spare_settings [lindex $line 1] [lindex $line 2] }
     anchor  {
       if {[lindex $line 1] eq $level} {
@@ -29,8 +29,8 @@ while {[gets $stream line] >= 0} {
   }
 }
 close $stream
-if {[llength $spare_mix] == 0 || [llength $spare_anchors] == 0} {
-  error "spares: the plan gives no mix or no group for $level"
+if {![dict exists $spare_mixes full] || ![dict exists $spare_mixes light] || [llength $spare_anchors] == 0} {
+  error "spares: the plan gives no full or light mix, or no group for $level"
 }
 foreach name {tie_master tie_fanout grid_pitch grid_reach clear_box logic_reach} {
   if {![dict exists $spare_settings $name]} {
@@ -109,6 +109,7 @@ foreach left $boxes {
 }
 
 set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
 
 proc overlaps {a b} {
@@ -204,14 +205,31 @@ foreach anchor $spare_anchors {
   lappend centres [list $group anchor {*}$point $x $y [llength $xs]]
 }
 
-# Grid groups wherever no group lies within grid_reach of a grid point
+# Grid groups until every clear point of a grid_pitch raster lies within
+# grid_reach of a group, give or take a raster step, which keeps slivers at
+# the edges of round reaches from taking groups of their own. Each new group goes to the clear raster point near
+# the first uncovered one (a raster step inside the reach, so that it is
+# covered with margin) that covers the most uncovered points, so that
+# thin bands such as the top's north band are covered along their length.
+# The raster's rows are a pair of cell rows apart, so that a band only a
+# few microns taller than a group is still sampled.
 lassign $core_box cx0 cy0 cx1 cy1
-set pitch [to_dbu $grid_pitch]
-set reach [to_dbu $grid_reach]
-set grid_index 0
-for {set y [expr {$cy0 + $pitch / 2}]} {$y < $cy1} {incr y $pitch} {
+set pitch   [to_dbu $grid_pitch]
+set pitch_y [expr {2 * $row_height}]
+set reach   [to_dbu $grid_reach]
+set raster {}
+for {set y [expr {$cy0 + $pitch_y / 2}]} {$y < $cy1} {incr y $pitch_y} {
   for {set x [expr {$cx0 + $pitch / 2}]} {$x < $cx1} {incr x $pitch} {
-    if {![clear_at $x $y]} continue
+    if {[clear_at $x $y]} {
+      lappend raster [list $x $y]
+    }
+  }
+}
+
+proc uncovered_points {points centres reach} {
+  set left {}
+  foreach point $points {
+    lassign $point x y
     set covered 0
     foreach centre $centres {
       if {hypot([lindex $centre 2] - $x, [lindex $centre 3] - $y) <= $reach} {
@@ -219,10 +237,37 @@ for {set y [expr {$cy0 + $pitch / 2}]} {$y < $cy1} {incr y $pitch} {
         break
       }
     }
-    if {$covered} continue
-    lappend centres [list [format grid%02d $grid_index] grid $x $y $x $y 0]
-    incr grid_index
+    if {!$covered} {
+      lappend left $point
+    }
   }
+  return $left
+}
+
+set grid_index 0
+set uncovered [uncovered_points $raster $centres [expr {$reach + $pitch}]]
+while {[llength $uncovered] > 0} {
+  lassign [lindex $uncovered 0] first_x first_y
+  set best {}
+  foreach candidate $raster {
+    lassign $candidate x y
+    if {hypot($x - $first_x, $y - $first_y) > $reach - $pitch} continue
+    set gain 0
+    foreach point $uncovered {
+      if {hypot([lindex $point 0] - $x, [lindex $point 1] - $y) <= $reach} {
+        incr gain
+      }
+    }
+    if {$best eq "" || $gain > [lindex $best 0]} {
+      set best [list $gain $x $y]
+    }
+  }
+  lassign $best gain x y
+  puts [format "spares: grid group %d for the point at %.2f %.2f, covering %d of %d points" $grid_index \
+    [expr {$first_x / double($dbu)}] [expr {$first_y / double($dbu)}] $gain [llength $uncovered]]
+  lappend centres [list [format grid%02d $grid_index] grid $x $y $x $y 0]
+  incr grid_index
+  set uncovered [uncovered_points $uncovered $centres [expr {$reach + $pitch}]]
 }
 
 # ----------------------------------------------------------------------------
@@ -257,7 +302,6 @@ proc region_at {x y} {
   return ""
 }
 
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set spare_cells {}
 set tie_cells   {}
 set tie_nets    {}
@@ -272,14 +316,14 @@ foreach centre $centres {
 
   set region [region_at $x $y]
   set group_insts {}
-  foreach entry $spare_mix {
-    lassign $entry kind master_name count
+  foreach entry [dict get $spare_mixes [expr {$kind eq "anchor" ? "full" : "light"}]] {
+    lassign $entry cell_kind master_name count
     set master [$db findMaster $master_name]
     if {$master eq "NULL"} {
       error "spares: no master $master_name"
     }
     for {set index 1} {$index <= $count} {incr index} {
-      set inst [odb::dbInst_create $block $master spare_${group}_$kind$index]
+      set inst [odb::dbInst_create $block $master spare_${group}_$cell_kind$index]
       lappend group_insts $inst
     }
   }
