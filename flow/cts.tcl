@@ -57,6 +57,23 @@ estimate_parasitics -placement
 # The tree builder balances the branches behind the clock gates coarsely
 # (about 55 ps in this design). Each leaf driver whose registers arrive
 # more than the aim before the latest ones gets a delay buffer at its input.
+
+# SRAM clock drivers are not delayed to the latest registers: the SRAM
+# inputs need about 50 ps of hold, and an earlier SRAM clock needs fewer
+# delay cells there, while the write paths have hundreds of ps to spare
+proc sram_driver {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    return 0
+  }
+  foreach iterm [[output_of $inst] getITerms] {
+    if {[string match fakeram* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set first_scene [[lindex [sta::scenes] 0] name]
 for {set round 1} {$round <= 4} {incr round} {
   set arrivals [leaf_driver_arrivals $first_scene]
@@ -68,6 +85,7 @@ for {set round 1} {$round <= 4} {incr round} {
   dict for {driver entry} $arrivals {
     lassign $entry input times
     if {[mean $times] >= $latest - $skew_aim} continue
+    if {[sram_driver $driver]} continue
     set iterm [sta::sta_to_db_pin $input]
     lassign [[$iterm getInst] getLocation] x y
     insert_buffer -buffer_cell $delay_buffer -load_pins [list $input] \

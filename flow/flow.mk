@@ -154,7 +154,7 @@ $(BUILD)/$(1)/5_groute.odb: $(BUILD)/$(1)/5_groute.sha
 	$$(call layout_step,$(1),groute,5_groute)
 
 $(BUILD)/$(1)/5_route.sha: STAMP_COMMAND = $(PNR_CMD) route $(LAYOUT_CORNERS)
-$(BUILD)/$(1)/5_route.sha: $(BUILD)/$(1)/5_groute.odb flow/settings.tcl flow/route.tcl flow/clock_layers.tcl \
+$(BUILD)/$(1)/5_route.sha: $(BUILD)/$(1)/5_groute.odb flow/settings.tcl flow/route.tcl flow/hold_recovery.tcl flow/clock_layers.tcl \
     $(TRUNK_ROUTING_HOOK) $(ROUTED_REPAIR_HOOK) $(ROUTE_CLEANUP_HOOK) flow/stage_reports.tcl \
     constraints/$(1).sdc $(3) FORCE
 	$$(content_stamp)

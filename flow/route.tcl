@@ -31,6 +31,31 @@ detailed_route -output_drc $report_dir/5_route_drc.rpt \
   -droute_end_iter 64 -verbose 1
 
 # ----------------------------------------------------------------------------
+# Hold cells that the routed wires do not need
+# ----------------------------------------------------------------------------
+
+# Timing reads the extraction through a SPEF of its own
+set block [ord::get_db_block]
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build_dir/5_route_first.spef
+read_spef  $build_dir/5_route_first.spef
+source $flow_dir/hold_recovery.tcl
+
+if {[llength $recovered_nets] > 0} {
+  global_route -start_incremental
+  foreach name $recovered_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $report_dir/5_route_drc.rpt \
+    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -droute_end_iter 64 -verbose 1
+}
+
+# ----------------------------------------------------------------------------
 # Repair on extracted parasitics
 # ----------------------------------------------------------------------------
 

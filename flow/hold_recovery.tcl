@@ -1,0 +1,86 @@
+# ============================================================================
+# hold_recovery.tcl   Hold cells that the routed wires do not need
+# ============================================================================
+
+# The repairs after the tree and on global routes read some paths 20 to
+# 30 ps shorter than the extracted wires do (port paths against their
+# reference register, drain and SRAM inputs), so they add delay cells that
+# the routed design does not need. Each hold cell whose worst hold path,
+# less the cell's own delay, keeps recovery_margin in every scene is taken
+# out, and its loads go back to its input net. A removal only speeds paths
+# up, so setup can only gain. Sets recovered_nets to the names of the nets
+# to route again; in a chain of removed cells only the first input is left.
+
+set recovery_margin 10.0
+
+proc worst_hold_through {pin scene} {
+  set paths [find_timing_paths -through $pin -path_delay min -scenes $scene -group_path_count 1]
+  if {[llength $paths] == 0} {
+    return ""
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+proc pin_min_arrival {pin scene} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+  set times [regexp -all -inline {r ([-0-9.]+):[-0-9.]+ f ([-0-9.]+):} $text]
+  if {[llength $times] < 3} {
+    return ""
+  }
+  return [tcl::mathfunc::min [lindex $times 1] [lindex $times 2]]
+}
+
+set block [ord::get_db_block]
+set recovered_nets {}
+set kept 0
+set removed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![regexp {^hold\d+$} $name]} continue
+  set input  [[$inst findITerm A] getNet]
+  set output [output_of $inst]
+  if {$input eq "NULL" || $output eq "NULL" || [$input isSpecial] || [llength [$output getBTerms]] > 0} {
+    incr kept
+    continue
+  }
+
+  set fits 1
+  foreach scene [sta::scenes] {
+    set scene_name [$scene name]
+    set slack [worst_hold_through [get_pins $name/Y] $scene_name]
+    if {$slack eq ""} continue
+    set in_time  [pin_min_arrival [get_pins $name/A] $scene_name]
+    set out_time [pin_min_arrival [get_pins $name/Y] $scene_name]
+    if {$in_time eq "" || $out_time eq ""} {
+      set fits 0
+      break
+    }
+    if {$slack - ($out_time - $in_time) < $recovery_margin} {
+      set fits 0
+      break
+    }
+  }
+  if {!$fits} {
+    incr kept
+    continue
+  }
+
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  foreach iterm $loads {
+    $iterm connect $input
+  }
+  lappend recovered_nets [$input getName]
+  incr removed
+}
+set recovered_nets [lsort -unique $recovered_nets]
+puts "hold recovery: $removed hold cells taken out, $kept kept, [llength $recovered_nets] nets to route again"
