@@ -18,12 +18,16 @@ proc worst_hold_through {pin scene} {
   if {[llength $paths] == 0} {
     return ""
   }
-  return [get_property [lindex $paths 0] slack]
+  set slack [get_property [lindex $paths 0] slack]
+  if {![string is double -strict $slack]} {
+    return ""
+  }
+  return $slack
 }
 
 proc pin_min_arrival {pin scene} {
   with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
-  set times [regexp -all -inline {r ([-0-9.]+):[-0-9.]+ f ([-0-9.]+):} $text]
+  set times [regexp -all -inline {r (-?[0-9.]+):\S+ f (-?[0-9.]+):} $text]
   if {[llength $times] < 3} {
     return ""
   }
