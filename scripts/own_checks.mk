@@ -248,3 +248,27 @@ own-checks-faults:
 	@grep -E 'FAIL|cannot read' $(OWN_FAULT_DIR)/hold_classes.log
 	@grep -q 'drives no net' $(OWN_FAULT_DIR)/hold_classes.log && grep -q 'reaches no input' $(OWN_FAULT_DIR)/hold_classes.log \
 	  || { echo "a broken chain was not named"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+SPARE_PLAN                 := flow/spare_plan.txt
+SPARE_SHARE                ?= 1.5 3.0
+FINAL_NETLIST_mxu_strip    ?= $(BUILD)/mxu_strip/final/mxu_strip.v
+FINAL_NETLIST_mxu_tile     ?= $(BUILD)/mxu_tile/final/mxu_tile.v
+
+# $(1) level, $(2) DEF, $(3) netlist, $(4) folder of the spare records and chains
+define spare_check
+$(PYTHON) scripts/spare_check.py --level $(1) --plan $(SPARE_PLAN) --def $(2) --netlist $(3) \
+  --groups $(4)/spare_groups.txt --inserted $(4)/spares_inserted.txt \
+  --chains $(4)/4_cts_scan_chains.txt --share $(SPARE_SHARE) $(LEFS_$(1))
+endef
+
+.PHONY: spare-check
+
+spare-check:
+	@status=0; \
+	$(foreach level,mxu_strip mxu_tile,\
+	  $(call spare_check,$(level),$(FINAL_DEF_$(level)),$(FINAL_NETLIST_$(level)),$(BUILD)/$(level)) || status=1;) \
+	exit $$status
