@@ -265,10 +265,35 @@ $(PYTHON) scripts/spare_check.py --level $(1) --plan $(SPARE_PLAN) --def $(2) --
   --chains $(4)/4_cts_scan_chains.txt --share $(SPARE_SHARE) $(LEFS_$(1))
 endef
 
-.PHONY: spare-check
+.PHONY: spare-check spare-check-selftest
 
 spare-check:
 	@status=0; \
 	$(foreach level,mxu_strip mxu_tile,\
 	  $(call spare_check,$(level),$(FINAL_DEF_$(level)),$(FINAL_NETLIST_$(level)),$(BUILD)/$(level)) || status=1;) \
 	exit $$status
+
+# Each fault folder holds one broken copy, and the check must fail on it
+# with the finding that the folder names
+SPARE_FAULT_LEVEL ?= mxu_strip
+SPARE_FAULT_DIR   := $(OWN_DIR)/spare_faults
+SPARE_FAULTS      := moved resized removed untied loaded clocked channel macro keep_out reach scan fanout share \
+                     unparsed no_chains
+
+spare-check-selftest:
+	@rm -rf $(SPARE_FAULT_DIR) && mkdir -p $(SPARE_FAULT_DIR)
+	$(PYTHON) tests/faults/spare_faults.py $(SPARE_FAULT_LEVEL) $(BUILD)/$(SPARE_FAULT_LEVEL) \
+	  $(BUILD)/$(SPARE_FAULT_LEVEL)/final $(SPARE_FAULT_DIR)
+	@status=0; \
+	for fault in $(SPARE_FAULTS); do \
+	  folder=$(SPARE_FAULT_DIR)/$$fault; \
+	  expected="FAIL $$(cat $$folder/expected)"; \
+	  if $(call spare_check,$(SPARE_FAULT_LEVEL),$$folder/$(SPARE_FAULT_LEVEL).def,$$folder/$(SPARE_FAULT_LEVEL).v,$$folder) \
+	      $$(cat $$folder/arguments) > $$folder/check.log 2>&1; then \
+	    echo "fault spare $$fault: NOT caught, see $$folder/check.log"; status=1; \
+	  elif grep -qF "$$expected" $$folder/check.log; then \
+	    echo "fault spare $$fault: caught"; grep -F "$$expected" $$folder/check.log | head -2; \
+	  else \
+	    echo "fault spare $$fault: failed for another reason, see $$folder/check.log"; status=1; \
+	  fi; \
+	done; exit $$status
