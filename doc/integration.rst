@@ -78,6 +78,11 @@ that made them.
      - Clock tree, and the ECO at the top
      - ``mxu_strip-cts``, ``mxu_tile-eco``
      - ``flow/scan_stitch.tcl``, ``flow/scan_order.tcl``, ``flow/eco.tcl``
+   * - ``spare_map_<level>.csv``
+     - Spare cells, their places and the tie net of each input
+     - Final
+     - ``handoff``
+     - ``scripts/spare_map.py``
    * - ``ring_register_map.csv``, top only
      - Register map of the ring node (section 6)
      - None, from the interface specification
@@ -129,6 +134,17 @@ and holds one register a row, with the columns ``address``, ``name``,
 generator fails on a missing section, a row with a missing cell, an address
 or reset value that is not a byte in hexadecimal and an address given
 twice.
+
+Each level holds groups of spare cells for later metal fixes, placed at the
+registers that such fixes are likeliest to touch and on a grid elsewhere.
+Every input of a spare is tied low by a tie cell of its own group, every
+output is open, and every spare is fixed in place. The spare-cell map lists
+one spare a row, with the columns ``instance``, ``kind``, ``master``,
+``group``, ``x_um`` and ``y_um`` (the lower-left corner), ``orientation``
+and ``inputs``, which names each input pin with its tie net as ``pin=net``.
+``make spare-check`` holds both final layouts to the spare plan
+(``flow/spare_plan.txt``), and ``make spare-check-selftest`` shows it
+failing on deliberate faults.
 
 ``make handoff-record HANDOFF_RECORD=runs/<name>.rst HANDOFF_TITLE=...``
 writes a record of the folder as it stands, with the commit and each file's

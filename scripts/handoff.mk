@@ -184,6 +184,10 @@ define handoff_level
 	@$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call manifest_line,$(1),$(1).$(mode).$(corner).sdc,make handoff with flow/strip_views.tcl ($(mode) at $(shell echo $(corner) | tr a-z A-Z) with derates on the routed block))))
 	@$(call manifest_line,$(1),pin_order_$(1).csv,make pin-order with scripts/pin_order.tcl (checked by make pin-order-check))
 	@$(call manifest_line,$(1),$(1).scan_chains.txt,make $(1)-cts with flow/scan_order.tcl (chain and flop in shift order))
+	@$(PYTHON) scripts/spare_map.py --level $(1) --plan $(SPARE_PLAN) --def $(BUILD)/$(1)/final/$(1).def \
+	  --netlist $(BUILD)/$(1)/final/$(1).v --groups $(BUILD)/$(1)/spare_groups.txt \
+	  --out $(HANDOFF_DIR)/$(1)/spare_map_$(1).csv $(LEFS_$(1))
+	@$(call manifest_line,$(1),spare_map_$(1).csv,make handoff with scripts/spare_map.py (spare cells and the tie net of each input))
 endef
 
 handoff: strip-views tile-views mxu_strip-gds mxu_tile-gds pin-order-check handoff-sdc-check \
