@@ -32,11 +32,24 @@ SIDEWAYS = {"W", "E", "FE", "FW"}
 # Spare plan
 # ----------------------------------------------------------------------------
 
+# Groups at the logic take the full mix, grid groups the light one
+MIX_OF_KIND = {"anchor": "full", "grid": "light"}
+
+
 class Plan:
     def __init__(self):
-        self.mix = []
+        self.mixes = {}
         self.settings = {}
         self.anchors = {}
+
+    def mix(self, group_kind):
+        return self.mixes[MIX_OF_KIND[group_kind]]
+
+    def kinds(self):
+        found = []
+        for entries in self.mixes.values():
+            found += [kind for kind, _, _ in entries if kind not in found]
+        return found
 
 
 PLAN_SETTINGS = ("tie_master", "tie_fanout", "grid_pitch", "grid_reach", "clear_box", "logic_reach")
@@ -48,8 +61,8 @@ def read_plan(path, level):
         words = line.split()
         if not words or words[0].startswith("#"):
             continue
-        if words[0] == "mix" and len(words) == 4 and words[3].isdigit():
-            plan.mix.append((words[1], words[2], int(words[3])))
+        if words[0] == "mix" and len(words) == 5 and words[4].isdigit():
+            plan.mixes.setdefault(words[1], []).append((words[2], words[3], int(words[4])))
         elif words[0] == "setting" and len(words) == 3:
             plan.settings[words[1]] = words[2]
         elif words[0] == "anchor" and len(words) >= 4:
@@ -60,8 +73,9 @@ def read_plan(path, level):
     missing = [name for name in PLAN_SETTINGS if name not in plan.settings]
     if missing:
         raise Unreadable(f"{path} has no setting {', '.join(missing)}")
-    if not plan.mix:
-        raise Unreadable(f"{path} gives no mix")
+    for name in MIX_OF_KIND.values():
+        if name not in plan.mixes:
+            raise Unreadable(f"{path} gives no {name} mix")
     if not plan.anchors:
         raise Unreadable(f"{path} gives no group for {level}")
     try:

@@ -74,7 +74,7 @@ def check_mix(plan, macros, groups, design, findings):
                    if name.startswith(prefix) and group_of(name, groups) == group}
         expected = {}
         inputs = 0
-        for kind, master, count in plan.mix:
+        for kind, master, count in plan.mix(groups[group]["kind"]):
             for index in range(1, count + 1):
                 expected[f"{prefix}{kind}{index}"] = master
             if master not in macros:
@@ -343,7 +343,7 @@ def check_level(args, findings):
     print(f"  groups: {len(groups)} ({anchored} at logic, {len(groups) - anchored} on the grid), "
           f"{len(spares)} spares ({len(flops)} flops), {len(ties)} tie cells")
     print(f"  clear of {len(design.blockages)} placement blockages, {block_count} blocks and "
-          f"{channel_count} channel sides")
+          f"{channel_count} channels")
     if farthest:
         print(f"  reach: farthest anchored group {farthest[0]}, {farthest[1]:.2f} um from its registers "
               f"(at most {plan.logic_reach:g} um)")

@@ -21,7 +21,7 @@ def map_rows(args):
     design = read_def(args.def_file)
     netlist = read_netlist(args.netlist, args.level)
 
-    kinds = {kind: position for position, (kind, _, _) in enumerate(plan.mix)}
+    kinds = {kind: position for position, kind in enumerate(plan.kinds())}
     rows = []
     for name, component in design.components.items():
         if not name.startswith("spare_") or component.master == plan.tie_master:
