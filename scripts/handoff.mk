@@ -13,7 +13,8 @@ PIN_ORDER_WORK  := $(BUILD)/pin_order
 PIN_ORDER_DEFS  := $(foreach level,$(HANDOFF_LEVELS),$(BUILD)/$(level)/final/$(level).def) \
                    $(BUILD)/mxu_strip/final/mxu_strip.lef
 
-.PHONY: handoff pin-order pin-order-check pin-order-check-selftest handoff-sdc-check \
+.PHONY: handoff pin-order pin-order-check pin-order-check-selftest pin-compare \
+  pin-compare-reference handoff-sdc-check \
   handoff-sdc-check-selftest ring-map-selftest handoff-record handoff-record-selftest
 
 # ----------------------------------------------------------------------------
@@ -61,6 +62,37 @@ pin-order-check-selftest: $(PIN_ORDER_DEFS)
 	else \
 	  echo "fault pin order swap: caught"; grep -A12 'DIFFERS' $(PIN_ORDER_WORK)/selftest.log | sed 's/^/  /'; \
 	fi
+
+# ----------------------------------------------------------------------------
+# Outline, pins and pin order against release 1.2
+# ----------------------------------------------------------------------------
+
+PIN_COMPARE_CASES := tests/cases/pin_compare
+PIN_COMPARE_WORK  := $(BUILD)/pin_compare
+REFERENCE_HANDOFF ?=
+
+# $(1) level, $(2) abstract, $(3) pin order files
+define pin_compare
+$(PYTHON) scripts/pin_compare.py compare --level $(1) --lef $(2) $(addprefix --pin-order ,$(3)) \
+  --reference $(PIN_COMPARE_CASES)/$(1).release12.txt
+endef
+
+# Written once from release 1.2's hand-off folder, given as REFERENCE_HANDOFF
+pin-compare-reference:
+	@test -n "$(REFERENCE_HANDOFF)" || { echo "pin-compare-reference: give REFERENCE_HANDOFF=<hand-off folder of release 1.2>"; exit 1; }
+	$(foreach level,$(HANDOFF_LEVELS),$(PYTHON) scripts/pin_compare.py extract --level $(level) \
+	  --lef $(REFERENCE_HANDOFF)/$(level)/$(level).lef --pin-order $(REFERENCE_HANDOFF)/$(level)/pin_order_$(level).csv \
+	  --reference $(PIN_COMPARE_CASES)/$(level).release12.txt \
+	  --command "make pin-compare-reference" --source "release 1.2's hand-off (run r15)" &&) true
+
+# The fresh pin order and the committed one are both held to the reference
+pin-compare:
+	$(call pin_order_run,mxu_strip,$(PIN_COMPARE_WORK)/pin_order_mxu_strip.csv)
+	$(call pin_order_run,mxu_tile,$(PIN_COMPARE_WORK)/pin_order_mxu_tile.csv)
+	@status=0; \
+	$(foreach level,$(HANDOFF_LEVELS),$(call pin_compare,$(level),$(BUILD)/$(level)/final/$(level).lef,\
+	  $(PIN_COMPARE_WORK)/pin_order_$(level).csv $(PIN_ORDER_DIR)/pin_order_$(level).csv) || status=1;) \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Resolved constraints, one session a mode and corner
