@@ -13,7 +13,7 @@ PIN_ORDER_WORK  := $(BUILD)/pin_order
 PIN_ORDER_DEFS  := $(foreach level,$(HANDOFF_LEVELS),$(BUILD)/$(level)/final/$(level).def) \
                    $(BUILD)/mxu_strip/final/mxu_strip.lef
 
-.PHONY: handoff pin-order pin-order-check pin-order-check-selftest pin-compare \
+.PHONY: handoff pin-order pin-order-check pin-order-check-selftest pin-compare pin-compare-selftest \
   pin-compare-reference handoff-sdc-check \
   handoff-sdc-check-selftest ring-map-selftest handoff-record handoff-record-selftest
 
@@ -93,6 +93,25 @@ pin-compare:
 	$(foreach level,$(HANDOFF_LEVELS),$(call pin_compare,$(level),$(BUILD)/$(level)/final/$(level).lef,\
 	  $(PIN_COMPARE_WORK)/pin_order_$(level).csv $(PIN_ORDER_DIR)/pin_order_$(level).csv) || status=1;) \
 	exit $$status
+
+# The check must fail on copies of the top's abstract and pin order with
+# one pin moved 1 um, and name that pin
+pin-compare-selftest:
+	@mkdir -p $(PIN_COMPARE_WORK)/moved
+	$(call pin_order_run,mxu_tile,$(PIN_COMPARE_WORK)/pin_order_mxu_tile.csv)
+	@$(PYTHON) tests/faults/moved_pin.py $(BUILD)/mxu_tile/final/mxu_tile.lef $(PIN_COMPARE_WORK)/pin_order_mxu_tile.csv \
+	  $(PIN_COMPARE_WORK)/moved/mxu_tile.lef $(PIN_COMPARE_WORK)/moved/pin_order_mxu_tile.csv \
+	  > $(PIN_COMPARE_WORK)/moved/fault.log || { cat $(PIN_COMPARE_WORK)/moved/fault.log; exit 1; }
+	@pin=$$(sed -n 's/^moved_pin: \(\S*\) moved .*/\1/p' $(PIN_COMPARE_WORK)/moved/fault.log); \
+	if $(call pin_compare,mxu_tile,$(PIN_COMPARE_WORK)/moved/mxu_tile.lef,$(PIN_COMPARE_WORK)/moved/pin_order_mxu_tile.csv) \
+	    > $(PIN_COMPARE_WORK)/moved/check.log 2>&1; then \
+	  echo "fault moved pin: NOT caught, see $(PIN_COMPARE_WORK)/moved/check.log"; exit 1; \
+	elif grep -qF "DIFF pin $$pin at" $(PIN_COMPARE_WORK)/moved/check.log \
+	    && grep -qF "pin_order_mxu_tile.csv: pin $$pin is" $(PIN_COMPARE_WORK)/moved/check.log; then \
+	  echo "fault moved pin: caught"; cat $(PIN_COMPARE_WORK)/moved/fault.log; grep -F "$$pin" $(PIN_COMPARE_WORK)/moved/check.log; \
+	else \
+	  echo "fault moved pin: failed for another reason, see $(PIN_COMPARE_WORK)/moved/check.log"; exit 1; \
+	fi
 
 # ----------------------------------------------------------------------------
 # Resolved constraints, one session a mode and corner
