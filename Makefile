@@ -123,7 +123,8 @@ scan-shift-final: mxu_strip-final mxu_tile-final
 xcheck-final: mxu_strip-final mxu_tile-final
 	$(MAKE) --no-print-directory xcheck-netlist $(FINAL_NETLISTS)
 
-SIGNOFF_CHECKS := signoff-strip signoff-tile check-clock-layers flat-timing strip-edges \
+SIGNOFF_CHECKS := signoff-strip signoff-tile spare-check spare-check-selftest pin-compare \
+                  pin-compare-selftest check-clock-layers flat-timing strip-edges \
                   check-vt-util cell-classes hold-classes ir-summary scan-shift-final xcheck \
                   xcheck-final own-checks-faults
 

@@ -178,11 +178,13 @@ on each level, and then the project's own checks: clock layers, flat timing acro
 the hierarchy, the strip edges on the strip models beside flat timing, Vt
 share and floorplan, routed cells by class, hold buffers by the endpoint
 they protect, IR drop per rail, the scan shift through every chain, the
-four-state simulation of the final netlists, and each of these checks on its
-deliberate fault. `make release` runs the same with the sign-off command's
-release bars and then `make handoff`, which collects GDS, LEF, Liberty at
-SS, TT and FF, netlist, SPEF, SDC by mode and corner, pin order, scan chains
-and the ring register map of both levels into `build/handoff/` with a
+four-state simulation of the final netlists, the spare cells against their
+plan (`make spare-check`), the outlines, pins and pin order against release
+1.2 (`make pin-compare`), and each of these checks on its deliberate fault.
+`make release` runs the same with the sign-off command's release bars and
+then `make handoff`, which collects GDS, LEF, Liberty at SS, TT and FF,
+netlist, SPEF, SDC by mode and corner, pin order, scan chains, spare-cell
+map and the ring register map of both levels into `build/handoff/` with a
 manifest and checksums, as section 1 of the integration notes lists.
 `make handoff-record` writes a run record's file list from it. Each layout
 stage saves a database and reruns only when the content of its inputs
