@@ -283,7 +283,7 @@ SPARE_FAULTS      := moved resized removed untied loaded clocked channel macro k
 spare-check-selftest:
 	@rm -rf $(SPARE_FAULT_DIR) && mkdir -p $(SPARE_FAULT_DIR)
 	$(PYTHON) tests/faults/spare_faults.py $(SPARE_FAULT_LEVEL) $(BUILD)/$(SPARE_FAULT_LEVEL) \
-	  $(BUILD)/$(SPARE_FAULT_LEVEL)/final $(SPARE_FAULT_DIR)
+	  $(BUILD)/$(SPARE_FAULT_LEVEL)/final $(SPARE_FAULT_DIR) $(LEFS_$(SPARE_FAULT_LEVEL))
 	@status=0; \
 	for fault in $(SPARE_FAULTS); do \
 	  folder=$(SPARE_FAULT_DIR)/$$fault; \

@@ -12,9 +12,20 @@ import shutil
 import sys
 from pathlib import Path
 
-if len(sys.argv) != 5:
-    sys.exit("usage: spare_faults.py LEVEL BUILD_LEVEL_FOLDER FINAL_FOLDER OUT_FOLDER")
+if len(sys.argv) < 5:
+    sys.exit("usage: spare_faults.py LEVEL BUILD_LEVEL_FOLDER FINAL_FOLDER OUT_FOLDER [LEF...]")
 level, records, final, out = sys.argv[1], Path(sys.argv[2]), Path(sys.argv[3]), Path(sys.argv[4])
+
+# Sizes of the blocks among the LEF macros
+sizes = {}
+blocks = set()
+for lef in sys.argv[5:]:
+    for text in re.split(r"^MACRO ", Path(lef).read_text(), flags=re.M)[1:]:
+        name = text.split()[0]
+        size = re.search(r"^\s*SIZE (\S+) BY (\S+)", text, re.M)
+        if size and re.search(r"^\s*CLASS BLOCK", text, re.M):
+            sizes[name] = (float(size.group(1)), float(size.group(2)))
+            blocks.add(name)
 
 def_lines = (final / f"{level}.def").read_text().split("\n")
 verilog_lines = (final / f"{level}.v").read_text().split("\n")
@@ -48,10 +59,14 @@ def instance_span(lines, name):
     return start, end
 
 
+def statement_net(text, pin):
+    found = re.search(rf"\.{pin}\(([^()]*)\)", text)
+    return found.group(1).strip() if found else None
+
+
 def pin_net(lines, name, pin):
     start, end = instance_span(lines, name)
-    found = re.search(rf"\.{pin}\(([^()]*)\)", " ".join(lines[start:end + 1]))
-    return found.group(1).strip() if found else None
+    return statement_net(" ".join(lines[start:end + 1]), pin)
 
 
 def set_pin_net(lines, name, pin, net):
@@ -68,11 +83,14 @@ def set_pin_net(lines, name, pin, net):
 # plain names, so that both views spell them alike. A cell that the fault
 # edits must have a plain name too.
 def logic_cell(lines, prefix, pins, edited=True):
-    for line in lines:
+    for index, line in enumerate(lines):
         found = re.match(rf"^\s*({prefix}\S*) (\S+)\s+\(", line)
         if not found or found.group(2).startswith("spare_") or (edited and found.group(2).startswith("\\")):
             continue
-        nets = [pin_net(lines, found.group(2), pin) for pin in pins]
+        end = index
+        while not lines[end].rstrip().endswith(");"):
+            end += 1
+        nets = [statement_net(" ".join(lines[index:end + 1]), pin) for pin in pins]
         if all(net and PLAIN.match(net) for net in nets):
             return found.group(2), nets
     sys.exit(f"spare_faults: no {prefix} cell with plain nets on {', '.join(pins)}")
@@ -238,17 +256,28 @@ write("unparsed", "input: ", verilog_text="\n".join(verilog))
 
 write("no_chains", "input: ", chains=False)
 
-# Into the channel between two placement regions side by side, on the
-# spare's own row
+# Into a channel between two placement regions, or else two hardened
+# blocks, side by side, on the spare's own row where the channel reaches it
 crossing = spare("and41")
 _, row_y = component_place(crossing)
-regions = [[int(value) for value in re.findall(r"-?\d+", line.split(None, 2)[2])]
-           for line in def_lines[slice(*def_section(def_lines, "REGIONS"))][1:]]
-gaps = [(left[2], right[0]) for left in regions for right in regions
-        if 0 < right[0] - left[2] < 10 * units() and max(left[1], right[1]) <= row_y < min(left[3], right[3])]
+bounds = []
+if any(line.startswith("REGIONS ") for line in def_lines):
+    bounds = [[int(value) for value in re.findall(r"-?\d+", line.split(None, 2)[2])]
+              for line in def_lines[slice(*def_section(def_lines, "REGIONS"))][1:]]
+for line in def_lines[slice(*def_section(def_lines, "COMPONENTS"))]:
+    found = re.match(r"^\s*- \S+ (\S+) .*\( (-?\d+) (-?\d+) \) (N|S|FN|FS) ;", line)
+    if found and found.group(1) in blocks and not found.group(1).startswith("fakeram"):
+        x, y = int(found.group(2)), int(found.group(3))
+        width, height = sizes[found.group(1)]
+        bounds.append([x, y, x + round(width * units()), y + round(height * units())])
+gaps = [(left[2], right[0], max(left[1], right[1]), min(left[3], right[3]))
+        for left in bounds for right in bounds
+        if 0 < right[0] - left[2] < 10 * units() and max(left[1], right[1]) < min(left[3], right[3])]
 if not gaps:
-    sys.exit(f"spare_faults: no channel between regions at the row of {crossing}")
-def_text, inserted_text = place_at(crossing, sum(gaps[0]) // 2, row_y)
+    sys.exit("spare_faults: no channel between regions or blocks in the DEF")
+left_x, right_x, bottom, top = gaps[0]
+channel_y = row_y if bottom <= row_y < top else (bottom + top) // 2
+def_text, inserted_text = place_at(crossing, (left_x + right_x) // 2, channel_y)
 write("channel", f"channel: {crossing} ", def_text=def_text, inserted_text=inserted_text)
 
 over = spare("or41")
@@ -287,9 +316,10 @@ verilog = list(verilog_lines)
 set_pin_net(verilog, flop, "SI", tie_net)
 write("fanout", f"fanout: {tie_net} ", def_text="\n".join(lines), verilog_text="\n".join(verilog))
 
-# Narrower bounds stand for a layout with too few spares, which would
-# otherwise take hundreds of cells removed
-write("share", "share: ", arguments="--share 2.5 3.0")
+# Bounds above the real ones stand for a layout with too few spares, which
+# would otherwise take hundreds of cells removed. Every layout that passes
+# the real bounds fails these.
+write("share", "share: ", arguments="--share 3.5 7.0")
 
 # A placement blockage laid over one spare, as a keep-out that grew
 covered = spare("xnor21")
