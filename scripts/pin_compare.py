@@ -57,9 +57,9 @@ def order_rows(path):
     rows = list(csv.reader(lines))
     if not rows or rows[0] != ORDER_HEADER:
         raise Unreadable(f"{path} does not have the header {','.join(ORDER_HEADER)}")
-    for number_, row in enumerate(rows[1:], start=2):
+    for line_number, row in enumerate(rows[1:], start=2):
         if len(row) != len(ORDER_HEADER):
-            raise Unreadable(f"{path} row {number_} has {len(row)} fields, {len(ORDER_HEADER)} expected")
+            raise Unreadable(f"{path} row {line_number} has {len(row)} fields, {len(ORDER_HEADER)} expected")
     if len(rows) < 2:
         raise Unreadable(f"{path} holds no pin")
     return [tuple(row) for row in rows[1:]]
@@ -67,7 +67,7 @@ def order_rows(path):
 
 def reference_view(path):
     view = View()
-    for number_, line in enumerate(read_text(path).splitlines(), start=1):
+    for line_number, line in enumerate(read_text(path).splitlines(), start=1):
         words = line.split()
         if not words or words[0].startswith("#"):
             continue
@@ -81,7 +81,7 @@ def reference_view(path):
         elif words[0] == "order" and len(words) == 2:
             view.order.append(tuple(next(csv.reader([words[1]]))))
         else:
-            raise Unreadable(f"{path} line {number_} is not a reference line: {line.strip()!r}")
+            raise Unreadable(f"{path} line {line_number} is not a reference line: {line.strip()!r}")
     if view.size is None or not view.pins or not view.order:
         raise Unreadable(f"{path} lacks its size, its pins or its pin order")
     for name, (direction, shapes) in view.pins.items():

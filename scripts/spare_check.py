@@ -210,9 +210,9 @@ def overlaps(a, b):
 # The gaps under 10 um between hardened blocks or between placement
 # regions, side by side or one above the other. SRAMs do not bound a
 # channel, because the gaps between them hold their own logic.
-def channels(design, macros, blocks):
+def channels(design, blocks):
     limit = round(CHANNEL_UM * design.units)
-    bounds = [(name, design_box) for name, design_box in blocks
+    bounds = [(name, box) for name, box in blocks
               if not design.components[name].master.startswith("fakeram")]
     bounds += [(region, box) for region, boxes in design.regions.items() for box in boxes]
     found = []
@@ -233,7 +233,7 @@ def check_areas(design, macros, cells, findings):
     units = design.units
     blocks = [(name, component_box(design, macros, component)) for name, component in design.components.items()
               if macros.get(component.master) and macros[component.master].kind.startswith("BLOCK")]
-    gaps = channels(design, macros, blocks)
+    gaps = channels(design, blocks)
     for name in sorted(cells):
         component = design.components[name]
         if component.x is None:
