@@ -13,7 +13,8 @@ PIN_ORDER_WORK  := $(BUILD)/pin_order
 PIN_ORDER_DEFS  := $(foreach level,$(HANDOFF_LEVELS),$(BUILD)/$(level)/final/$(level).def) \
                    $(BUILD)/mxu_strip/final/mxu_strip.lef
 
-.PHONY: handoff pin-order pin-order-check pin-order-check-selftest handoff-sdc-check \
+.PHONY: handoff pin-order pin-order-check pin-order-check-selftest pin-compare pin-compare-selftest \
+  pin-compare-reference handoff-sdc-check \
   handoff-sdc-check-selftest ring-map-selftest handoff-record handoff-record-selftest
 
 # ----------------------------------------------------------------------------
@@ -60,6 +61,56 @@ pin-order-check-selftest: $(PIN_ORDER_DEFS)
 	  echo "fault pin order swap: NOT caught, see $(PIN_ORDER_WORK)/selftest.log"; exit 1; \
 	else \
 	  echo "fault pin order swap: caught"; grep -A12 'DIFFERS' $(PIN_ORDER_WORK)/selftest.log | sed 's/^/  /'; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Outline, pins and pin order against release 1.2
+# ----------------------------------------------------------------------------
+
+PIN_COMPARE_CASES := tests/cases/pin_compare
+PIN_COMPARE_WORK  := $(BUILD)/pin_compare
+REFERENCE_HANDOFF ?=
+
+# $(1) level, $(2) abstract, $(3) pin order files
+define pin_compare
+$(PYTHON) scripts/pin_compare.py compare --level $(1) --lef $(2) $(addprefix --pin-order ,$(3)) \
+  --reference $(PIN_COMPARE_CASES)/$(1).release12.txt
+endef
+
+# Written once from release 1.2's hand-off folder, given as REFERENCE_HANDOFF
+pin-compare-reference:
+	@test -n "$(REFERENCE_HANDOFF)" || { echo "pin-compare-reference: give REFERENCE_HANDOFF=<hand-off folder of release 1.2>"; exit 1; }
+	$(foreach level,$(HANDOFF_LEVELS),$(PYTHON) scripts/pin_compare.py extract --level $(level) \
+	  --lef $(REFERENCE_HANDOFF)/$(level)/$(level).lef --pin-order $(REFERENCE_HANDOFF)/$(level)/pin_order_$(level).csv \
+	  --reference $(PIN_COMPARE_CASES)/$(level).release12.txt \
+	  --command "make pin-compare-reference" --source "release 1.2's hand-off (run r15)" &&) true
+
+# The fresh pin order and the committed one are both held to the reference
+pin-compare:
+	$(call pin_order_run,mxu_strip,$(PIN_COMPARE_WORK)/pin_order_mxu_strip.csv)
+	$(call pin_order_run,mxu_tile,$(PIN_COMPARE_WORK)/pin_order_mxu_tile.csv)
+	@status=0; \
+	$(foreach level,$(HANDOFF_LEVELS),$(call pin_compare,$(level),$(BUILD)/$(level)/final/$(level).lef,\
+	  $(PIN_COMPARE_WORK)/pin_order_$(level).csv $(PIN_ORDER_DIR)/pin_order_$(level).csv) || status=1;) \
+	exit $$status
+
+# The check must fail on copies of the top's abstract and pin order with
+# one pin moved 1 um, and name that pin
+pin-compare-selftest:
+	@mkdir -p $(PIN_COMPARE_WORK)/moved
+	$(call pin_order_run,mxu_tile,$(PIN_COMPARE_WORK)/pin_order_mxu_tile.csv)
+	@$(PYTHON) tests/faults/moved_pin.py $(BUILD)/mxu_tile/final/mxu_tile.lef $(PIN_COMPARE_WORK)/pin_order_mxu_tile.csv \
+	  $(PIN_COMPARE_WORK)/moved/mxu_tile.lef $(PIN_COMPARE_WORK)/moved/pin_order_mxu_tile.csv \
+	  > $(PIN_COMPARE_WORK)/moved/fault.log || { cat $(PIN_COMPARE_WORK)/moved/fault.log; exit 1; }
+	@pin=$$(sed -n 's/^moved_pin: \(\S*\) moved .*/\1/p' $(PIN_COMPARE_WORK)/moved/fault.log); \
+	if $(call pin_compare,mxu_tile,$(PIN_COMPARE_WORK)/moved/mxu_tile.lef,$(PIN_COMPARE_WORK)/moved/pin_order_mxu_tile.csv) \
+	    > $(PIN_COMPARE_WORK)/moved/check.log 2>&1; then \
+	  echo "fault moved pin: NOT caught, see $(PIN_COMPARE_WORK)/moved/check.log"; exit 1; \
+	elif grep -qF "DIFF pin $$pin at" $(PIN_COMPARE_WORK)/moved/check.log \
+	    && grep -qF "pin_order_mxu_tile.csv: pin $$pin is" $(PIN_COMPARE_WORK)/moved/check.log; then \
+	  echo "fault moved pin: caught"; cat $(PIN_COMPARE_WORK)/moved/fault.log; grep -F "$$pin" $(PIN_COMPARE_WORK)/moved/check.log; \
+	else \
+	  echo "fault moved pin: failed for another reason, see $(PIN_COMPARE_WORK)/moved/check.log"; exit 1; \
 	fi
 
 # ----------------------------------------------------------------------------
@@ -184,6 +235,10 @@ define handoff_level
 	@$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call manifest_line,$(1),$(1).$(mode).$(corner).sdc,make handoff with flow/strip_views.tcl ($(mode) at $(shell echo $(corner) | tr a-z A-Z) with derates on the routed block))))
 	@$(call manifest_line,$(1),pin_order_$(1).csv,make pin-order with scripts/pin_order.tcl (checked by make pin-order-check))
 	@$(call manifest_line,$(1),$(1).scan_chains.txt,make $(1)-cts with flow/scan_order.tcl (chain and flop in shift order))
+	@$(PYTHON) scripts/spare_map.py --level $(1) --plan $(SPARE_PLAN) --def $(BUILD)/$(1)/final/$(1).def \
+	  --netlist $(BUILD)/$(1)/final/$(1).v --groups $(BUILD)/$(1)/spare_groups.txt \
+	  --out $(HANDOFF_DIR)/$(1)/spare_map_$(1).csv $(LEFS_$(1))
+	@$(call manifest_line,$(1),spare_map_$(1).csv,make handoff with scripts/spare_map.py (spare cells and the tie net of each input))
 endef
 
 handoff: strip-views tile-views mxu_strip-gds mxu_tile-gds pin-order-check handoff-sdc-check \

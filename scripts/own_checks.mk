@@ -248,3 +248,52 @@ own-checks-faults:
 	@grep -E 'FAIL|cannot read' $(OWN_FAULT_DIR)/hold_classes.log
 	@grep -q 'drives no net' $(OWN_FAULT_DIR)/hold_classes.log && grep -q 'reaches no input' $(OWN_FAULT_DIR)/hold_classes.log \
 	  || { echo "a broken chain was not named"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+SPARE_PLAN                 := flow/spare_plan.txt
+SPARE_SHARE                ?= 1.5 3.0
+FINAL_NETLIST_mxu_strip    ?= $(BUILD)/mxu_strip/final/mxu_strip.v
+FINAL_NETLIST_mxu_tile     ?= $(BUILD)/mxu_tile/final/mxu_tile.v
+
+# $(1) level, $(2) DEF, $(3) netlist, $(4) folder of the spare records and chains
+define spare_check
+$(PYTHON) scripts/spare_check.py --level $(1) --plan $(SPARE_PLAN) --def $(2) --netlist $(3) \
+  --groups $(4)/spare_groups.txt --inserted $(4)/spares_inserted.txt \
+  --chains $(4)/4_cts_scan_chains.txt --share $(SPARE_SHARE) $(LEFS_$(1))
+endef
+
+.PHONY: spare-check spare-check-selftest
+
+spare-check:
+	@status=0; \
+	$(foreach level,mxu_strip mxu_tile,\
+	  $(call spare_check,$(level),$(FINAL_DEF_$(level)),$(FINAL_NETLIST_$(level)),$(BUILD)/$(level)) || status=1;) \
+	exit $$status
+
+# Each fault folder holds one broken copy, and the check must fail on it
+# with the finding that the folder names
+SPARE_FAULT_LEVEL ?= mxu_strip
+SPARE_FAULT_DIR   := $(OWN_DIR)/spare_faults
+SPARE_FAULTS      := moved resized removed untied loaded clocked channel macro keep_out reach scan fanout share \
+                     unparsed no_chains
+
+spare-check-selftest:
+	@rm -rf $(SPARE_FAULT_DIR) && mkdir -p $(SPARE_FAULT_DIR)
+	$(PYTHON) tests/faults/spare_faults.py $(SPARE_FAULT_LEVEL) $(BUILD)/$(SPARE_FAULT_LEVEL) \
+	  $(BUILD)/$(SPARE_FAULT_LEVEL)/final $(SPARE_FAULT_DIR) $(LEFS_$(SPARE_FAULT_LEVEL))
+	@status=0; \
+	for fault in $(SPARE_FAULTS); do \
+	  folder=$(SPARE_FAULT_DIR)/$$fault; \
+	  expected="FAIL $$(cat $$folder/expected)"; \
+	  if $(call spare_check,$(SPARE_FAULT_LEVEL),$$folder/$(SPARE_FAULT_LEVEL).def,$$folder/$(SPARE_FAULT_LEVEL).v,$$folder) \
+	      $$(cat $$folder/arguments) > $$folder/check.log 2>&1; then \
+	    echo "fault spare $$fault: NOT caught, see $$folder/check.log"; status=1; \
+	  elif grep -qF "$$expected" $$folder/check.log; then \
+	    echo "fault spare $$fault: caught"; grep -F "$$expected" $$folder/check.log | head -2; \
+	  else \
+	    echo "fault spare $$fault: failed for another reason, see $$folder/check.log"; status=1; \
+	  fi; \
+	done; exit $$status
