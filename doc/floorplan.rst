@@ -451,3 +451,253 @@ both modes.
 The final stage writes the DEF and netlist before extraction, writes the
 SPEF, and reads that SPEF back for its reports, so that the reports time the
 parasitics that are handed over.
+
+13 Spare cells
+==============
+
+Both levels carry spare cells from release 1.3, so that the next change of
+function can be made in the metal layers alone. The spares stand in groups
+of 24 cells near the logic that later fixes are likeliest to touch. Their
+inputs are tied low and their outputs are left open. The mix of a group,
+the anchors and the spacing are set in ``flow/spare_plan.txt``, and
+``flow/spares.tcl`` inserts the groups in the placement stage.
+
+13.1 Kinds
+----------
+
+The mix is derived from the last change of function, release 1.2's
+``NONFINITE`` flags, mapped by hand onto the kit's cells. The kit has no
+2:1 mux, so a mux is an ``AO22`` with an inverter on its select where the
+inverse does not already exist. The change is given below as the cells it
+would have taken in metal alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use in release 1.2's change
+   * - ``INVx1``
+     - 15
+     - Fraction zero, flag and index polarities, address terms
+   * - ``BUFx2``
+     - 6
+     - Repeaters on the two flag wires, 227 um from the result stream to
+       the ring node
+   * - ``NAND2x1``
+     - 11
+     - Exponent and fraction merges, address ``0x14``
+   * - ``NOR2x1``
+     - 9
+     - Word NaN and word infinity, clear decode
+   * - ``NAND3x1``
+     - 3
+     - Transferred beat, clear decode
+   * - ``NOR3x1``
+     - 9
+     - Fraction merges, clear decode
+   * - ``AND2x2``
+     - 7
+     - Read data and ``core_scratch`` write gated by the third index bit
+   * - ``AND4x1``
+     - 10
+     - Exponent all ones, address ``0x14``
+   * - ``OR4x1``
+     - 26
+     - Fraction non-zero, any word of a beat
+   * - ``AOI21x1``, ``OAI21x1``
+     - 2, 2
+     - Flag hold, clear and set under the core reset
+   * - ``AO22x1``
+     - 6
+     - Load muxes of the third index bit, read data, ``REVISION``
+   * - ``SDFHx1``
+     - 4
+     - ``nonfinite[1:0]``, ``request_index[2]``, ``command_index[2]``
+
+The change thus takes 106 gates and 4 flops. Of the gates, 66 detect NaN
+and infinity in the four FP32 words of a result beat. Each word needs an
+8-input AND of its exponent (two ``AND4`` and a ``NAND2``) and a 23-input
+OR of its fraction (six ``OR4``, two ``NOR3`` and a ``NAND2``), and a
+``NOR2`` each for the word's NaN and infinity. The ring node's part is
+the third index bit on both sides of the crossing, the decode of
+``0x14``, the read and clear of the flags and the new ``REVISION``.
+
+A group holds 22 gates and 2 flops, as listed below. Small fixes mostly
+add a term to a condition, invert a signal, hold or clear a state bit,
+select between two values or compare two, so the mix leans on inverters,
+``NAND2`` and ``NOR2``, the AOI and OAI gates, a mux, ``XOR2`` and
+``XNOR2`` and one buffer. Release 1.2's change used no XOR, but counter
+and compare fixes do. A group keeps one ``AND4`` and one ``OR4``, because
+a wide reduction can also be built as a NAND and NOR tree, and an AOI or
+OAI gate with two inputs joined serves as a ``NOR2`` or a ``NAND2``. The
+flops are the flow's scan flop ``SDFHx1``, so that a fix can stitch one
+into a chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Count
+   * - Inverter
+     - ``INVx1_ASAP7_75t_L``
+     - 3
+   * - Buffer
+     - ``BUFx2_ASAP7_75t_L``
+     - 1
+   * - NAND2, NOR2
+     - ``NAND2x1_ASAP7_75t_L``, ``NOR2x1_ASAP7_75t_L``
+     - 3, 3
+   * - NAND3, NOR3
+     - ``NAND3x1_ASAP7_75t_L``, ``NOR3x1_ASAP7_75t_L``
+     - 1, 1
+   * - AOI21, OAI21
+     - ``AOI21x1_ASAP7_75t_L``, ``OAI21x1_ASAP7_75t_L``
+     - 2, 2
+   * - AOI22
+     - ``AOI22x1_ASAP7_75t_L``
+     - 1
+   * - Mux
+     - ``AO22x1_ASAP7_75t_L``
+     - 1
+   * - XOR2, XNOR2
+     - ``XOR2x1_ASAP7_75t_L``, ``XNOR2x1_ASAP7_75t_L``
+     - 1, 1
+   * - AND4, OR4
+     - ``AND4x1_ASAP7_75t_L``, ``OR4x1_ASAP7_75t_L``
+     - 1, 1
+   * - Scan flop
+     - ``SDFHx1_ASAP7_75t_L``
+     - 2
+
+In these kinds, release 1.2's wide ORs become NAND and NOR trees. Its
+detection merges some 130 signals into two flags. A group's 16 merging
+gates merge 22 signals with the AOI and OAI inputs joined, and up to 30
+where an ``AO22`` or ``AOI22`` merges the flags of two words. The
+detection thus takes about six groups. The ring node's part takes some 40
+gates and the four flops, about two groups. Release 1.2's change would
+therefore have taken about eight groups, with the repeaters of its two
+long wires drawn from groups along the way.
+
+13.2 Count
+----------
+
+The spares are about 2% of each level's placed cells, and the plan allows
+1.5% to 3%. They are counted apart from the logic, in the rows
+``spare cells`` and ``spare tie cells`` of the cells by class. The strip
+has 19 groups, which hold 456 spares and 152 tie cells, against about
+22,900 other placed cells (2.0%).
+
+13.3 Place
+----------
+
+Each anchored group stands at the centroid of the registers that it
+serves, moved to the nearest clear place, and must lie within 25 um of
+that centroid. The strip's groups lie at most 6.1 um from theirs. The
+anchors are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Registers
+   * - ``mxu_strip``
+     - ``pe_r0_west_control`` to ``pe_r3_east_control``
+     - Each PE's valid flags, block start and end and last product of the
+       multiplier, and the valid flags of the converter and the accumulator
+   * - ``mxu_strip``
+     - ``pe_r0_west_accumulator`` to ``pe_r3_east_accumulator``
+     - Each PE's accumulator and drain shadow
+   * - ``mxu_strip``
+     - ``weight_read``, ``scale_read``
+     - Read side of the weight bank, weight scale reads
+   * - ``mxu_strip``
+     - ``drain``
+     - Drain data and reset pipeline
+   * - ``mxu_tile``
+     - ``ring_node_ring``, ``ring_node_core``
+     - Ring side of the ring node (request, response, ``SCRATCH``), core
+       side (command, core registers, ``NONFINITE``)
+   * - ``mxu_tile``
+     - ``sequencer``, ``command_queue``
+     - Every register of each
+   * - ``mxu_tile``
+     - ``result_control``, ``result_data``
+     - Result stream's valid, last, skid and read-side registers, its
+       output data register
+   * - ``mxu_tile``
+     - ``drain_collect``
+     - Output buffer write address and enable, slots, row count, capture
+   * - ``mxu_tile``
+     - ``row_skew``, ``activation_load``, ``weight_distribution``
+     - Read requests and fetch, intake counters and SRAM writes of each
+
+Grid groups cover the rest of the core. The core is divided into squares
+of 40 um, and a group is added at the centre of a square when the place
+is clear and no group lies within 35 um of it. A metal-only connection is
+planned to reach about 50 um of route, and a group 35 um away in a
+straight line leaves some 15 um of that for the detours of a route around
+macros and blockages. The strip needed no grid group, because its anchors
+leave no place in the core outside the SRAMs more than 28.4 um from a
+group.
+
+A group's place is the centre of a 6 um square, which must lie in the core
+and clear of the following areas:
+
+- every SRAM and strip, with a margin of 2 um,
+- the placement blockages, the top's keep-out among them,
+- the channels, which are the gaps under 10 um between two strips or two
+  PE regions side by side, with a margin of 2 um. These are the top's
+  channels between the strips and the strip's clock spine channel between
+  the PE columns. The strip's gaps between SRAMs hold the SRAM hold buffers
+  and stay open.
+
+A group whose place lies in a PE region joins that region's group, so its
+cells stay inside the region with the PE's.
+
+13.4 Connections
+----------------
+
+Every input of a spare is tied low through the group's own ``TIELOx1``
+cells. A tie cell drives at most 8 pins and is placed beside its loads,
+which keeps the tie nets short and light, well within the slew limit. In the
+strip the longest spans 4.1 um (half-perimeter). Outputs are left open.
+
+A spare flop has its clock, data, scan enable and scan input tied low.
+It is off the clock tree and out of the scan chains. On the tree the
+strip's 38 spare flops would add 1% to its 3,887 clock sinks, cost clock
+power in every cycle and take skew budget from the leaf groups they
+joined. A fix that uses a spare flop connects its clock to the nearest
+leaf net of the tree in metal. Every group of the strip lies within
+21 um of a clock buffer. The fix's timing is then closed as part of the
+change. The scan chains stay as they are, so that a metal fix does not
+reorder them. A fix that uses a spare flop in function logic either
+accepts that this flop is not scanned or stitches it into the nearest hop
+of a chain in metal.
+
+13.5 Insertion
+--------------
+
+``flow/spares.tcl`` inserts the groups in the placement stage, after
+global placement and scan stitching and before the port buffers, design
+repair and the clock tree. The groups are legalized once and then fixed
+in place. The gates, the tie cells and the tie nets carry ``dont_touch``.
+The flops carry none, because the tree builder stops on a flop under
+``dont_touch``, and are fixed like the rest. No later step moves, resizes
+or removes a spare, which ``make spare-check`` shows on the final layout
+of each level.
+
+A spare is named ``spare_<group>_<kind><n>`` (for example
+``spare_drain_inverter1``), a tie cell ``spare_<group>_tie<n>`` and its net
+``spare_<group>_tie<n>_net``. The step writes the groups' places to
+``spare_groups.txt`` and every inserted cell to ``spares_inserted.txt`` in
+the level's build folder.
+
+13.6 Hand-off
+-------------
+
+The spare-cell map of each level, ``spare_map_<level>.csv``, is written
+from the final layout at hand-off (integration notes, section 1), and
+section 10 of the integration notes tells how a metal-only change uses it.
