@@ -14,10 +14,8 @@ and the port budgets in the timing constraints.
 
 ``make handoff`` builds both levels to GDS and collects their views into
 ``build/handoff/mxu_strip/`` and ``build/handoff/mxu_tile/``. Every view
-comes from the routed final stage of its level. From release 1.2 the top's
-final stage is the ECO that adds the ``NONFINITE`` flags to release 1.1's
-routed top (``flow/eco.tcl``), and the strip is release 1.1's, rebuilt from
-its RTL and equal to it byte for byte. The folder also holds
+comes from the routed final stage of its level, and from release 1.3
+both levels are built from their RTL. The folder also holds
 ``MANIFEST``, whose first line names the commit, whose second is a column
 header and whose other lines name
 the make target and script that made each file, and ``SHA256SUMS``. The
@@ -50,13 +48,13 @@ that made them.
    * - ``<level>.v``
      - Netlist, fill and tap cells included
      - Final
-     - ``mxu_strip-final``, ``mxu_tile-eco``
-     - ``flow/finish.tcl``, ``flow/eco.tcl``
+     - ``mxu_strip-final``, ``mxu_tile-final``
+     - ``flow/finish.tcl``
    * - ``<level>.spef``
      - Parasitics of the routed block, for every corner
      - Final
-     - ``mxu_strip-final``, ``mxu_tile-eco``
-     - ``flow/finish.tcl``, ``flow/eco.tcl``
+     - ``mxu_strip-final``, ``mxu_tile-final``
+     - ``flow/finish.tcl``
    * - ``<level>.sdc``
      - Committed constraints, every mode and corner
      - None, copied from ``constraints/``
@@ -75,9 +73,9 @@ that made them.
      - ``scripts/pin_order.tcl``
    * - ``<level>.scan_chains.txt``
      - Scan chains in shift order (section 7)
-     - Clock tree, and the ECO at the top
-     - ``mxu_strip-cts``, ``mxu_tile-eco``
-     - ``flow/scan_stitch.tcl``, ``flow/scan_order.tcl``, ``flow/eco.tcl``
+     - Clock tree
+     - ``mxu_strip-cts``, ``mxu_tile-cts``
+     - ``flow/scan_stitch.tcl``, ``flow/scan_order.tcl``
    * - ``ring_register_map.csv``, top only
      - Register map of the ring node (section 6)
      - None, from the interface specification
@@ -387,13 +385,11 @@ The chains and their lengths are listed below.
 ``<level>.scan_chains.txt`` lists each chain's flops in shift order, from
 ``scan_in``. The order is set after the clock tree, from the latest leaf
 clock group to the earliest, so that the shift hold needs few delay cells,
-and ATPG patterns must be generated for the handed-over order. The ECO of
-release 1.2 put its four new flops into the top's chains, each right behind
-the nearest flop of release 1.1's order, three into chain 0 and one into
-chain 1, and left every other flop in its place and every chain's first
-and last flop as they were. Each flop passes its inverted output to the next, so a chain of
-odd length delivers its data inverted at ``scan_out``. The reset
-synchronizer flops are the only registers left off the chains.
+and ATPG patterns must be generated for the handed-over order. Each flop
+passes its inverted output to the next, so a chain of odd length delivers
+its data inverted at ``scan_out``. The reset synchronizer flops and the
+spare flops (floorplan, section 13) are the only registers left off the
+chains.
 
 Test mode is entered as follows. Both resets are asserted with ``clk`` and
 ``ring_clk`` running, and ``test_mode`` is raised. In test mode the resets
