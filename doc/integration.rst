@@ -81,6 +81,12 @@ that made them.
      - None, from the interface specification
      - ``handoff``
      - ``scripts/ring_map.py``
+   * - ``spare_map_<level>.csv``
+     - Spare cells of the level by group, with their kinds and places
+       (section 10)
+     - Final
+     - ``handoff``
+     - ``scripts/spare_map.py``
 
 ``make handoff`` writes the folder only when two checks have passed. The pin
 order files must match a fresh generation from the final DEF
@@ -443,3 +449,57 @@ The following parts of the hand-off rest on estimates.
        scales each arc's net difference and leaves the gap at up to 44 ps
        (run r11). Flat timing across the levels (``make flat-timing``)
        times those paths in full and passes.
+
+10 Metal-only changes
+=====================
+
+Both levels carry groups of spare cells, placed and fixed with the logic
+(floorplan, section 13), so that a change of function can be made in the
+metal layers alone. Such a change alters only the routing layers and their
+vias. Every cell keeps its master, place and orientation, so the base
+layers stay as released. A change is made as follows.
+
+1. The change is written in the RTL and mapped by hand onto the kinds that
+   the groups hold. A mux is an ``AO22``, and an AOI or OAI gate with two
+   inputs joined serves as a ``NOR2`` or a ``NAND2``.
+2. The nearest groups that hold the kinds needed are found in the level's
+   spare map. A connection is planned at up to about 50 um of route.
+3. Each input that the change uses is disconnected from its tie net.
+   Unused inputs stay tied, so that no input floats.
+4. The new connections are routed on the level's signal layers, M2 to M6
+   in the strip and M2 to M7 at the top. No cell is added, moved or
+   resized, and the fill stays in place.
+5. A spare flop has its clock connected to the nearest leaf net of its
+   clock's tree. Its scan enable stays low when the flop is left off the
+   chains. A flop that is stitched into a chain has its scan enable
+   connected to ``scan_en`` and takes the place of one hop, so that
+   chain grows by one flop and changes its inversion at ``scan_out``
+   (section 7).
+6. The level is extracted again and timed at every corner and mode, and
+   the sign-off of the level and flat timing across the hierarchy are run
+   again. A connection that is too slow takes a spare buffer or a pair of
+   spare inverters as a repeater.
+
+A change in the strip is made in all four instances at once, and the top's
+GDS, which holds the strip's layout, and the top's timing models change
+with it. The hand-off files of the changed level change as given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - After a metal-only change
+   * - ``<level>.v``, ``<level>.spef``
+     - Written again from the changed layout
+   * - ``<level>.gds``
+     - Routing layers and vias changed, base layers as released
+   * - ``<level>.ss.lib``, ``<level>.tt.lib``, ``<level>.ff.lib`` and the
+       resolved constraints
+     - Written again from the changed layout
+   * - ``<level>.scan_chains.txt``
+     - Changed only where a spare flop is stitched into a chain, and the
+       ATPG patterns are then generated again
+   * - ``spare_map_<level>.csv``
+     - Written again from the changed layout
+   * - ``<level>.lef``, ``pin_order_<level>.csv``
+     - Unchanged, because the ports and obstructions stay as they are
