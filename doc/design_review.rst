@@ -416,3 +416,42 @@ the runs that cover them.
        ``test=core_reset,then=nonfinite_reset``); unit bench of the ring
        node, case ``clear_during_set``; ``make nonfinite-selftest``; the
        ECO's sign-off in run r14, top setup +128.0 ps at SS
+
+6 Findings of the review of release 1.3
+=======================================
+
+Release 1.3 rebuilds both levels from the RTL of release 1.2 and adds
+spare cells to both, so that the next change of function can be made in
+the metal layers alone (floorplan, section 13). The finding below gives
+the ways in which a spare could be lost or unusable by the time a fix
+needs it, the rules now in the flow and the checks that cover them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R19
+     - The next fix finds no usable spare and needs a respin. A floating spare
+       input sits near mid-rail and draws short-circuit current. Repair, hold repair, fill
+       or the router moves, resizes or removes a spare. A spare flop is
+       swept into the clock tree or a scan chain, so it costs clock power
+       and a fix would reorder the chain. A tie net grows long or heavy
+       enough to break the 90 ps slew limit. A group lands in a channel
+       between strips, in the strip's spine channel or in the keep-out. A
+       group lies too far from the logic it was meant for.
+     - serious
+     - Groups of 24 inserted after global placement and scan stitching,
+       legalized once and fixed. Every input tied low through the group's
+       own tie cells, at most 8 pins a tie beside its loads. Gates, ties
+       and tie nets under ``dont_touch``, flops fixed with clock, data,
+       scan enable and scan input tied and left off the tree and the
+       chains. Places clear of channels under 10 um, the keep-out and the
+       macros with 2 um, anchored groups within 25 um of their registers.
+     - ``make spare-check`` on the final layout of both levels, with its
+       planted faults in ``make spare-check-selftest``, and the release
+       run
