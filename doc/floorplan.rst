@@ -637,9 +637,9 @@ anchors are listed below.
 Grid groups cover the rest of the core. The core is divided into squares
 of 40 um, and a group is added at the centre of a square when the place
 is clear and no group lies within 35 um of it. A metal-only connection is
-planned to reach about 50 um of route, and a group 35 um away in a
-straight line leaves some 15 um of that for the detours of a route around
-macros and blockages. The strip needed no grid group, because its anchors
+planned to reach about 50 um of route. A group 35 um away in a straight
+line is at most 49.5 um away along the two routing directions, and off the
+diagonal it leaves margin for a route around macros and blockages. The strip needed no grid group, because its anchors
 leave no place in the core outside the SRAMs more than 28.4 um from a
 group.
 
