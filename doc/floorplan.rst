@@ -456,8 +456,9 @@ parasitics that are handed over.
 ==============
 
 Both levels carry spare cells from release 1.3, so that the next change of
-function can be made in the metal layers alone. The spares stand in groups
-of 24 cells near the logic that later fixes are likeliest to touch. Their
+function can be made in the metal layers alone. The spares stand in full
+groups of 24 cells near the logic that later fixes are likeliest to touch,
+and in light groups of 12 on a grid that covers the rest of the core. Their
 inputs are tied low and their outputs are left open. The mix of a group,
 the anchors and the spacing are set in ``flow/spare_plan.txt``, and
 ``flow/spares.tcl`` inserts the groups in the placement stage.
@@ -523,62 +524,82 @@ OR of its fraction (six ``OR4``, two ``NOR3`` and a ``NAND2``), and a
 the third index bit on both sides of the crossing, the decode of
 ``0x14``, the read and clear of the flags and the new ``REVISION``.
 
-A group holds 22 gates and 2 flops, as listed below. Small fixes mostly
+A full group holds 22 gates and 2 flops, as listed below. Small fixes mostly
 add a term to a condition, invert a signal, hold or clear a state bit,
 select between two values or compare two, so the mix leans on inverters,
 ``NAND2`` and ``NOR2``, the AOI and OAI gates, a mux, ``XOR2`` and
 ``XNOR2`` and one buffer. Release 1.2's change used no XOR, but counter
-and compare fixes do. A group keeps one ``AND4`` and one ``OR4``, because
+and compare fixes do. A full group keeps one ``AND4`` and one ``OR4``, because
 a wide reduction can also be built as a NAND and NOR tree, and an AOI or
 OAI gate with two inputs joined serves as a ``NOR2`` or a ``NAND2``. The
 flops are the flow's scan flop ``SDFHx1``, so that a fix can stitch one
-into a chain.
+into a chain. A light group serves a place with no anchored logic, where a
+fix is mostly an inverter, a gate, a mux or a flop, and it keeps 11 gates
+of the commonest kinds and one flop.
 
 .. list-table::
    :header-rows: 1
 
    * - Kind
      - Cell
-     - Count
+     - Full
+     - Light
    * - Inverter
      - ``INVx1_ASAP7_75t_L``
      - 3
+     - 2
    * - Buffer
      - ``BUFx2_ASAP7_75t_L``
+     - 1
      - 1
    * - NAND2, NOR2
      - ``NAND2x1_ASAP7_75t_L``, ``NOR2x1_ASAP7_75t_L``
      - 3, 3
+     - 2, 2
    * - NAND3, NOR3
      - ``NAND3x1_ASAP7_75t_L``, ``NOR3x1_ASAP7_75t_L``
      - 1, 1
+     - 0, 0
    * - AOI21, OAI21
      - ``AOI21x1_ASAP7_75t_L``, ``OAI21x1_ASAP7_75t_L``
      - 2, 2
+     - 1, 1
    * - AOI22
      - ``AOI22x1_ASAP7_75t_L``
      - 1
+     - 0
    * - Mux
      - ``AO22x1_ASAP7_75t_L``
+     - 1
      - 1
    * - XOR2, XNOR2
      - ``XOR2x1_ASAP7_75t_L``, ``XNOR2x1_ASAP7_75t_L``
      - 1, 1
+     - 1, 0
    * - AND4, OR4
      - ``AND4x1_ASAP7_75t_L``, ``OR4x1_ASAP7_75t_L``
      - 1, 1
+     - 0, 0
    * - Scan flop
      - ``SDFHx1_ASAP7_75t_L``
      - 2
+     - 1
 
 In these kinds, release 1.2's wide ORs become NAND and NOR trees. Its
-detection merges some 130 signals into two flags. A group's 16 merging
-gates merge 22 signals with the AOI and OAI inputs joined, and up to 30
-where an ``AO22`` or ``AOI22`` merges the flags of two words. The
-detection thus takes about six groups. The ring node's part takes some 40
-gates and the four flops, about two groups. Release 1.2's change would
-therefore have taken about eight groups, with the repeaters of its two
-long wires drawn from groups along the way.
+detection merges some 130 signals into two flags. A full group's 16
+merging gates merge 22 signals with the AOI and OAI inputs joined, and up
+to 30 where an ``AO22`` or ``AOI22`` merges the flags of two words. The
+detection thus takes about six full groups, and the ring node's part,
+some 40 gates and the four flops, about two. Release 1.2's change would
+therefore have taken about eight full groups, with the repeaters of its
+two long wires drawn from groups along the way.
+
+At the top, the ring node's two groups hold its part, and four more full
+groups lie within 26 um of them. The result stream's two groups and the
+drain collection's lie within 34 um of one another and hold 66 gates,
+about two thirds of the detection in these kinds. The next groups there
+are light grid groups 45 um and more away, so a change of release 1.2's
+size at the result stream would reach beyond the planned 50 um.
 
 13.2 Count
 ----------
@@ -586,16 +607,18 @@ long wires drawn from groups along the way.
 The spares are about 2% of each level's placed cells, and the plan allows
 1.5% to 3%. They are counted apart from the logic, in the rows
 ``spare cells`` and ``spare tie cells`` of the cells by class. The strip
-has 19 groups, which hold 456 spares and 152 tie cells, against about
-22,900 other placed cells (2.0%).
+has 19 full groups, which hold 456 spares and 152 tie cells, against
+about 22,900 other placed cells (2.0%). The top has 10 full groups and 7
+light ones, which hold 324 spares and 108 tie cells, against about 12,400
+other placed cells (2.6%).
 
 13.3 Place
 ----------
 
 Each anchored group stands at the centroid of the registers that it
 serves, moved to the nearest clear place, and must lie within 25 um of
-that centroid. The strip's groups lie at most 6.1 um from theirs. The
-anchors are listed below.
+that centroid. The strip's groups lie at most 6.1 um from theirs and the
+top's 13.0 um. The anchors are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -634,14 +657,17 @@ anchors are listed below.
      - ``row_skew``, ``activation_load``, ``weight_distribution``
      - Read requests and fetch, intake counters and SRAM writes of each
 
-Grid groups cover the rest of the core. The core is divided into squares
-of 40 um, and a group is added at the centre of a square when the place
-is clear and no group lies within 35 um of it. A metal-only connection is
-planned to reach about 50 um of route. A group 35 um away in a straight
-line is at most 49.5 um away along the two routing directions, and off the
-diagonal it leaves margin for a route around macros and blockages. The strip needed no grid group, because its anchors
-leave no place in the core outside the SRAMs more than 28.4 um from a
-group.
+Light groups on a grid cover the rest of the core. The core is sampled
+at clear places 5 um apart along the rows and two cell rows apart across
+them, and every sample must lie within 45 um of a group, give or take one
+5 um step. Groups are added one at a time. Each goes to the clear sample
+that lies a step inside the reach of the first uncovered one and covers
+the most uncovered samples, which lines the groups up along a thin band
+such as the top's north band. A metal-only connection is planned to reach
+about 50 um, so every clear place of the core has a group within reach.
+The strip needed no grid group, because its anchors leave no place in the
+core outside the SRAMs more than 28.4 um from a group. The top has seven,
+three of them in the north band.
 
 A group's place is the centre of a 6 um square, which must lie in the core
 and clear of the following areas:
@@ -662,16 +688,18 @@ cells stay inside the region with the PE's.
 
 Every input of a spare is tied low through the group's own ``TIELOx1``
 cells. A tie cell drives at most 8 pins and is placed beside its loads,
-which keeps the tie nets short and light, well within the slew limit. In the
-strip the longest spans 4.1 um (half-perimeter). Outputs are left open.
+which keeps the tie nets short and light, well within the slew limit.
+The longest spans 4.1 um (half-perimeter) in the strip and 3.5 um at the
+top. Outputs are left open.
 
 A spare flop has its clock, data, scan enable and scan input tied low.
 It is off the clock tree and out of the scan chains. On the tree the
-strip's 38 spare flops would add 1% to its 3,887 clock sinks, cost clock
-power in every cycle and take skew budget from the leaf groups they
-joined. A fix that uses a spare flop connects its clock to the nearest
-leaf net of the tree in metal. Every group of the strip lies within
-21 um of a clock buffer. The fix's timing is then closed as part of the
+spare flops would add about 1% to the clock sinks (38 to the strip's
+3,887, 27 to the top's 2,297), cost clock power in every cycle and take
+skew budget from the leaf groups they joined. A fix that uses a spare
+flop connects its clock to the nearest leaf net of the tree in metal.
+Every group lies within 21 um of a clock buffer in the strip and within
+41 um at the top. The fix's timing is then closed as part of the
 change. The scan chains stay as they are, so that a metal fix does not
 reorder them. A fix that uses a spare flop in function logic either
 accepts that this flop is not scanned or stitches it into the nearest hop
