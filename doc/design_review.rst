@@ -445,8 +445,8 @@ needs it, the rules now in the flow and the checks that cover them.
        between strips, in the strip's spine channel or in the keep-out. A
        group lies too far from the logic it was meant for.
      - serious
-     - Groups of 24 inserted after global placement and scan stitching,
-       legalized once and fixed. Every input tied low through the group's
+     - Groups of 24 at the logic and of 12 on a grid, inserted after
+       global placement and scan stitching, legalized once and fixed. Every input tied low through the group's
        own tie cells, at most 8 pins a tie beside its loads. Gates, ties
        and tie nets under ``dont_touch``, flops fixed with clock, data,
        scan enable and scan input tied and left off the tree and the
