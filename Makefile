@@ -52,19 +52,41 @@ $(BUILD)/signoff/%.function/done: FORCE
 # ----------------------------------------------------------------------------
 
 KIT_LIB         := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-SLVT_LIBS       := $(wildcard $(KIT_LIB)/asap7sc7p5t_*_SLVT_*_nldm_*.lib*)
 SDC_CHECK       := sta -no_init -exit scripts/check_sdc.tcl
 SDC_STRIP_MODEL := $(BUILD)/mxu_strip/final/mxu_strip.ss.lib
 
+# Each session reads the SLVT views of its own corner only. The views of the
+# other corners add nothing that the check looks at, and took most of the
+# time of every session.
+SLVT_LIBS_slow    := $(wildcard $(KIT_LIB)/asap7sc7p5t_*_SLVT_SS_nldm_*.lib*)
+SLVT_LIBS_typical := $(wildcard $(KIT_LIB)/asap7sc7p5t_*_SLVT_TT_nldm_*.lib*)
+SLVT_LIBS_fast    := $(wildcard $(KIT_LIB)/asap7sc7p5t_*_SLVT_FF_nldm_*.lib*)
+
+# The layout mode is read at the slow corner alone
+SDC_ROLES         := slow typical fast
+SDC_MODES_slow    := func shift layout
+SDC_MODES_typical := func shift
+SDC_MODES_fast    := func shift
+
 # The top reads the strip's SS model at every corner, because the check
 # looks at what the constraints reach and not at delays
+SDC_MODELS_mxu_strip :=
+SDC_MODELS_mxu_tile  := $(SDC_STRIP_MODEL)
+
+SDC_RUNS  := $(foreach level,$(LEVELS),$(SDC_ROLES:%=check-sdc.$(level).%))
+SDC_LEVEL  = $(basename $*)
+SDC_ROLE   = $(subst .,,$(suffix $*))
+
+# Levels and corners run side by side, each in a work folder of its own,
+# because every run writes its mended copy of the SEQ view there
 check-sdc: $(BUILD)/mxu_strip/3_place.v $(BUILD)/mxu_tile/3_place.v $(SDC_STRIP_MODEL)
-	@status=0; \
-	  CHECK_TOP=mxu_strip CHECK_NETLIST=$(BUILD)/mxu_strip/3_place.v CHECK_WORK=$(BUILD)/ci/check_sdc \
-	    CHECK_LIBS="$(SLVT_LIBS)" $(SDC_CHECK) || status=1; \
-	  CHECK_TOP=mxu_tile CHECK_NETLIST=$(BUILD)/mxu_tile/3_place.v CHECK_WORK=$(BUILD)/ci/check_sdc \
-	    CHECK_LIBS="$(SLVT_LIBS) $(SDC_STRIP_MODEL)" $(SDC_CHECK) || status=1; \
-	  exit $$status
+	$(MAKE) --no-print-directory -j $(JOBS) --keep-going --output-sync=target $(SDC_RUNS)
+
+.PHONY: $(SDC_RUNS)
+$(SDC_RUNS): check-sdc.%:
+	@CHECK_TOP=$(SDC_LEVEL) CHECK_NETLIST=$(BUILD)/$(SDC_LEVEL)/3_place.v \
+	  CHECK_MODES="$(SDC_MODES_$(SDC_ROLE))" CHECK_ROLES=$(SDC_ROLE) CHECK_WORK=$(BUILD)/ci/check_sdc/$* \
+	  CHECK_LIBS="$(SLVT_LIBS_$(SDC_ROLE)) $(SDC_MODELS_$(SDC_LEVEL))" $(SDC_CHECK)
 
 # A copy of the top SDC whose reset bound ends at the synchronizers must
 # fail in shift on the seven endpoints that the bypassed resets reach
@@ -77,7 +99,7 @@ check-sdc-selftest: $(BUILD)/mxu_tile/3_place.v $(SDC_STRIP_MODEL)
 	tclsh tests/faults/narrow_reset_bound.tcl constraints/mxu_tile.sdc $(SDC_FAULT)
 	@status=0; \
 	  CHECK_TOP=mxu_tile CHECK_NETLIST=$< CHECK_SDC=$(SDC_FAULT) CHECK_MODES=shift CHECK_ROLES=slow \
-	    CHECK_WORK=$(BUILD)/ci/check_sdc CHECK_LIBS="$(SLVT_LIBS) $(SDC_STRIP_MODEL)" \
+	    CHECK_WORK=$(BUILD)/ci/check_sdc CHECK_LIBS="$(SLVT_LIBS_slow) $(SDC_STRIP_MODEL)" \
 	    $(SDC_CHECK) > $(SDC_FAULT_LOG) 2>&1 || status=$$?; \
 	  grep -E '^  |^check_sdc: FAIL' $(SDC_FAULT_LOG); \
 	  if [ $$status -eq 0 ]; then echo "fault mxu_tile reset bound: NOT caught, see $(SDC_FAULT_LOG)"; exit 1; fi; \
