@@ -102,13 +102,14 @@ equiv-selftest: $(BUILD)/mxu_strip/3_place.v
 # ----------------------------------------------------------------------------
 
 # The top is judged on its placed DEF once it exists, else on its netlist.
-# Both levels run, one after the other, and either failing fails the target.
-TILE_EARLY_INPUT = $(firstword $(wildcard $(TILE_PLACED)) $(BUILD)/mxu_tile/synth/mxu_tile.v)
+# Both levels run side by side, and either failing fails the target.
+EARLY_INPUT_mxu_strip = $(STRIP_PLACED)
+EARLY_INPUT_mxu_tile  = $(firstword $(wildcard $(TILE_PLACED)) $(BUILD)/mxu_tile/synth/mxu_tile.v)
 
 early: $(STRIP_PLACED) $(BUILD)/mxu_tile/synth/mxu_tile.v
-	@status=0; \
-	  $(SIGNOFF) run signoff/mxu_strip.toml --early $(STRIP_PLACED) \
-	    --out $(BUILD)/signoff/mxu_strip.early -j $(JOBS) || status=1; \
-	  $(SIGNOFF) run signoff/mxu_tile.toml --early $(TILE_EARLY_INPUT) \
-	    --out $(BUILD)/signoff/mxu_tile.early -j $(JOBS) || status=1; \
-	  exit $$status
+	$(MAKE) --no-print-directory -j 2 --keep-going --output-sync=target \
+	  $(LEVELS:%=$(BUILD)/signoff/%.early/done)
+
+$(BUILD)/signoff/%.early/done: FORCE
+	$(SIGNOFF) run signoff/$*.toml --early $(EARLY_INPUT_$*) --out $(BUILD)/signoff/$*.early -j $(JOBS)
+	touch $@
