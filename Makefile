@@ -171,6 +171,29 @@ CI_CHECKS := model-test cases-check unit nonfinite-selftest xcheck skid-check sk
 test:
 	scripts/run_checks.sh $(CI_CHECKS)
 
+# A lane with a failing check must fail the run, print the check's log
+# whole and still run the rest of its lane
+RUN_CHECKS_FAULT := $(BUILD)/ci/faults/run_checks
+
+.PHONY: run-checks-selftest planted-failure
+planted-failure:
+	@echo "planted failure: this check fails on purpose"; exit 3
+
+planted-pass-%:
+	@echo "planted pass $*"
+
+run-checks-selftest:
+	@rm -rf $(RUN_CHECKS_FAULT) && mkdir -p $(RUN_CHECKS_FAULT)
+	@if CHECK_LOGS=$(RUN_CHECKS_FAULT)/logs scripts/run_checks.sh --lanes planted-failure,planted-pass-1 planted-pass-2 \
+	    > $(RUN_CHECKS_FAULT)/run.log 2>&1; then \
+	  echo "fault run_checks: a failed check passed the run, see $(RUN_CHECKS_FAULT)/run.log"; exit 1; fi
+	@grep -qx '=== FAIL: planted-failure ([0-9]* s)' $(RUN_CHECKS_FAULT)/run.log \
+	  && grep -qx 'planted failure: this check fails on purpose' $(RUN_CHECKS_FAULT)/run.log \
+	  && grep -qx 'failed: planted-failure' $(RUN_CHECKS_FAULT)/run.log \
+	  && grep -qx 'checks: 2 passed, 1 failed' $(RUN_CHECKS_FAULT)/run.log \
+	  || { echo "fault run_checks: not reported as expected, see $(RUN_CHECKS_FAULT)/run.log"; exit 1; }
+	@echo "fault run_checks: caught"
+
 clean:
 	rm -rf $(BUILD)/*
 
