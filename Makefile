@@ -41,7 +41,11 @@ cases-check:
 # Function: RTL bench under the sign-off command, one output folder a level
 # ----------------------------------------------------------------------------
 
-bench: $(LEVELS:%=$(BUILD)/signoff/%.function/done)
+# The levels run side by side, and each level's output is printed whole
+# when it ends
+bench:
+	$(MAKE) --no-print-directory -j 2 --keep-going --output-sync=target \
+	  $(LEVELS:%=$(BUILD)/signoff/%.function/done)
 
 $(BUILD)/signoff/%.function/done: FORCE
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants,coverage -j $(JOBS) --out $(BUILD)/signoff/$*.function
