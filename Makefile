@@ -168,18 +168,36 @@ release:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-CI_CHECKS := model-test cases-check unit nonfinite-selftest xcheck skid-check skid-check-selftest ring-map-selftest \
-             bench mxu_strip-place strip-views mxu_tile-place check-sdc check-sdc-selftest \
+# Three lanes run side by side: the short checks, the function groups of
+# both levels, and the layout with the checks that read it. A check that
+# reads a layout stage must follow the check that builds it in its lane,
+# because two make runs must never build the same file.
+CI_SHORT  := model-test cases-check unit nonfinite-selftest xcheck skid-check skid-check-selftest \
+             ring-map-selftest run-checks-selftest
+CI_BENCH  := bench
+CI_LAYOUT := mxu_strip-place strip-views mxu_tile-place check-sdc check-sdc-selftest \
              check-floorplan scan-shift-mxu_strip equiv early
+CI_CHECKS := $(CI_SHORT) $(CI_BENCH) $(CI_LAYOUT)
+CI_LOGS   := $(BUILD)/ci/logs
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+lane   = $(subst $(space),$(comma),$(strip $(1)))
 
 test:
+	CHECK_LOGS=$(CI_LOGS) scripts/run_checks.sh --lanes \
+	  $(call lane,$(CI_SHORT)) $(call lane,$(CI_BENCH)) $(call lane,$(CI_LAYOUT))
+
+# The same checks one after the other, to time each alone
+test-serial:
 	scripts/run_checks.sh $(CI_CHECKS)
 
 # A lane with a failing check must fail the run, print the check's log
 # whole and still run the rest of its lane
 RUN_CHECKS_FAULT := $(BUILD)/ci/faults/run_checks
 
-.PHONY: run-checks-selftest planted-failure
+.PHONY: test-serial run-checks-selftest planted-failure
 planted-failure:
 	@echo "planted failure: this check fails on purpose"; exit 3
 
