@@ -40,7 +40,11 @@ cases-check:
 # Function: RTL bench under the sign-off command, one output folder a level
 # ----------------------------------------------------------------------------
 
-bench: $(LEVELS:%=$(BUILD)/signoff/%.function/done)
+# The levels run side by side, and each level's output is printed whole
+# when it ends
+bench:
+	$(MAKE) --no-print-directory -j 2 --keep-going --output-sync=target \
+	  $(LEVELS:%=$(BUILD)/signoff/%.function/done)
 
 $(BUILD)/signoff/%.function/done: FORCE
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants,coverage -j $(JOBS) --out $(BUILD)/signoff/$*.function
@@ -51,19 +55,41 @@ $(BUILD)/signoff/%.function/done: FORCE
 # ----------------------------------------------------------------------------
 
 KIT_LIB         := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-SLVT_LIBS       := $(wildcard $(KIT_LIB)/asap7sc7p5t_*_SLVT_*_nldm_*.lib*)
 SDC_CHECK       := sta -no_init -exit scripts/check_sdc.tcl
 SDC_STRIP_MODEL := $(BUILD)/mxu_strip/final/mxu_strip.ss.lib
 
+# Each session reads the SLVT views of its own corner only. The views of the
+# other corners add nothing that the check looks at, and took most of the
+# time of every session.
+SLVT_LIBS_slow    := $(wildcard $(KIT_LIB)/asap7sc7p5t_*_SLVT_SS_nldm_*.lib*)
+SLVT_LIBS_typical := $(wildcard $(KIT_LIB)/asap7sc7p5t_*_SLVT_TT_nldm_*.lib*)
+SLVT_LIBS_fast    := $(wildcard $(KIT_LIB)/asap7sc7p5t_*_SLVT_FF_nldm_*.lib*)
+
+# The layout mode is read at the slow corner alone
+SDC_ROLES         := slow typical fast
+SDC_MODES_slow    := func shift layout
+SDC_MODES_typical := func shift
+SDC_MODES_fast    := func shift
+
 # The top reads the strip's SS model at every corner, because the check
 # looks at what the constraints reach and not at delays
+SDC_MODELS_mxu_strip :=
+SDC_MODELS_mxu_tile  := $(SDC_STRIP_MODEL)
+
+SDC_RUNS  := $(foreach level,$(LEVELS),$(SDC_ROLES:%=check-sdc.$(level).%))
+SDC_LEVEL  = $(basename $*)
+SDC_ROLE   = $(subst .,,$(suffix $*))
+
+# Levels and corners run side by side, each in a work folder of its own,
+# because every run writes its mended copy of the SEQ view there
 check-sdc: $(BUILD)/mxu_strip/3_place.v $(BUILD)/mxu_tile/3_place.v $(SDC_STRIP_MODEL)
-	@status=0; \
-	  CHECK_TOP=mxu_strip CHECK_NETLIST=$(BUILD)/mxu_strip/3_place.v CHECK_WORK=$(BUILD)/ci/check_sdc \
-	    CHECK_LIBS="$(SLVT_LIBS)" $(SDC_CHECK) || status=1; \
-	  CHECK_TOP=mxu_tile CHECK_NETLIST=$(BUILD)/mxu_tile/3_place.v CHECK_WORK=$(BUILD)/ci/check_sdc \
-	    CHECK_LIBS="$(SLVT_LIBS) $(SDC_STRIP_MODEL)" $(SDC_CHECK) || status=1; \
-	  exit $$status
+	$(MAKE) --no-print-directory -j $(JOBS) --keep-going --output-sync=target $(SDC_RUNS)
+
+.PHONY: $(SDC_RUNS)
+$(SDC_RUNS): check-sdc.%:
+	@CHECK_TOP=$(SDC_LEVEL) CHECK_NETLIST=$(BUILD)/$(SDC_LEVEL)/3_place.v \
+	  CHECK_MODES="$(SDC_MODES_$(SDC_ROLE))" CHECK_ROLES=$(SDC_ROLE) CHECK_WORK=$(BUILD)/ci/check_sdc/$* \
+	  CHECK_LIBS="$(SLVT_LIBS_$(SDC_ROLE)) $(SDC_MODELS_$(SDC_LEVEL))" $(SDC_CHECK)
 
 # A copy of the top SDC whose reset bound ends at the synchronizers must
 # fail in shift on the seven endpoints that the bypassed resets reach
@@ -76,7 +102,7 @@ check-sdc-selftest: $(BUILD)/mxu_tile/3_place.v $(SDC_STRIP_MODEL)
 	tclsh tests/faults/narrow_reset_bound.tcl constraints/mxu_tile.sdc $(SDC_FAULT)
 	@status=0; \
 	  CHECK_TOP=mxu_tile CHECK_NETLIST=$< CHECK_SDC=$(SDC_FAULT) CHECK_MODES=shift CHECK_ROLES=slow \
-	    CHECK_WORK=$(BUILD)/ci/check_sdc CHECK_LIBS="$(SLVT_LIBS) $(SDC_STRIP_MODEL)" \
+	    CHECK_WORK=$(BUILD)/ci/check_sdc CHECK_LIBS="$(SLVT_LIBS_slow) $(SDC_STRIP_MODEL)" \
 	    $(SDC_CHECK) > $(SDC_FAULT_LOG) 2>&1 || status=$$?; \
 	  grep -E '^  |^check_sdc: FAIL' $(SDC_FAULT_LOG); \
 	  if [ $$status -eq 0 ]; then echo "fault mxu_tile reset bound: NOT caught, see $(SDC_FAULT_LOG)"; exit 1; fi; \
@@ -141,12 +167,53 @@ release:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-CI_CHECKS := model-test cases-check unit nonfinite-selftest xcheck skid-check skid-check-selftest ring-map-selftest \
-             bench mxu_strip-place strip-views mxu_tile-place check-sdc check-sdc-selftest \
+# Three lanes run side by side: the short checks, the function groups of
+# both levels, and the layout with the checks that read it. A check that
+# reads a layout stage must follow the check that builds it in its lane,
+# because two make runs must never build the same file.
+CI_SHORT  := model-test cases-check unit nonfinite-selftest xcheck skid-check skid-check-selftest \
+             ring-map-selftest run-checks-selftest
+CI_BENCH  := bench
+CI_LAYOUT := mxu_strip-place strip-views mxu_tile-place check-sdc check-sdc-selftest \
              check-floorplan scan-shift-mxu_strip equiv early
+CI_CHECKS := $(CI_SHORT) $(CI_BENCH) $(CI_LAYOUT)
+CI_LOGS   := $(BUILD)/ci/logs
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+lane   = $(subst $(space),$(comma),$(strip $(1)))
 
 test:
+	CHECK_LOGS=$(CI_LOGS) scripts/run_checks.sh --lanes \
+	  $(call lane,$(CI_SHORT)) $(call lane,$(CI_BENCH)) $(call lane,$(CI_LAYOUT))
+
+# The same checks one after the other, to time each alone
+test-serial:
 	scripts/run_checks.sh $(CI_CHECKS)
+
+# A lane with a failing check must fail the run, print the check's log
+# whole and still run the rest of its lane
+RUN_CHECKS_FAULT := $(BUILD)/ci/faults/run_checks
+
+.PHONY: test-serial run-checks-selftest planted-failure
+planted-failure:
+	@echo "planted failure: this check fails on purpose"; exit 3
+
+planted-pass-%:
+	@echo "planted pass $*"
+
+run-checks-selftest:
+	@rm -rf $(RUN_CHECKS_FAULT) && mkdir -p $(RUN_CHECKS_FAULT)
+	@if CHECK_LOGS=$(RUN_CHECKS_FAULT)/logs scripts/run_checks.sh --lanes planted-failure,planted-pass-1 planted-pass-2 \
+	    > $(RUN_CHECKS_FAULT)/run.log 2>&1; then \
+	  echo "fault run_checks: a failed check passed the run, see $(RUN_CHECKS_FAULT)/run.log"; exit 1; fi
+	@grep -qx '=== FAIL: planted-failure ([0-9]* s)' $(RUN_CHECKS_FAULT)/run.log \
+	  && grep -qx 'planted failure: this check fails on purpose' $(RUN_CHECKS_FAULT)/run.log \
+	  && grep -qx 'failed: planted-failure' $(RUN_CHECKS_FAULT)/run.log \
+	  && grep -qx 'checks: 2 passed, 1 failed' $(RUN_CHECKS_FAULT)/run.log \
+	  || { echo "fault run_checks: not reported as expected, see $(RUN_CHECKS_FAULT)/run.log"; exit 1; }
+	@echo "fault run_checks: caught"
 
 clean:
 	rm -rf $(BUILD)/*
