@@ -435,11 +435,33 @@ spread.
 12 Routing and hold
 ===================
 
-After detailed routing, timing is repaired on extracted parasitics, and each
-round of repair is routed and extracted again. The hold aim is 10 ps in the
-strip and 8 ps at the top, on top of the 8 ps hold uncertainty. The strip
-keeps the larger margin because flat timing across the hierarchy reads a
-strip's hold some 4 to 6 ps worse than the strip alone.
+Hold is repaired three times with the kit's largest delay cell: after the
+tree and on global routes with an aim of 5 ps, and on extracted parasitics
+after detailed routing with an aim of 3 ps, each on top of the 8 ps hold
+uncertainty. Each round of the last repair is routed and extracted again.
+
+The first two repairs read some paths 20 to 30 ps shorter than the routed
+wires do. These are mostly port paths, whose budget counts from a reference
+register's early clock against the capturing register's late clock, and the
+drain and SRAM inputs. In the strip, ``act_in_data[5]`` holds with 15 ps at
+SS and 25 ps at FF without its delay cell, and ``act_out_data[5]`` and
+``drain_data[7]`` with 28 ps and 21 ps at FF. After the first detailed
+route, every delay cell whose worst hold path, less the cell's own delay,
+keeps 10 ps in every scene of the stage is therefore taken out, and the
+changed nets are routed again before the repair on extracted parasitics
+(``flow/hold_recovery.tcl``). This explains the one delay cell that each
+activation and weight load input of the strip took in release 1.2: it was
+needed by the estimates, not by the routed wires.
+
+SRAM clock drivers are left out of the skew trim of the clock tree stage,
+so an SRAM clock is never delayed to the latest registers. The SRAM clock
+pins are not scheduled earlier than the tree gives them. No read path gains
+from it, since every SRAM read path keeps more than 790 ps of setup slack at
+SS at both levels. An earlier SRAM clock would only save delay cells on the
+SRAM inputs, and the two ways to get it were tried in the strip without
+success. Taking out the buffer between an SRAM's clock gate and its clock
+pin left the pin at about 160 ps of slew, and moving the gate up one level
+of the tree would put the pin about 45 ps ahead of the registers' mean.
 
 The top's layout constraints hold ``test_mode`` low, so that the ring node
 stays on ``ring_clk``. In scan shift the ring node is clocked from ``clk``

@@ -385,7 +385,7 @@ The chains and their lengths are listed below.
      - Flops
    * - ``scan_in[1:0]``, ``scan_out[1:0]``
      - top
-     - 1148, 1145
+     - 1147, 1146
    * - ``scan_in[4:2]``, ``scan_out[4:2]``
      - ``u_strip0``
      - 1296, 1296, 1295
@@ -404,7 +404,9 @@ The chains and their lengths are listed below.
 clock group to the earliest, so that the shift hold needs few delay cells,
 and ATPG patterns must be generated for the handed-over order. Each flop
 passes its inverted output to the next, so a chain of odd length delivers
-its data inverted at ``scan_out``. The reset synchronizer flops and the
+its data inverted at ``scan_out``. The top's chain 1 always ends on
+``u_ring_node.request_data[7]``, so that the crossing from the ring node to
+``scan_out[1]`` is the same on any placement. The reset synchronizer flops and the
 spare flops (floorplan, section 13) are the only registers left off the
 chains.
 
