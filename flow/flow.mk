@@ -115,17 +115,30 @@ $(BUILD)/$(1)/%.png: $(BUILD)/$(1)/%.def scripts/layout_picture.tcl
 	  $(VIEWER_CMD) scripts/layout_picture.tcl > $(BUILD)/$(1)/logs/$$*_picture.log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/logs/$$*_picture.log; exit 1; }
 
+# The spares of a level marked on its final layout
+$(BUILD)/$(1)/spares_marked.txt: $(BUILD)/$(1)/6_final.odb
+	awk 'NR > 1 {print $$$$1}' $(BUILD)/$(1)/spares_inserted.txt > $$@
+
+$(BUILD)/$(1)/6_final_spares.png: $(BUILD)/$(1)/final/$(1).def $(BUILD)/$(1)/spares_marked.txt scripts/layout_picture.tcl
+	DEF=$$< PICTURE=$$@ PICTURE_WIDTH=$(PICTURE_WIDTH_$(1)) MARKED=$(BUILD)/$(1)/spares_marked.txt \
+	  LEFS="$(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
+	    $(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+	    $(PLATFORM_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(4)" \
+	  $(VIEWER_CMD) scripts/layout_picture.tcl > $(BUILD)/$(1)/logs/6_final_spares_picture.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/logs/6_final_spares_picture.log; exit 1; }
+
 synth:     $(BUILD)/$(1)/synth/$(1).v
 floorplan: $(BUILD)/$(1)/2_floorplan.odb
 place:     $(BUILD)/$(1)/3_place.odb
 pictures:  $(BUILD)/$(1)/3_place.png
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-final $(1)-gds
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-final $(1)-gds $(1)-spares-picture
 $(1)-synth:     $(BUILD)/$(1)/synth/$(1).v
 $(1)-floorplan: $(BUILD)/$(1)/2_floorplan.odb
 $(1)-place:     $(BUILD)/$(1)/3_place.odb $(BUILD)/$(1)/3_place.png
 $(1)-final:     $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.png
 $(1)-gds:       $(BUILD)/$(1)/final/$(1).gds
+$(1)-spares-picture: $(BUILD)/$(1)/6_final_spares.png
 
 endef
 
