@@ -98,7 +98,11 @@ SDC_FAULT_LOG  := $(BUILD)/ci/faults/mxu_tile.reset_bound.log
 SDC_FAULT_ENDS := u_strip0/rst_n u_strip1/rst_n u_strip2/rst_n u_strip3/rst_n \
                   u_act_load.release_early u_cmd_queue.release_early u_wgt_dist.release_early
 
-check-sdc-selftest: $(BUILD)/mxu_tile/3_place.v $(SDC_STRIP_MODEL)
+# A copy of the strip's netlist whose first spare flop has an undriven clock
+# must fail, since only a tied clock pin may stay unclocked
+SPARE_CLOCK_FAULT := $(BUILD)/ci/faults/mxu_strip.spare_clock
+
+check-sdc-selftest: $(BUILD)/mxu_tile/3_place.v $(BUILD)/mxu_strip/3_place.v $(SDC_STRIP_MODEL)
 	tclsh tests/faults/narrow_reset_bound.tcl constraints/mxu_tile.sdc $(SDC_FAULT)
 	@status=0; \
 	  CHECK_TOP=mxu_tile CHECK_NETLIST=$< CHECK_SDC=$(SDC_FAULT) CHECK_MODES=shift CHECK_ROLES=slow \
@@ -111,6 +115,15 @@ check-sdc-selftest: $(BUILD)/mxu_tile/3_place.v $(SDC_STRIP_MODEL)
 	      || { echo "fault mxu_tile reset bound: $$end not listed, see $(SDC_FAULT_LOG)"; exit 1; }; \
 	  done; \
 	  echo "fault mxu_tile reset bound: caught"
+	$(PYTHON) tests/faults/float_spare_clock.py $(BUILD)/mxu_strip/3_place.v $(SPARE_CLOCK_FAULT).v
+	@status=0; \
+	  CHECK_TOP=mxu_strip CHECK_NETLIST=$(SPARE_CLOCK_FAULT).v CHECK_MODES=func CHECK_ROLES=slow \
+	    CHECK_WORK=$(BUILD)/ci/check_sdc CHECK_LIBS="$(SLVT_LIBS_slow)" \
+	    $(SDC_CHECK) > $(SPARE_CLOCK_FAULT).log 2>&1 || status=$$?; \
+	  grep -E '^  |^check_sdc: FAIL' $(SPARE_CLOCK_FAULT).log; \
+	  if [ $$status -eq 0 ] || ! grep -q 'unclocked.*spare_.*/CLK' $(SPARE_CLOCK_FAULT).log; then \
+	    echo "fault mxu_strip spare clock undriven: NOT caught, see $(SPARE_CLOCK_FAULT).log"; exit 1; fi; \
+	  echo "fault mxu_strip spare clock undriven: caught"
 
 # ----------------------------------------------------------------------------
 # Feed points of the top grid, one a bump, generated from the top's DEF

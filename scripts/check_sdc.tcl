@@ -139,10 +139,22 @@ proc bounded_from_ports {name} {
   return 1
 }
 
+# A spare flop's clock pin is tied low until a metal fix connects it, so an
+# unclocked register pin passes where a tie cell drives it
+proc tied_clock {name} {
+  set pin [real_get_pins -quiet $name]
+  if {![llength $pin]} { return 0 }
+  foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+    if {[string match TIE* [get_property [$driver instance] ref_name]]} { return 1 }
+  }
+  return 0
+}
+
 # Flags: no input delay, no output delay, several clocks, no clock,
 # unconstrained endpoints, loops, generated clocks
 set findings [sta::check_timing_cmd 1 1 0 1 1 1 1]
 set bounded_ends {}
+set tied_clocks  {}
 foreach finding $findings {
   set message [lindex $finding 0]
   foreach name [lrange $finding 1 end] {
@@ -160,12 +172,20 @@ foreach finding $findings {
       lappend bounded_ends $name
       continue
     }
+    if {[regexp {unclocked} $message] && [tied_clock $name]} {
+      lappend tied_clocks $name
+      continue
+    }
     lappend problems "[string trim $message]: $name"
   }
 }
 if {[llength $bounded_ends]} {
   puts "check_sdc: $case: [llength $bounded_ends] endpoints timed by a bound alone"
   foreach name [lsort $bounded_ends] { puts "  bounded: $name" }
+}
+
+if {[llength $tied_clocks]} {
+  puts "check_sdc: $case: [llength $tied_clocks] register clock pins tied low"
 }
 
 if {[llength $problems]} {
