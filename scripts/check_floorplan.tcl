@@ -470,12 +470,18 @@ proc trace_chain {chain} {
   return [list error "no scan_in\[$chain\] after 100000 steps"]
 }
 
-set scan_flops 0
+# Spare flops stay off the chains by plan (floorplan, section 13)
+set scan_flops  0
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} {
+  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
+  } else {
     incr scan_flops
   }
 }
+note scan "$spare_flops spare flops left off the chains"
 
 set traced {}
 set on_chains 0
@@ -495,6 +501,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   foreach inst $result {
     if {[regexp {reset_sync|DFFASR} "[$inst getName] [[$inst getMaster] getName]"]} {
       fail scan "chain $chain holds the reset synchronizer flop [$inst getName]"
+    }
+    if {[string match spare_* [$inst getName]]} {
+      fail scan "chain $chain holds the spare flop [$inst getName]"
     }
   }
 }
