@@ -44,6 +44,23 @@ foreach inst [$block getInsts] {
 # Small sink clusters keep the slew at the registers near 40 ps; without
 # them the leaf buffers drove whole PE columns at 85 ps
 source $root_dir/$::env(CLOCK_TREE_HOOK)
+
+# A gate that drives three or more leaf buffers takes the triple-strength
+# cell: with the double one such a net in a PE reached 61 ps at SS once
+# routed
+set strong_gate [[ord::get_db] findMaster ICGx3_ASAP7_75t_L]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "ICGx2_ASAP7_75t_L"} continue
+  set loads 0
+  foreach iterm [[output_of $inst] getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads >= 3} {
+    $inst swapMaster $strong_gate
+  }
+}
 detailed_placement
 
 set ::clock_tree_built 1

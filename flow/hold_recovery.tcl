@@ -6,23 +6,37 @@
 # 30 ps shorter than the extracted wires do (port paths against their
 # reference register, drain and SRAM inputs), so they add delay cells that
 # the routed design does not need. Each hold cell whose worst hold path,
-# less the cell's own delay, keeps recovery_margin in every scene is taken
-# out, and its loads go back to its input net. A removal only speeds paths
-# up, so setup can only gain. Sets recovered_nets to the names of the nets
+# less the cell's own delay, keeps its margin in every scene is taken out,
+# and its loads go back to its input net. A removal only speeds paths up,
+# so setup can only gain. Sets recovered_nets to the names of the nets
 # to route again; in a chain of removed cells only the first input is left.
 
 set recovery_margin 10.0
 
+# A path from an input port counts its budget from a reference register that
+# flat timing across the levels picks differently: the top's activation
+# inputs read 7 ps worse there than at the top alone. Such paths keep a
+# larger margin.
+set port_recovery_margin 20.0
+
+# {slack margin} of the worst hold path through a pin, or {} where the
+# scene does not time it
 proc worst_hold_through {pin scene} {
+  global recovery_margin port_recovery_margin
   set paths [find_timing_paths -through $pin -path_delay min -scenes $scene -group_path_count 1]
   if {[llength $paths] == 0} {
-    return ""
+    return {}
   }
-  set slack [get_property [lindex $paths 0] slack]
+  set path  [lindex $paths 0]
+  set slack [get_property $path slack]
   if {![string is double -strict $slack]} {
-    return ""
+    return {}
   }
-  return $slack
+  set margin $recovery_margin
+  if {[[get_property $path startpoint] is_top_level_port]} {
+    set margin $port_recovery_margin
+  }
+  return [list $slack $margin]
 }
 
 proc pin_min_arrival {pin scene} {
@@ -51,15 +65,16 @@ foreach inst [$block getInsts] {
   set fits 1
   foreach scene [sta::scenes] {
     set scene_name [$scene name]
-    set slack [worst_hold_through [get_pins $name/Y] $scene_name]
-    if {$slack eq ""} continue
+    set worst [worst_hold_through [get_pins $name/Y] $scene_name]
+    if {$worst eq ""} continue
+    lassign $worst slack margin
     set in_time  [pin_min_arrival [get_pins $name/A] $scene_name]
     set out_time [pin_min_arrival [get_pins $name/Y] $scene_name]
     if {$in_time eq "" || $out_time eq ""} {
       set fits 0
       break
     }
-    if {$slack - ($out_time - $in_time) < $recovery_margin} {
+    if {$slack - ($out_time - $in_time) < $margin} {
       set fits 0
       break
     }
