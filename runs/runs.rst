@@ -279,3 +279,23 @@ the specification's derates and uncertainty. Area is the die.
      - 0
      - 0
      - 57,368
+   * - r16
+     - ``ad35e5b``
+     - strip
+     - routed, --only sign-off, spares
+     - +99.0 ps
+     - 0
+     - +2.5 ps
+     - 0
+     - 0
+     - 7,679
+   * - r16
+     - ``ad35e5b``
+     - top
+     - routed, --only sign-off, spares
+     - +117.5 ps
+     - 0
+     - +9.3 ps
+     - 0
+     - 0
+     - 57,368
