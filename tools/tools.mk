@@ -12,7 +12,7 @@ PNR_TOOL      ?= laypnr
 PNR_CMD        = $(PNR_TOOL) -exit
 
 # Threads of one layout run
-PNR_THREADS   ?= 4
+PNR_THREADS   ?= 6
 
 # Steps in the layout tool's own commands, sourced by the layout scripts
 CLOCK_TREE_HOOK    := tools/hooks/clock_tree.tcl
