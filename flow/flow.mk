@@ -8,7 +8,7 @@
 
 PYTHON      ?= python3
 BUILD       ?= build
-PNR_THREADS ?= 4
+PNR_THREADS ?= 6
 
 # Views of the strip that the top reads: from the routed database (3_place
 # gives early views for floorplan work)
