@@ -972,6 +972,8 @@ def faulty_add(a, b, fault=None):
 
     total = grid_value(a) + grid_value(b)
     if total == 0:
+        if fault == "sign of -0 + -0 lost":
+            return mx.POS_ZERO
         return mx.NEG_ZERO if mx.fp32_sign(a) and mx.fp32_sign(b) else mx.POS_ZERO
     ties = {"ties rounded away from zero": "away", "ties rounded toward zero": "zero"}
     return round_grid(total, ties.get(fault, "even"), fault != "subnormal sum kept")
@@ -982,6 +984,13 @@ def faulty_block_value(s, ea, ew, fault=None):
         return scaled_value(s, ea + ew - 266)
     if ew == mx.SCALE_NAN and ea != mx.SCALE_NAN and fault == "weight NaN scale ignored":
         return scaled_value(s, ea + ew - 266)
+    if s and ea != mx.SCALE_NAN and ew != mx.SCALE_NAN:
+        biased = abs(s).bit_length() + ea + ew - 140
+        sign = 1 if s < 0 else 0
+        if biased == 0 and fault == "block value at biased exponent 0 kept":
+            return (sign << 31) | ((abs(s) << (24 - abs(s).bit_length())) & 0x7FFFFF)
+        if -256 <= biased < 0 and fault == "block value below biased exponent 0 taken as infinity":
+            return (sign << 31) | mx.POS_INF
     return mx.block_value(s, ea, ew)
 
 
@@ -1098,6 +1107,145 @@ def corner_tiles():
         for i, j in PES:
             assert faulty_result(item, i, j) == item.result[i][j]
     escapes = corner_escapes(tiles)
+    assert not escapes, ", ".join(escapes)
+    return tiles
+
+
+# ----------------------------------------------------------------------------
+# Edge tiles
+# ----------------------------------------------------------------------------
+
+# Faults at the edges of the block value's and the sum's range, each of
+# which some edge tile must show in every PE
+EDGE_FAULTS = [
+    "sign of -0 + -0 lost",
+    "block value at biased exponent 0 kept",
+    "block value below biased exponent 0 taken as infinity",
+]
+
+# Places from the larger operand's exponent down to the leading bit of the
+# exact sum: -1 for a carry, 24 for a sum of one ulp of a 24-bit accumulator
+# below the next binade
+DEPTHS = range(-1, 25)
+
+
+def sum_depth(a, b):
+    """Depth of the exact sum a + b, or None when the result is not normal."""
+    if any(mx.is_nan(x) or mx.is_inf(x) for x in (a, b)):
+        return None
+    if mx.fp32_exponent(mx.fp32_add(a, b)) in (0, 0xFF):
+        return None
+    top = abs(grid_value(a) + grid_value(b)).bit_length() - 150
+    return max(max(mx.fp32_exponent(x), 1) - 127 for x in (a, b)) - top
+
+
+def pe_depths(item, i, j):
+    depths = set()
+    accumulator = mx.POS_ZERO
+    for b, s in enumerate(mx.block_sums(item.a, item.w, i, j)):
+        value = mx.block_value(s, item.a_scale[i][b], item.w_scale[b][j])
+        depths.add(sum_depth(accumulator, value))
+        accumulator = mx.fp32_add(accumulator, value)
+    return depths
+
+
+def edge_escapes(tiles):
+    """PE faults and missing depths that no tile shows; empty when all are seen."""
+    escapes = []
+    for fault in EDGE_FAULTS:
+        seen = set()
+        for item in tiles:
+            seen |= {(i, j) for i, j in PES
+                     if faulty_result(item, i, j, fault) != item.result[i][j]}
+        escapes += ["PE(%d,%d) %s" % (i, j, fault) for i, j in PES if (i, j) not in seen]
+    for i, j in PES:
+        depths = set()
+        for item in tiles:
+            depths |= pe_depths(item, i, j)
+        escapes += ["PE(%d,%d) depth %d" % (i, j, d) for d in DEPTHS if d not in depths]
+    return escapes
+
+
+def product_with_msb(rng, msb):
+    """Random magnitude whose leading bit is bit msb, a product of two int8."""
+    return product_in(rng, 1 << msb, min((2 << msb) - 1, 16129))
+
+
+def edge_tiles():
+    rng = Random(0xED6E0001)
+    tiles = []
+
+    def tile(*blocks):
+        t = CornerTile(rng, len(blocks))
+        for block, spec in enumerate(blocks):
+            t.block(block, *spec)
+        return t.build()
+
+    # Two blocks that cancel to a flushed zero, then a block value below the
+    # range. Negative in every PE, so that -0 meets -0, then positive.
+    for flip in (-1, 1):
+        exponent = rng.int(-137, -134)
+        limit = 1 << (-126 - exponent)
+        blocks = [{}, {}]
+        for pe in PES:
+            big, small = flush_pair(rng, limit)
+            values = [flip * big, -flip * small]
+            rng.shuffle(values)
+            blocks[0][pe], blocks[1][pe] = values
+        tiny = {pe: flip * product_in(rng, 1, 16129) for pe in PES}
+        tiles.append(tile((exponent, blocks[0]), (exponent, blocks[1]),
+                          (rng.int(-200, -160), tiny)))
+
+    # A value in the lowest normal binade, then one at biased exponent 0,
+    # which must be flushed and not added as a subnormal
+    first = {pe: rng.choice((1, -1)) * product_with_msb(rng, 12) for pe in PES}
+    second = {pe: rng.choice((1, -1)) * product_with_msb(rng, 12) for pe in PES}
+    tiles.append(tile((-138, first), (-139, second)))
+
+    # A carry in every PE: two values of one sign and one leading bit
+    sign = {pe: rng.choice((1, -1)) for pe in PES}
+    msb = {pe: rng.int(6, 13) for pe in PES}
+    exponent = rng.int(-40, 40)
+    tiles.append(tile((exponent, {pe: sign[pe] * product_with_msb(rng, msb[pe]) for pe in PES}),
+                      (exponent, {pe: sign[pe] * product_with_msb(rng, msb[pe]) for pe in PES})))
+
+    # A 24-bit accumulator of ones, then the next power of two of the other
+    # sign, which leaves one ulp at depth 24
+    sign = {pe: rng.choice((1, -1)) for pe in PES}
+    exponent = rng.int(-40, 20)
+    tiles.append(tile((exponent + 11, {pe: sign[pe] * 8192 for pe in PES}),
+                      (exponent, {pe: -sign[pe] for pe in PES}),
+                      (exponent + 11, {pe: -sign[pe] * 8192 for pe in PES})))
+
+    # H + L - H, with L a given number of places below H, so that the last
+    # sum keeps only L. Each tile takes one offset of L's block exponent,
+    # and each PE the depth it still lacks.
+    missing = {pe: set(DEPTHS) for pe in PES}
+    for item in tiles:
+        for i, j in PES:
+            missing[(i, j)] -= pe_depths(item, i, j)
+    for offset in range(1, 24):
+        if not any(missing.values()):
+            break
+        high, low, cancel = {}, {}, {}
+        for pe in PES:
+            options = [(d, h, h + offset - d) for d in sorted(missing[pe])
+                       for h in range(14) if h + offset <= 23 and 0 <= h + offset - d <= 13]
+            if options:
+                d, h, l = options[0]
+            else:
+                h = rng.int(0, min(13, 23 - offset))
+                l = rng.int(0, 13)
+            high[pe] = rng.choice((1, -1)) * product_with_msb(rng, h)
+            low[pe] = rng.choice((1, -1)) * product_with_msb(rng, l)
+            cancel[pe] = -high[pe]
+        exponent = rng.int(-40, 40)
+        item = tile((exponent, high), (exponent - offset, low), (exponent, cancel))
+        for i, j in PES:
+            missing[(i, j)] -= pe_depths(item, i, j)
+        tiles.append(item)
+
+    escapes = edge_escapes(tiles)
     assert not escapes, ", ".join(escapes)
     return tiles
 
@@ -1279,6 +1427,8 @@ def tile_files():
                             "specials, zeros, rounding, extreme block sums"))
     files.update(case_files("corners", corner_tiles(),
                             "every FP corner in every PE"))
+    files.update(case_files("edges", edge_tiles(),
+                            "range edges and every normalize depth in every PE"))
     files.update(case_files("random", random_tiles(),
                             "random depth, data and scales"))
     files.update(case_files("nonfinite", nonfinite_tiles(),

@@ -632,7 +632,7 @@ class TileTest(unittest.TestCase):
 # Case files
 # ----------------------------------------------------------------------------
 
-CASES = ["workload", "k512", "mixed", "k32", "pairing", "arith", "corners", "random"]
+CASES = ["workload", "k512", "mixed", "k32", "pairing", "arith", "corners", "edges", "random"]
 
 
 def signed_byte(word, lane):
@@ -739,6 +739,19 @@ class CaseTest(unittest.TestCase):
         escapes = gen_cases.corner_escapes(kept)
         self.assertEqual(len(escapes), 32)
         self.assertTrue(all(escape.endswith("subnormal sum kept") for escape in escapes))
+
+    def test_edges_reach_every_pe(self):
+        tiles = [gen_cases.Tile(a, w, a_scale, w_scale)
+                 for a, w, a_scale, w_scale, c in decode_case("edges")]
+        self.assertEqual(gen_cases.edge_escapes(tiles), [])
+
+        # The first five tiles hold the range edges, the carry and depth 24.
+        # Without the H + L - H tiles after them, the middle depths are missing.
+        kept = tiles[:5]
+        escapes = gen_cases.edge_escapes(kept)
+        self.assertTrue(any(escape.endswith("depth 12") for escape in escapes))
+        self.assertFalse(any("biased exponent" in escape or "-0 + -0" in escape
+                             for escape in escapes))
 
     def test_fault_free_add_matches_model(self):
         for word in read_hex(os.path.join(CASE_DIR, "fp_add.hex")):
