@@ -55,7 +55,7 @@
       "+test=k512",
       "+test=mixed",
       "+test=k32",
-      "+test=pairing",
+      "+test=pairing +then=edges",
       "+test=arith",
       "+test=flow",
       "+test=core_reset",

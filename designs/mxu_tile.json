@@ -65,8 +65,8 @@
       "+test=workload",
       "+test=k512",
       "+test=mixed",
-      "+test=k32",
-      "+test=pairing",
+      "+test=k32 +then=test_mode,load_order,busy,ring_replay",
+      "+test=pairing +then=edges",
       "+test=arith +then=nonfinite_nan,nonfinite_infinity,nonfinite_both",
       "+test=flow",
       "+test=core_reset +then=nonfinite_reset",

@@ -287,6 +287,7 @@ module mxu_tile_tb;
   int  res_quiet_from    = -1;
   int  bad_cmd_index     = -1;
   int  x_check_from      = 1 << 30;
+  bit  load_order_check  = 1'b0;
 
   // ==========================================================================
   // Load and command drivers
@@ -444,6 +445,10 @@ module mxu_tile_tb;
     end
     if (stream_valid[ACT] && act_ready === 1'b1) begin
       index = stream_accepted[ACT];
+      if (load_order_check && act_tile < MAX_CMD
+          && (cmd_cycle[act_tile] < 0 || cmd_cycle[act_tile] >= cycle))
+        report_error($sformatf("activation beat %0d of tile %0d taken before its command", index,
+                               act_tile));
       if (act_tile < tile_count && index == act_first[act_tile + 1] - 1) begin
         act_last_cycle[act_tile] = cycle;
         act_tile++;
@@ -452,6 +457,10 @@ module mxu_tile_tb;
     end
     if (stream_valid[WGT] && wgt_ready === 1'b1) begin
       index = stream_accepted[WGT];
+      if (load_order_check && wgt_tile < MAX_CMD
+          && (cmd_cycle[wgt_tile] < 0 || cmd_cycle[wgt_tile] >= cycle))
+        report_error($sformatf("weight beat %0d of tile %0d taken before its command", index,
+                               wgt_tile));
       if (wgt_tile < tile_count && index == wgt_first[wgt_tile + 1] - 1) begin
         wgt_last_cycle[wgt_tile] = cycle;
         wgt_tile++;
@@ -511,6 +520,7 @@ module mxu_tile_tb;
   int         run_start          = 0;
   logic [7:0] run_bytes [6];
   int         optional_mode      = 0;
+  bit         ring_checker_paused = 1'b0;
   int         optional_outcome   = 0;
   logic [7:0] captured_read_data = '0;
 
@@ -586,6 +596,8 @@ module mxu_tile_tb;
     int   entry;
     logic present;
 
+    if (ring_checker_paused)
+      return;
     slot    = ring_cycle % RING_SLOTS;
     present = ring_out_valid === 1'b1;
 
@@ -639,6 +651,8 @@ module mxu_tile_tb;
   endfunction
 
   function automatic void take_ring_input();
+    if (ring_checker_paused)
+      return;
     if (ring_in_valid) begin
       if (!ring_prev_valid) begin
         run_active   = 1'b1;
@@ -2250,8 +2264,264 @@ module mxu_tile_tb;
       test_nonfinite_clear();
     else if (name == "nonfinite_reset")
       test_nonfinite_reset();
+    else if (name == "edges")
+      test_full_rate(name);
+    else if (name == "test_mode")
+      test_test_mode();
+    else if (name == "load_order")
+      test_load_order();
+    else if (name == "busy")
+      test_busy();
+    else if (name == "ring_replay")
+      test_ring_replay();
     else
       report_error({"unknown test ", name});
+  endtask
+
+  // ==========================================================================
+  // Test: ring accesses in test mode
+  // ==========================================================================
+  // In test mode the ring logic runs on clk and both resets bypass their
+  // synchronizers. The ring checker works on ring_clk, so it is paused and
+  // each packet is driven and read back on clk here.
+
+  task automatic test_mode_access(input logic write, input logic [7:0] address,
+                                  input logic [7:0] data, output logic [7:0] read_data,
+                                  output logic [7:0] status);
+    logic [7:0] packet [6];
+    logic [7:0] seen   [6];
+    int         first_out;
+    int         count;
+    int         edges;
+
+    packet[0] = write ? 8'h81 : 8'h80;
+    packet[1] = 8'h00;
+    packet[2] = 8'h00;
+    packet[3] = address;
+    packet[4] = data;
+    packet[5] = 8'h00;
+    count     = 0;
+    first_out = -1;
+    edges     = 0;
+
+    fork
+      begin
+        for (int i = 0; i < 6; i++) begin
+          ring_in_valid = 1'b1;
+          ring_in_data  = packet[i];
+          tick();
+        end
+        ring_in_valid = 1'b0;
+        ring_in_data  = 8'h00;
+      end
+      repeat (24) begin
+        @(posedge clk);
+        edges++;
+        if (ring_out_valid === 1'b1) begin
+          if (first_out < 0)
+            first_out = edges;
+          if (count < 6)
+            seen[count] = ring_out_data;
+          count++;
+        end else if (ring_out_valid !== 1'b0) begin
+          report_error("ring_out_valid unknown in test mode");
+        end
+      end
+    join
+
+    read_data = 8'h00;
+    status    = ST_NONE;
+    if (count != 6) begin
+      report_error($sformatf("test mode %s %02h: %0d bytes on ring_out, expected 6",
+                             write ? "write" : "read", address, count));
+      return;
+    end
+    // The first byte is taken at edge 1 and its response byte sampled at edge 9
+    if (first_out != 9)
+      report_error($sformatf("test mode %s %02h: response %0d clk cycles after the request, expected 8",
+                             write ? "write" : "read", address, first_out - 1));
+    if (seen[0] !== (packet[0] | 8'h40) || seen[1] !== 8'h00 || seen[2] !== 8'h00
+        || seen[3] !== address || (write && seen[4] !== data))
+      report_error($sformatf("test mode %s %02h: response %02h %02h %02h %02h %02h %02h",
+                             write ? "write" : "read", address, seen[0], seen[1], seen[2],
+                             seen[3], seen[4], seen[5]));
+    read_data = seen[4];
+    status    = seen[5];
+    wait_cycles(4);
+  endtask
+
+  // A core access may time out with the two sides on one clock, but a core
+  // held in reset is an error
+  task automatic test_mode_expect(input logic write, input logic [7:0] address,
+                                  input logic [7:0] data, input logic [7:0] expected);
+    logic [7:0] read_data;
+    logic [7:0] status;
+    test_mode_access(write, address, data, read_data, status);
+    if (address < REG_STATUS) begin
+      if (status !== ST_DONE || read_data !== expected)
+        report_error($sformatf("test mode %s %02h: data %02h status %02h, expected %02h",
+                               write ? "write" : "read", address, read_data, status, expected));
+    end else if (status === ST_DONE) begin
+      if (read_data !== expected)
+        report_error($sformatf("test mode %s %02h: data %02h, expected %02h",
+                               write ? "write" : "read", address, read_data, expected));
+    end else if (status !== ST_TIMEOUT) begin
+      report_error($sformatf("test mode %s %02h: status %02h", write ? "write" : "read", address,
+                             status));
+    end
+    $display("INFO  test mode %s %02h: data %02h status %02h", write ? "write" : "read", address,
+             read_data, status);
+  endtask
+
+  task automatic test_test_mode();
+    stop_streams();
+    rst_n      = 1'b0;
+    ring_rst_n = 1'b0;
+    wait_cycles(8);
+    test_mode = 1'b1;
+    wait_cycles(8);
+
+    ring_checker_paused = 1'b1;
+    ring_rst_n = 1'b1;
+    rst_n      = 1'b1;
+    wait_cycles(12);
+
+    test_mode_expect(1'b0, REG_ID,           8'hFF, 8'h4D);
+    test_mode_expect(1'b1, REG_SCRATCH,      8'h69, 8'h69);
+    test_mode_expect(1'b0, REG_SCRATCH,      8'h00, 8'h69);
+    test_mode_expect(1'b1, REG_CORE_SCRATCH, 8'h96, 8'h96);
+    wait_cycles(16);
+    test_mode_expect(1'b0, REG_CORE_SCRATCH, 8'h00, 8'h96);
+    wait_cycles(16);
+    test_mode_expect(1'b0, REG_TILES_DONE,   8'hFF, 8'h00);
+
+    // Leave test mode with both resets asserted
+    rst_n      = 1'b0;
+    ring_rst_n = 1'b0;
+    wait_cycles(8);
+    test_mode = 1'b0;
+    wait_cycles(8);
+    ring_checker_paused = 1'b0;
+    reset_both();
+    ring_expect(1'b0, REG_ID, 8'h00, 8'h4D, ST_DONE);
+  endtask
+
+  // ==========================================================================
+  // Test: loads offered ahead of their command
+  // ==========================================================================
+  // Each command is held back until eight cycles after the loads of the tile
+  // before it, while both load streams already offer the next tile's beats.
+
+  task automatic test_load_order();
+    int limit;
+
+    reset_both();
+    load_case("mixed");
+    if (tile_count == 0)
+      return;
+    set_gaps(0, 0);
+    ready_percent    = 100;
+    load_order_check = 1'b1;
+    start_tiles(0, tile_count);
+    stream_limit[CMD] = 1;
+
+    for (int n = 0; n < tile_count - 1; n++) begin
+      limit = cycle + 2000;
+      while ((act_tile <= n || wgt_tile <= n) && cycle < limit)
+        tick();
+      if (act_tile <= n || wgt_tile <= n)
+        report_error($sformatf("timeout waiting for the loads of tile %0d", n));
+      wait_cycles(8);
+      stream_limit[CMD] = n + 2;
+    end
+
+    wait_results(res_total, 2000 + 700 * tile_count);
+    wait_cycles(40);
+    if (res_index != res_total)
+      report_error($sformatf("%0d result beats, expected %0d", res_index, res_total));
+    load_order_check = 1'b0;
+    stop_streams();
+  endtask
+
+  // ==========================================================================
+  // Test: busy clears after a start in the cycle of a tile's last beat
+  // ==========================================================================
+  // The last beat of tile 0 is held and then taken at a cycle around the
+  // start of tile 1, as section 7.1 gives it from tile 1's loads, one offset
+  // a pair. STATUS must show no busy bit once all results are taken.
+
+  task automatic test_busy();
+    int start;
+    int limit;
+    int pairs;
+
+    reset_both();
+    load_case("k32");
+    if (tile_count < 2)
+      return;
+    set_gaps(0, 0);
+    pairs = 0;
+
+    for (int offset = -6; offset <= 6; offset++) begin
+      ready_percent = 100;
+      start_tiles(0, 2);
+      stream_limit[CMD] = 1;
+      tick();
+
+      limit = cycle + 1000;
+      while (res_index < BEATS_PER_TILE - 1 && cycle < limit)
+        tick();
+      ready_percent = 0;
+      stream_limit[CMD] = 2;
+
+      limit = cycle + 1000;
+      while ((act_tile < 2 || wgt_tile < 2 || stream_accepted[CMD] < 2) && cycle < limit)
+        tick();
+      start = cmd_cycle[1];
+      if (act_last_cycle[1] > start)
+        start = act_last_cycle[1];
+      if (wgt_last_cycle[1] > start)
+        start = wgt_last_cycle[1];
+      start += D_START;
+      while (cycle < start + offset - 1)
+        tick();
+      if (res_index != BEATS_PER_TILE - 1)
+        report_error($sformatf("offset %0d: %0d beats of tile 0 taken before the hold ended",
+                               offset, res_index));
+      ready_percent = 100;
+
+      wait_results(2 * BEATS_PER_TILE, 2000);
+      wait_cycles(20);
+      stop_streams();
+      pairs++;
+    end
+
+    wait_cycles(20);
+    ring_expect(1'b0, REG_STATUS,     8'hFF, 8'h00,             ST_DONE);
+    ring_expect(1'b0, REG_TILES_DONE, 8'hFF, 8'(2 * pairs),     ST_DONE);
+  endtask
+
+  // ==========================================================================
+  // Test: no core access replayed by a ring reset
+  // ==========================================================================
+  // A clear of NONFINITE is the only core access since the handshake reset,
+  // so the request toggle stands at one when the ring reset clears it. Both
+  // flags set after the clear must stay set through the ring reset.
+
+  task automatic test_ring_replay();
+    nonfinite_start();
+    if (tile_count == 0)
+      return;
+    clear_flags(8'h03);
+    run_tile(NF_BOTH, FLAGS_BOTH);
+    ring_reset_assert();
+    ring_idle(5);
+    ring_rst_n = 1'b1;
+    ring_idle(4);
+    expect_flags(FLAGS_BOTH);
+    clear_flags(8'h03);
+    expect_flags(FLAGS_NONE);
+    stop_streams();
   endtask
 
   // +then=NAME,NAME runs further tests after the first, in the same run
