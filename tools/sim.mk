@@ -58,10 +58,13 @@ xcheck: $(XCHECK_CASE_DIR)/$(XCHECK_CASE).len.hex
 	  --top reset_xcheck_tb $(XCHECK_ARGS),$(SIM_DIR)/xcheck/mxu_tile.log)
 
 # Each fault patch is applied to a copy of rtl/ and run on the check of
-# its own level, which must fail. The skid fault belongs to skid-check and
-# the non-finite faults to nonfinite-selftest.
+# its own level, which must fail. The skid fault belongs to skid-check, the
+# non-finite faults to nonfinite-selftest and the bench faults to
+# bench-selftest.
 NONFINITE_FAULTS := nonfinite_clear_wins nonfinite_presented_beat
-XCHECK_FAULTS := $(filter-out cmd_queue_skid_fill $(NONFINITE_FAULTS),$(basename $(notdir $(wildcard tests/faults/*.patch))))
+BENCH_FAULTS     := accumulate_zero_sign ring_clock_select wgt_dist_early_beat \
+                    sequencer_busy_drift ring_reset_replay
+XCHECK_FAULTS := $(filter-out cmd_queue_skid_fill $(NONFINITE_FAULTS) $(BENCH_FAULTS),$(basename $(notdir $(wildcard tests/faults/*.patch))))
 XCHECK_FAULT_TB_cmd_queue_pointer_reset := reset_xcheck_tb
 XCHECK_FAULT_TB_pe_tile_start_reset     := reset_xcheck_strip_tb
 
@@ -195,6 +198,37 @@ nonfinite-selftest: $(NONFINITE_FAULTS:%=tests/faults/%.patch)
 	  rtl/mxu_sync.v tests/unit/mxu_ring_node_tb.sv --top tb,$(NONFINITE_FAULT_DIR)/clear_wins.log,clear_during_set: pulse)
 	$(call sim_expect_message,$(SIM_CMD) tb/mxu_tile_tb.sv $(NONFINITE_FAULT_DIR)/nonfinite_presented_beat/rtl/*.v \
 	  $(MODEL_FILES) --top mxu_tile_tb +test=nonfinite_clear +period_ns=1.25,$(NONFINITE_FAULT_DIR)/presented_beat.log,read 14: data 01 status 00)
+
+# ----------------------------------------------------------------------------
+# Bench tests on their deliberate faults
+# ----------------------------------------------------------------------------
+
+.PHONY: bench-selftest
+
+BENCH_FAULT_DIR := $(SIM_DIR)/bench-fault
+
+# The test that each fault must fail, and a message of that failure
+BENCH_TEST_accumulate_zero_sign    := edges
+BENCH_TEST_ring_clock_select       := test_mode
+BENCH_TEST_wgt_dist_early_beat     := load_order
+BENCH_TEST_sequencer_busy_drift    := busy
+BENCH_TEST_ring_reset_replay       := ring_replay
+BENCH_MESSAGE_accumulate_zero_sign := tile 0 beat 0: got
+BENCH_MESSAGE_ring_clock_select    := bytes on ring_out
+BENCH_MESSAGE_wgt_dist_early_beat  := taken before its command
+BENCH_MESSAGE_sequencer_busy_drift := read 10: data 02 status 00
+BENCH_MESSAGE_ring_reset_replay    := read 14: data 00 status 00
+
+bench-selftest: $(BENCH_FAULTS:%=$(BENCH_FAULT_DIR)/%.done)
+
+$(BENCH_FAULT_DIR)/%.done: tests/faults/%.patch FORCE
+	@test -n "$(BENCH_TEST_$*)" || { echo "no bench test named for fault $*"; exit 1; }
+	rm -rf $(BENCH_FAULT_DIR)/$* && mkdir -p $(BENCH_FAULT_DIR)/$*
+	cp -r rtl $(BENCH_FAULT_DIR)/$*/rtl
+	patch -s -p1 -d $(BENCH_FAULT_DIR)/$* < $<
+	$(call sim_expect_message,$(SIM_CMD) tb/mxu_tile_tb.sv $(BENCH_FAULT_DIR)/$*/rtl/*.v $(MODEL_FILES) \
+	  --top mxu_tile_tb +test=$(BENCH_TEST_$*) +period_ns=1.25,$(BENCH_FAULT_DIR)/$*.log,$(BENCH_MESSAGE_$*))
+	@touch $@
 
 # ----------------------------------------------------------------------------
 # Scan shift through every chain of the netlists
