@@ -184,7 +184,7 @@ release:
 # both levels, and the layout with the checks that read it. A check that
 # reads a layout stage must follow the check that builds it in its lane,
 # because two make runs must never build the same file.
-CI_SHORT  := model-test cases-check unit nonfinite-selftest xcheck skid-check skid-check-selftest \
+CI_SHORT  := model-test cases-check unit nonfinite-selftest bench-selftest xcheck skid-check skid-check-selftest \
              ring-map-selftest run-checks-selftest
 CI_BENCH  := bench
 CI_LAYOUT := mxu_strip-place strip-views mxu_tile-place check-sdc check-sdc-selftest \
