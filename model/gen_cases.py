@@ -991,6 +991,12 @@ def faulty_block_value(s, ea, ew, fault=None):
             return (sign << 31) | ((abs(s) << (24 - abs(s).bit_length())) & 0x7FFFFF)
         if -256 <= biased < 0 and fault == "block value below biased exponent 0 taken as infinity":
             return (sign << 31) | mx.POS_INF
+        if biased == 255 and fault == "block value at biased exponent 255 kept":
+            return (sign << 31) | mx.POS_INF | ((abs(s) << (24 - abs(s).bit_length())) & 0x7FFFFF)
+        value = mx.block_value(s, ea, ew)
+        if (fault == "block sum with leading bit %d doubled" % (abs(s).bit_length() - 1)
+                and 0 < mx.fp32_exponent(value) < 0xFE):
+            return value + (1 << 23)
     return mx.block_value(s, ea, ew)
 
 
@@ -1121,7 +1127,8 @@ EDGE_FAULTS = [
     "sign of -0 + -0 lost",
     "block value at biased exponent 0 kept",
     "block value below biased exponent 0 taken as infinity",
-]
+    "block value at biased exponent 255 kept",
+] + ["block sum with leading bit %d doubled" % bit for bit in range(20)]
 
 # Places from the larger operand's exponent down to the leading bit of the
 # exact sum: -1 for a carry, 24 for a sum of one ulp of a 24-bit accumulator
@@ -1171,6 +1178,30 @@ def product_with_msb(rng, msb):
     return product_in(rng, 1 << msb, min((2 << msb) - 1, 16129))
 
 
+def alike_tile(rng, exponent, bits):
+    """Blocks in which every PE's sum is 32 x y with the given leading bits."""
+    blocks = len(bits)
+    a = [[0] * (mx.BLOCK * blocks) for _ in range(mx.ROWS)]
+    w = [[0] * mx.COLS for _ in range(mx.BLOCK * blocks)]
+    a_scale = [[0] * blocks for _ in range(mx.ROWS)]
+    w_scale = [[0] * mx.COLS for _ in range(blocks)]
+    for block, bit in enumerate(bits):
+        if bit == 19:
+            x, y = -128, -128
+        else:
+            x, y = int8_pair(rng, rng.choice((1, -1)) * product_with_msb(rng, bit - 5))
+        total = exponent - bit + 266
+        ea = rng.int(max(0, total - 254), min(254, total))
+        for k in range(mx.BLOCK * block, mx.BLOCK * (block + 1)):
+            for i in range(mx.ROWS):
+                a[i][k] = x
+            w[k] = [y] * mx.COLS
+        for i in range(mx.ROWS):
+            a_scale[i][block] = ea
+        w_scale[block] = [total - ea] * mx.COLS
+    return Tile(a, w, a_scale, w_scale)
+
+
 def edge_tiles():
     rng = Random(0xED6E0001)
     tiles = []
@@ -1216,6 +1247,20 @@ def edge_tiles():
     tiles.append(tile((exponent + 11, {pe: sign[pe] * 8192 for pe in PES}),
                       (exponent, {pe: -sign[pe] for pe in PES}),
                       (exponent + 11, {pe: -sign[pe] * 8192 for pe in PES})))
+
+    # A block value at biased exponent 255, which must overflow
+    sums = {pe: rng.choice((1, -1)) * product_in(rng, 4097, 8191) for pe in PES}
+    tiles.append(tile((116, sums)))
+
+    # Block sums with every leading bit from 0 to 13, one a block, all of
+    # about one size. One product a PE cannot go higher, so the bits from 14
+    # to 19 come from a tile with every K step of a block alike, where all
+    # 32 PEs share one sum.
+    exponent = rng.int(-40, 40)
+    sign = {pe: rng.choice((1, -1)) for pe in PES}
+    tiles.append(tile(*[(exponent - bit, {pe: sign[pe] * product_with_msb(rng, bit) for pe in PES})
+                        for bit in range(14)]))
+    tiles.append(alike_tile(rng, exponent, range(14, 20)))
 
     # H + L - H, with L a given number of places below H, so that the last
     # sum keeps only L. Each tile takes one offset of L's block exponent,

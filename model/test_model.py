@@ -745,13 +745,13 @@ class CaseTest(unittest.TestCase):
                  for a, w, a_scale, w_scale, c in decode_case("edges")]
         self.assertEqual(gen_cases.edge_escapes(tiles), [])
 
-        # The first five tiles hold the range edges, the carry and depth 24.
-        # Without the H + L - H tiles after them, the middle depths are missing.
-        kept = tiles[:5]
+        # The first eight tiles hold the range edges, the carry, depth 24 and
+        # the leading bits. Without the H + L - H tiles after them, only
+        # middle depths are missing.
+        kept = tiles[:8]
         escapes = gen_cases.edge_escapes(kept)
         self.assertTrue(any(escape.endswith("depth 12") for escape in escapes))
-        self.assertFalse(any("biased exponent" in escape or "-0 + -0" in escape
-                             for escape in escapes))
+        self.assertTrue(all(" depth " in escape for escape in escapes))
 
     def test_fault_free_add_matches_model(self):
         for word in read_hex(os.path.join(CASE_DIR, "fp_add.hex")):
