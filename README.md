@@ -112,9 +112,13 @@ What rests on an estimate or an assumption, or is left open:
   was caught, and 30 of 32 hand-written mutants of it were caught at the
   ports; the other two (a clear that wins over a set, and `core_run`
   dropped from the clear) are listed with the tests tried in
-  [tb/README.rst](tb/README.rst). With four of the 17 seeds the draw over
-  all modules missed its bar (23 to 25 of 30) on survivors in logic that
-  release 1.2 did not change; the default seed passes.
+  [tb/README.rst](tb/README.rst). With the bench of release 1.2, four of
+  the 17 seeds tried missed the bar of the draw over all modules (23 to 25
+  of 30) on survivors in logic that release 1.2 did not change. With the
+  bench tests added since, every seed meets both bars (26 to 30 of 30 over
+  all modules, 17 to 20 of 20 in control logic), and the four seeds'
+  survivors are listed in [tb/README.rst](tb/README.rst) with the test that
+  catches each or the reason that no port can see it.
 - The sign-off command refuses a `[frozen]` start that is byte for byte the
   final layout, as the unchanged strip's is. The strip's start is release
   1.1's final DEF as OpenROAD writes it back after reading it, which prints
@@ -159,7 +163,8 @@ What rests on an estimate or an assumption, or is left open:
 
 `make test` is the test command, and `.ci/run` calls it. It runs the
 reference model's self-tests, the unit benches, the non-finite flag checks on
-their faults, the four-state reset check, the command queue skid assertion in
+their faults, the bench tests added for mutant survivors on their faults, the
+four-state reset check, the command queue skid assertion in
 every bench run with its fault, the ring register map generator on its
 faults, the sign-off command's function groups at both levels (bench,
 coverage and mutants), the strip's flow through placement with its scan shift
