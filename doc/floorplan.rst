@@ -425,9 +425,8 @@ levels. The strips' mean arrival is taken as the arrival at each strip pin
 plus the middle of those two delays. After the tree is built, the core
 branch is delayed a buffer at a time at its input while one more buffer
 brings the mean arrival of the top's own sinks nearer the strips' mean at
-the worse of SS and FF. When the tree of run r09 was built, the own sinks'
-mean already lay 19.3 ps (SS) and 3.9 ps (FF) after the strips' mean, so no
-buffer was added.
+the worse of SS and FF. In run r16 the final layout's own sinks spanned
+-15.1 to +9.8 ps (SS) and -3.9 to +10.0 ps (FF) around the strips' mean.
 The top's registers and SRAM clock pins must arrive within 40 ps of the
 strips' mean arrival at SS and FF, and every stage report gives that
 spread.
