@@ -86,7 +86,7 @@ pin-compare-reference:
 	  --command "make pin-compare-reference" --source "release 1.2's hand-off (run r15)" &&) true
 
 # The fresh pin order and the committed one are both held to the reference
-pin-compare:
+pin-compare: $(STRIP_VIEWS) $(TILE_VIEWS)
 	$(call pin_order_run,mxu_strip,$(PIN_COMPARE_WORK)/pin_order_mxu_strip.csv)
 	$(call pin_order_run,mxu_tile,$(PIN_COMPARE_WORK)/pin_order_mxu_tile.csv)
 	@status=0; \
@@ -96,7 +96,7 @@ pin-compare:
 
 # The check must fail on copies of the top's abstract and pin order with
 # one pin moved 1 um, and name that pin
-pin-compare-selftest:
+pin-compare-selftest: $(TILE_VIEWS)
 	@mkdir -p $(PIN_COMPARE_WORK)/moved
 	$(call pin_order_run,mxu_tile,$(PIN_COMPARE_WORK)/pin_order_mxu_tile.csv)
 	@$(PYTHON) tests/faults/moved_pin.py $(BUILD)/mxu_tile/final/mxu_tile.lef $(PIN_COMPARE_WORK)/pin_order_mxu_tile.csv \
