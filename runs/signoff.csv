@@ -25,7 +25,7 @@ mxu_tile,exceptions,8
 mxu_tile,hold_slack_ns,0.009301
 mxu_tile,max_delays_ns,11.25
 mxu_tile,period_ns,1.25
-mxu_tile,power_mw,12.1164
+mxu_tile,power_mw,44.8229
 mxu_tile,setup_slack_ns,0.11754
 mxu_tile,synth_cells,7456
 mxu_tile,timed_endpoints,11470
