@@ -299,3 +299,23 @@ the specification's derates and uncertainty. Area is the die.
      - 0
      - 0
      - 57,368
+   * - r17
+     - ``a399476``
+     - strip
+     - release PASS
+     - +99.0 ps
+     - 0
+     - +2.5 ps
+     - 0
+     - 0
+     - 7,679
+   * - r17
+     - ``a399476``
+     - top
+     - release FAIL on the recorded power alone
+     - +117.5 ps
+     - 0
+     - +9.3 ps
+     - 0
+     - 0
+     - 57,368

@@ -9,88 +9,101 @@ is built as four identical hardened partitions (`mxu_strip`, 4 x 2 PEs and
 three SRAMs each) under the top level `mxu_tile`, which holds five SRAMs, the
 load distribution, the sequencer, the drain collection and an 8-bit register
 ring on its own clock. From release 1.2 the ring's `NONFINITE` register
-flags every NaN and infinity in the result stream.
+flags every NaN and infinity in the result stream, and from release 1.3
+both levels carry spare cells for changes made in metal alone.
 
-![mxu_tile, routed: four strips, the west, north and south bands and the south-east keep-out](runs/r14_tile_final.png)
+![mxu_tile, routed: four strips, the west, north and south bands and the south-east keep-out](runs/r17_tile_final.png)
 
 ## Targets and results
 
-This is release 1.2 of the tile, commit `f2fbab1`. Every figure below
-comes from its release run (run r15), a `make release` from a clean clone
-of commit `8efcabb` with an empty build folder, which differs from
-`f2fbab1` only in the design review's wording and one line of the hand-off
-manifest's text; the runs are recorded in [runs/](runs/runs.rst). Sign-off is the machine's `signoff` command with the
-specification's limits in `signoff/*.limits.toml`. Release 1.1 is commit
-`69dc733` (run r13) and release 1.0 commit `f13a903` (run r10); release 1.1
-is rebuilt from its commit as the base of release 1.2's ECO, and release
-1.0 was not built again.
+This is release 1.3 of the tile, release commit `a399476`. Every figure
+below comes from its release run (run r17), a `make release` of that
+commit from a clean clone with an empty build folder, which is not yet
+signed off (see Status); the runs are
+recorded in [runs/](runs/runs.rst). Sign-off is the machine's `signoff`
+command with the specification's limits in `signoff/*.limits.toml`.
+Release 1.2 is commit `f2fbab1` (run r15), release 1.1 commit `69dc733`
+(run r13) and release 1.0 commit `f13a903` (run r10). Each is built by
+`make release` at its own commit; release 1.2's build rebuilds release 1.1
+from its commit as its ECO base.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, end-of-life derates, 1.25 ns | met; release goal at least +60 ps at the top | +95.6 ps strip, +128.0 ps top | sign-off |
-| Hold at SS and FF, both modes | met | +5.1 ps strip, +9.1 ps top | sign-off |
-| Setup and hold across the hierarchy, flat, SS and FF, `func` and `shift` | met | +95.6 ps, +5.1 ps | flat timing |
-| Clock skew across the hierarchy | at most 100 ps | 52.8 ps at SS, 31.7 ps at FF | flat timing |
-| Strip skew, top sinks against the strips' mean arrival | 40 ps, 40 ps | 26.4 ps; top sinks -29.1 to +0.2 ps at SS, -22.1 to -2.5 ps at FF | sign-off, ECO stage report |
-| Maximum transition at SS, data and clock nets | 90 ps, 60 ps | no pin over, clock pins at most 26.9 ps | sign-off |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, end-of-life derates, 1.25 ns | met; release goal at least +60 ps in the strip, at the top and flat | +99.0 ps strip, +117.5 ps top, +99.0 ps flat | sign-off, flat timing |
+| Hold at SS and FF, both modes | met | +2.5 ps strip, +9.3 ps top, +2.5 ps flat | sign-off, flat timing |
+| Clock skew across the hierarchy | at most 100 ps; release goal at most 52.8 ps at SS | 36.1 ps at SS, 25.0 ps at FF | flat timing |
+| Strip skew, top sinks against the strips' mean arrival | 40 ps, 40 ps | 27.3 ps; top sinks -15.1 to +9.8 ps at SS, -3.9 to +10.0 ps at FF | sign-off, final stage report |
+| Maximum transition at SS, data and clock nets | 90 ps, 60 ps | no pin over, clock pins at most 29.2 ps | sign-off |
 | Clock trunks above the last buffer stage | strip M5-M6, top M6-M7 | no segment off its layers | clock-layer check |
-| SLVT share of cells | at most 35% | 5.2% of the tile (strip 5.9%, top 0.1%) | Vt check |
-| Static IR drop per rail | 1.0% strip, 2.0% top, 3% in all | 0.26% strip, 0.97% top, 1.20% in all | sign-off |
+| SLVT share of cells | at most 35% | 2.9% of the tile (strip 3.2%, top 0.2%) | Vt check |
+| Static IR drop per rail | 1.0% strip, 2.0% top, 3% in all | 0.32% strip, 0.92% top, 1.23% in all | sign-off, IR summary |
 | Throughput, back-to-back K = 64 | 32 MACs per cycle | 32.0 | bench `workload` |
 | Result latency | at most 44 cycles | 36 cycles | bench `workload` |
 | Strip outline and starting utilization | 1:2.5 to 1:4, 48% | 53.46 x 143.64 um (1:2.69), 48.2% | sign-off goal, Vt and floorplan check |
 | Channels between strips | at most 10 um | 8.08 to 8.12 um | Vt and floorplan check |
 | Keep-out, 40 x 40 um in the south-east corner | no cells, no routing on M1-M7 | none | Vt and floorplan check |
-| Size | about 26,000 cells a strip, 9,000 top, 113,000 in all | 22,234 a strip, 12,232 top, 101,168 in all | cells by class |
-| Strips, release 1.2 | unchanged from release 1.1 | GDS, netlist and SPEF equal run r13's SHA-256 | strip check, sign-off `frozen` |
-| ECO cells at the top, release 1.2 | at most 300 added, no base cell moved | 185 added (146 logic, 4 scan flops, 9 repeaters, 23 design repair, 3 hold), 64 removed, 0 moved, 0 resized, 530 nets rerouted | sign-off `frozen`, ECO stage report |
-| Hold buffers in the tile, release 1.2 goal | at most 3,700 | 3,621: 572 a strip, 1,333 top | hold buffers by class |
-| Tile power at TT, bench activity, release 1.2 goal | within 1% of release 1.1's 45.11 mW | 45.12 mW (+0.02%): leakage 2.357 mW, switching 6.41 mW | sign-off |
+| Size | about 26,000 cells a strip, 9,000 top, 113,000 in all | 23,151 a strip, 12,539 top, 105,143 in all, spares and their tie cells included | cells by class |
+| Spare cells, release 1.3 goal | about 2% of each level's placed cells (1.5% to 3%), as planned | strip 456 in 19 groups (2.02%), top 324 in 17 groups (2.68%); plan, ties, places and sizes held | spare check |
+| Outline, pins and pin order, release 1.3 goal | as release 1.2 | equal at both levels | pin comparison |
+| Hold buffers in the tile, release goal | at most 3,700 | 2,481: 279 a strip, 1,365 top | hold buffers by class |
+| Tile power at TT, bench activity, release 1.3 goal | at most 1% above release 1.2's 45.12 mW | 44.82 mW (-0.7%), spares and ties included | sign-off |
+| Final netlists against RTL `161889a` | equal | equal at both levels | sign-off `equiv` and `rtl` |
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 adds the sticky `NONFINITE` register at ring address `0x14`
-(bit 0 NaN, bit 1 infinity, set by a transferred result beat, cleared by
-writing one or by the core reset) and raises `REVISION` to `0x02`, as
-section 8.3 of the interface specification gives. It lands as a functional
-ECO on release 1.1's routed top level. `make` rebuilds release 1.1 from a
-clone of its commit and checks its GDS, and the strip's netlist and SPEF,
-against run r13's record before the ECO starts. `eco/make_patch.py` derives
-the patch from the base's and the new RTL's synthesis by comparing every
-net's function, and `flow/eco.tcl` applies it with every base cell locked,
-clocks and stitches the four new flops into the existing tree and chains,
-and repairs and routes only the patch's nets. The sign-off command proves
-the patched netlist equal to the new RTL's synthesis and holds the top's
-ports, pins, outline, placement and clock tree to the base, and the strip's
-netlist, placement and layers. [runs/r14_nonfinite_eco.rst](runs/r14_nonfinite_eco.rst)
-tells how the ECO was brought up, and
-[runs/r15_release.rst](runs/r15_release.rst) gives the release run, with
-the ECO's cells marked in a picture.
+Release 1.3 implements release 1.2's RTL (commit `161889a`) again from
+the RTL at both levels, with no change of function, and adds spare cells
+for metal-only changes. `flow/spares.tcl` inserts them after global
+placement from the plan in `flow/spare_plan.txt`: groups of 24 cells
+(inverters, NAND2, NOR2, NAND3, NOR3, AOI21, OAI21, AOI22, an AO22 as the
+2:1 mux, XOR2, XNOR2, AND4, OR4, a buffer and two SDFHx1 scan flops) at the
+registers that later fixes are likeliest to touch, and light groups of 12
+wherever a point of the standard-cell area would lie more than 45 um from a
+group. Inputs are tied low through the group's tie cells, outputs are open,
+and the spare flops are off the clock tree and the scan chains. Section 13
+of the floorplan document gives the plan and its reasons, section 10 of the
+integration notes how a metal-only change uses the spares, and the hand-off
+carries a spare-cell map of each level. `make spare-check` holds the final
+layouts to the plan. The respin also takes out the hold cells that the
+routed wires do not need (`flow/hold_recovery.tcl`), which traces the one
+delay cell that the strip's load inputs took in release 1.2, ends the top's
+scan chain 1 on a named register, and keeps both levels' outlines, pins and
+pin order those of release 1.2 (`make pin-compare`).
+[runs/r16_spare_respin.rst](runs/r16_spare_respin.rst) tells how the
+respin was brought up and [runs/r17_release.rst](runs/r17_release.rst)
+gives the release run, with pictures of both levels with their spares
+marked.
 
 ## Status
 
-Both levels are signed off on the kit as installed. The release run gave
-SIGNOFF PASS for `mxu_strip` and `mxu_tile` with the release bars, the
-frozen checks passed at both levels, and every check of the project's own
-passed with its planted fault. Its `make handoff` stopped on a quoting
-fault in the manifest's text; after the fix (`f2fbab1`) the hand-off and
-its two self-tests passed in the same build folder, and the whole release
-run was not repeated. The hand-off files, sizes and checksums are listed
-in [runs/r15_release_files.rst](runs/r15_release_files.rst); the strip's
-16 files equal release 1.1's. CI (`.ci/run`, which calls `make test`) passed on a clean
-clone of `516a377` with a bare environment and an empty home folder, 18
-checks in about 23 minutes, over the 20 minutes that CI aims at; the
-bench's function groups took 11 of them. The commits after it remove dead
-code from the patch generator and the ECO stage, whose outputs are
-unchanged, and edit the README. The RTL is frozen at
-commit `161889a`, for release 1.2's `NONFINITE` flags.
+Release 1.3 is not yet signed off by a release run. Its release run r17,
+`make release` of commit `a399476` from a clean clone placed beside the
+locked limits (so that the lock check ran and passed), gave SIGNOFF PASS
+for `mxu_strip` with the release bars. `mxu_tile` passed 29 checks and
+failed one, `record`, on the tile power alone: `runs/signoff.csv` held
+12.116 mW, recorded by an `--only` run of the top that could not load the
+strips, against the 44.823 mW measured with them; every other recorded
+figure matched. The pin comparison and its self-test failed in the run
+because they ran before the hand-off wrote the top's abstract.
+After the hand-off both passed in the same build folder, with both levels'
+outlines, pins and pin order equal to release 1.2's.
+Both faults are fixed after the release commit, the recorded power in
+`43f2cc7` (written by the sign-off command's `--record` in the release
+run's build folder) and the pin comparison's dependency in `8b0d6b0`. The
+whole release run was not repeated at the fix, so a release run at the
+current commit is the open step that signs release 1.3 off. Every other
+project check passed with its planted faults, as run r17 lists. The
+hand-off files of run r17 are in
+[runs/r17_release_files.rst](runs/r17_release_files.rst).
+
+CI (`.ci/run`, which calls `make test`) passed on a clean clone of
+`a399476` with a bare environment and an empty home folder, 20 checks in
+9 minutes 39 seconds while the release run used the rest of the machine.
+The commits after it fix the two faults above and add run records and
+documents. The RTL is frozen at commit `161889a`, which release 1.3 shares
+with release 1.2.
 
 What rests on an estimate or an assumption, or is left open:
-
-- The release run's clone lay where the sign-off command finds no locked
-  limits to compare with, so its lock check was not applicable. The limits
-  files are unchanged since release 1.1, and the lock check passed in run
-  r14.
 
 - SRAM timing and power are estimates, because every macro view is
   typical-only. SRAM timing is derated by 10% in place of 5%, and the
@@ -99,50 +112,43 @@ What rests on an estimate or an assumption, or is left open:
   16 um pads) written by `scripts/bump_sources.py`, not from a package model.
 - The top's minimum input delays of 0 rest on an assumption about the
   chip's senders, stated in section 3 of the integration notes.
-- The DRC deck runs on a sample of windows that the sign-off command draws
-  (36 of 90 in the strip, 118 of 588 at the top); other seeds draw others.
-  The kit has no LVS deck, so LVS traces metal and vias to the cell pins and
-  extracts no device. The SRAMs are black boxes in both.
-- Four mutants survive (one at the top, three in the strip), within the
-  sign-off bars. None can be seen at the tile's ports, and the reasons are in
-  [tb/README.rst](tb/README.rst). The top's survivor lies in the command
-  queue's skid entry, which never fills (`make skid-check`) and is listed in
-  the design review as a known redundancy of about 66 cells. Every mutant
-  that the sign-off command drew in release 1.2's new logic, over 17 seeds,
-  was caught, and 30 of 32 hand-written mutants of it were caught at the
-  ports; the other two (a clear that wins over a set, and `core_run`
-  dropped from the clear) are listed with the tests tried in
-  [tb/README.rst](tb/README.rst). With the bench of release 1.2, four of
+- The DRC deck runs on a sample of windows that the sign-off command draws;
+  other seeds draw others. The kit has no LVS deck, so LVS traces metal and
+  vias to the cell pins and extracts no device. The SRAMs are black boxes in
+  both.
+- Four mutants survive the default draws, within the sign-off bars (one at
+  the top, 29 of 30 caught, and three in the strip, 27 of 30); none can be
+  seen at the tile's ports, and the reasons are
+  in [tb/README.rst](tb/README.rst). With the bench of release 1.2, four of
   the 17 seeds tried missed the bar of the draw over all modules (23 to 25
   of 30) on survivors in logic that release 1.2 did not change. With the
   bench tests added since, every seed meets both bars (26 to 30 of 30 over
   all modules, 17 to 20 of 20 in control logic), and the four seeds'
   survivors are listed in [tb/README.rst](tb/README.rst) with the test that
   catches each or the reason that no port can see it.
-- The sign-off command refuses a `[frozen]` start that is byte for byte the
-  final layout, as the unchanged strip's is. The strip's start is release
-  1.1's final DEF as OpenROAD writes it back after reading it, which prints
-  the placement region groups in another order; the strip check holds the
-  strip's GDS, netlist and SPEF to run r13's checksums.
-- The ECO's patch is found by comparing the functions of the two
-  synthesized netlists' nets as decision diagrams; only the sign-off
-  equivalence check proves the patched netlist. The ECO taps `res_ready`
-  after its input buffer, which cost the top 5.1 ps of setup on a base path.
+- The strip's hold slack is +2.5 ps at sign-off and in flat timing
+  (release 1.2: +5.1 ps), below the routed repair's 3 ps aim; the hold
+  recovery takes cells out to 10 ps by the flow's own extraction, and the
+  routed repair puts back what it then finds short.
+- The constraint check passes an unclocked register pin only where a tie
+  cell drives it, and the floorplan check counts spare flops apart from the
+  chains; both exceptions go by the tie and the `spare_` prefix, and an
+  undriven spare clock is planted as a fault (`make check-sdc-selftest`).
+- The spares are sized for small fixes. Release 1.2's change, mapped by
+  hand, would take about 106 gates and 4 flops, about eight full groups,
+  while the result stream has three full groups near it (section 13.1 of
+  the floorplan document).
+- SRAM clock pins were not scheduled earlier, because no SRAM read path
+  gains from it (every one keeps more than 790 ps of setup slack at SS);
+  the two ways tried for the SRAM input hold cells are in run r16.
 - A model's setup and hold checks stay underated when its reader derates its
   cells, so the top's own sign-off reads paths into the strips up to 46 ps
   more optimistic at SS than flat timing does. A check derate on the strip
   instances does not close the gap (run r11). Flat timing across the levels
   is part of `make signoff` and holds those paths.
-- Flat clock skew at SS rose from 32.6 ps in release 1.0 to 52.9 ps, within
-  the 100 ps limit, because the top's own sinks now arrive up to 29.4 ps
-  before the strips' mean at SS.
-- Scan chain 1 of the top ends on a ring register that placement chooses,
-  and the sign-off configuration names it in a listed crossing to
-  `scan_out`. A placement that ends the chain elsewhere needs that entry
-  changed.
-- SRAM clock pins were not scheduled early in the tree, and the strip's
-  activation and weight load inputs still take one delay cell a bit, which
-  was not traced (run r12).
+- The hold recovery keeps 20 ps on paths from input ports, because flat
+  timing reads such a path from another reference register than the level
+  alone does (7 ps worse on the top's activation inputs, run r16).
 - The timing-model sessions extract each block again rather than read the
   handed-over SPEF. The two extractions differ on one net of the strip at
   SS and TT.
@@ -161,7 +167,9 @@ What rests on an estimate or an assumption, or is left open:
 
 ## Using the repository
 
-`make test` is the test command, and `.ci/run` calls it. It runs the
+`make test` is the test command, and `.ci/run` calls it. It runs three
+lanes side by side, the short checks, the sign-off command's function
+groups and the layout checks, each check with a log of its own. It runs the
 reference model's self-tests, the unit benches, the non-finite flag checks on
 their faults, the bench tests added for mutant survivors on their faults, the
 four-state reset check, the command queue skid assertion in
@@ -173,14 +181,9 @@ the floorplan and constraint checks of both placed levels, the constraint
 check's fault, and the early sign-off of both levels, and ends with a count
 of the checks passed and failed.
 
-`make signoff` rebuilds release 1.1 from a clone of its commit in
-`build/base/` (`make base`) and checks it against run r13's record
-(`make base-check`), checks that the committed patch is what the two
-syntheses give (`make eco-patch-check`), builds the strip from its RTL and
-checks it against the same record (`make strip-unchanged`), applies the ECO
-to the base's routed top (`make mxu_tile-eco`), runs the sign-off command
-on each level, and then the project's own checks: clock layers, flat timing across
-the hierarchy, the strip edges on the strip models beside flat timing, Vt
+`make signoff` builds both levels from their RTL through the flow, runs
+the sign-off command on each level, and then the project's own checks:
+clock layers, flat timing across the hierarchy, the strip edges on the strip models beside flat timing, Vt
 share and floorplan, routed cells by class, hold buffers by the endpoint
 they protect, IR drop per rail, the scan shift through every chain, the
 four-state simulation of the final netlists, the spare cells against their
@@ -208,8 +211,7 @@ versions and the step each runs. The ASAP7 kit is read from
 | `tests/` | Unit benches, own simulation checks, cases and planted faults |
 | `model/` | Bit-accurate reference model and case generator |
 | `constraints/` | SDC of both levels, by mode and corner |
-| `flow/` | Floorplan, grid, scan, placement, clock tree, routing, finishing, the top's ECO and views |
-| `eco/` | Generator of the ECO's functional patch, and the patch |
+| `flow/` | Floorplan, grid, scan, spare cells, placement, clock tree, routing, hold recovery, finishing and views |
 | `scripts/` | Own checks, GDS streaming, pin order, feed points |
 | `tools/` | Tool commands, the synthesis script and hooks |
 | `signoff/` | Sign-off configurations and the specification's limits |
