@@ -102,8 +102,9 @@ write with index 4 clears the flags given by data bits 1:0 in the cycle in
 which the core applies the request, and a flag set in that cycle stays set.
 The flags add two flops and the word decode at the top, and the index a
 third bit on each side of the crossing. The strips do not change. Release
-1.2 is built as a functional ECO on release 1.1's routed top level, which
-``make`` rebuilds from release 1.1's commit (run r14).
+1.2 was built as a functional ECO on release 1.1's routed top level (run
+r14), and release 1.3 builds both levels from this RTL again, with spare
+cells (floorplan document, section 13).
 
 3 Units
 =======
@@ -364,15 +365,12 @@ below the estimates because a PE came out at about 1,900 cells, so ROWS stays
 at 4, the value nearest the planned size.
 
 The routed cells of each level are counted by class in the following table,
-from the final databases of run r14 (``make cell-classes``), which is
-release 1.2. The strip is release 1.1's, and the top is release 1.1's with
-the ECO of section 2.5, whose own gates, registers and repeaters are
-counted apart. A placed cell is every instance except fill, taps, end caps,
-SRAMs and strips. Logic from synthesis keeps its name through resizing and
-the scan flop swap, and at the top it is release 1.1's synthesis less the
-62 gates that the ECO replaced. Placement buffers are those that
+from the final databases of the release run r17 of release 1.3
+(``make cell-classes``). A placed cell is every instance except fill, taps,
+end caps, SRAMs and strips. Logic from synthesis keeps its name through
+resizing and the scan flop swap. Placement buffers are those that
 timing-driven placement inserts, and design repair covers slew, length and
-tie cells.
+tie cells. Spare cells and their tie cells are counted apart from the logic.
 
 .. list-table::
    :header-rows: 1
@@ -381,37 +379,42 @@ tie cells.
      - ``mxu_strip``
      - ``mxu_tile``, own cells
    * - Logic from synthesis
-     - 16,245
-     - 7,287
+     - 16,313
+     - 7,255
    * - Port buffers
      - 267
-     - 437
+     - 439
    * - Clock tree
-     - 486
-     - 197
+     - 458
+     - 210
    * - Placement buffers
-     - 3,314
-     - 2,089
+     - 3,005
+     - 2,146
    * - Design repair
      - 172
-     - 638
+     - 494
    * - Setup repair
-     - 1,178
-     - 92
+     - 2,049
+     - 198
    * - Hold buffers
-     - 572
-     - 1,333
-   * - ECO patch (gates, registers, repeaters)
-     - 0
-     - 159
+     - 279
+     - 1,365
+   * - Spare cells
+     - 456
+     - 324
+   * - Spare tie cells
+     - 152
+     - 108
    * - Placed cells
-     - 22,234
-     - 12,232
+     - 23,151
+     - 12,539
 
-The tile holds 4 x 22,234 + 12,232 = 101,168 placed cells, 10.5% under the
-planned 113,000, of which 3,621 are hold buffers. The top is 3,232 cells
-over its estimate of 9,000, and its placement buffers (2,089) and hold
-buffers (1,333) make up that excess. Its logic from synthesis and the ECO
-patch together (7,446) are under the estimate. Logic that setup and power
-repair rebuilt counts as setup repair. No logic was added or removed to
+The tile holds 4 x 23,151 + 12,539 = 105,143 placed cells, 7.0% under the
+planned 113,000, of which 2,481 are hold buffers and 2,864 are spares and
+their tie cells. The top is 3,539 cells over its estimate of 9,000, and its
+placement buffers (2,146), hold buffers (1,365) and spares (432 with ties)
+make up that excess. Its logic from synthesis (7,255) is under the
+estimate. Logic that setup and power repair rebuilt counts as setup repair.
+The spares are the only cells added beyond the function, as the plan for
+metal-only changes gives; no logic was added or removed to
 meet a size.
