@@ -365,7 +365,7 @@ below the estimates because a PE came out at about 1,900 cells, so ROWS stays
 at 4, the value nearest the planned size.
 
 The routed cells of each level are counted by class in the following table,
-from the final databases of the release run r17 of release 1.3
+from the final databases of the release run r18 of release 1.3
 (``make cell-classes``). A placed cell is every instance except fill, taps,
 end caps, SRAMs and strips. Logic from synthesis keeps its name through
 resizing and the scan flop swap. Placement buffers are those that

@@ -319,3 +319,23 @@ the specification's derates and uncertainty. Area is the die.
      - 0
      - 0
      - 57,368
+   * - r18
+     - ``0e0b27b``
+     - strip
+     - release PASS
+     - +99.0 ps
+     - 0
+     - +2.5 ps
+     - 0
+     - 0
+     - 7,679
+   * - r18
+     - ``0e0b27b``
+     - top
+     - release PASS
+     - +117.5 ps
+     - 0
+     - +9.3 ps
+     - 0
+     - 0
+     - 57,368

@@ -12,14 +12,14 @@ ring on its own clock. From release 1.2 the ring's `NONFINITE` register
 flags every NaN and infinity in the result stream, and from release 1.3
 both levels carry spare cells for changes made in metal alone.
 
-![mxu_tile, routed: four strips, the west, north and south bands and the south-east keep-out](runs/r17_tile_final.png)
+![mxu_tile, routed: four strips, the west, north and south bands and the south-east keep-out](runs/r18_tile_final.png)
 
 ## Targets and results
 
-This is release 1.3 of the tile, release commit `a399476`. Every figure
-below comes from its release run (run r17), a `make release` of that
-commit from a clean clone with an empty build folder, which is not yet
-signed off (see Status); the runs are
+This is release 1.3 of the tile, release commit `0e0b27b`. Every figure
+below comes from its release run (run r18), a `make release` of that
+commit from a clean clone with an empty build folder, which gave SIGNOFF
+PASS at both levels (see Status); the runs are
 recorded in [runs/](runs/runs.rst). Sign-off is the machine's `signoff`
 command with the specification's limits in `signoff/*.limits.toml`.
 Release 1.2 is commit `f2fbab1` (run r15), release 1.1 commit `69dc733`
@@ -70,38 +70,30 @@ delay cell that the strip's load inputs took in release 1.2, ends the top's
 scan chain 1 on a named register, and keeps both levels' outlines, pins and
 pin order those of release 1.2 (`make pin-compare`).
 [runs/r16_spare_respin.rst](runs/r16_spare_respin.rst) tells how the
-respin was brought up and [runs/r17_release.rst](runs/r17_release.rst)
-gives the release run, with pictures of both levels with their spares
-marked.
+respin was brought up, [runs/r17_release.rst](runs/r17_release.rst)
+a first release run that failed on a recorded figure, and
+[runs/r18_release.rst](runs/r18_release.rst) the release run, with
+pictures of both levels with their spares marked.
 
 ## Status
 
-Release 1.3 is not yet signed off by a release run. Its release run r17,
-`make release` of commit `a399476` from a clean clone placed beside the
-locked limits (so that the lock check ran and passed), gave SIGNOFF PASS
-for `mxu_strip` with the release bars. `mxu_tile` passed 29 checks and
-failed one, `record`, on the tile power alone: `runs/signoff.csv` held
-12.116 mW, recorded by an `--only` run of the top that could not load the
-strips, against the 44.823 mW measured with them; every other recorded
-figure matched. The pin comparison and its self-test failed in the run
-because they ran before the hand-off wrote the top's abstract.
-After the hand-off both passed in the same build folder, with both levels'
-outlines, pins and pin order equal to release 1.2's.
-Both faults are fixed after the release commit, the recorded power in
-`43f2cc7` (written by the sign-off command's `--record` in the release
-run's build folder) and the pin comparison's dependency in `8b0d6b0`. The
-whole release run was not repeated at the fix, so a release run at the
-current commit is the open step that signs release 1.3 off. Every other
-project check passed with its planted faults, as run r17 lists. The
-hand-off files of run r17 are in
-[runs/r17_release_files.rst](runs/r17_release_files.rst).
+Release 1.3 is signed off. Its release run r18, `make release` of commit
+`0e0b27b` from a clean clone placed beside the locked limits (so that the
+lock check ran and passed), gave SIGNOFF PASS for `mxu_strip` and for
+`mxu_tile` with the release bars, and every project check passed with its
+planted faults: 20 checks passed, none failed, in 84 minutes. The hand-off
+files are listed in [runs/r18_release_files.rst](runs/r18_release_files.rst);
+each equals that of the earlier release run r17 (commit `a399476`), whose
+top failed only the sign-off command's `record` check on a tile power that
+an `--only` run had recorded without the strips loaded, and whose pin
+comparison ran before the top's views existed. Both were fixed before the
+release commit.
 
 CI (`.ci/run`, which calls `make test`) passed on a clean clone of
-`a399476` with a bare environment and an empty home folder, 20 checks in
-9 minutes 39 seconds while the release run used the rest of the machine.
-The commits after it fix the two faults above and add run records and
-documents. The RTL is frozen at commit `161889a`, which release 1.3 shares
-with release 1.2.
+`0e0b27b` with a bare environment and an empty home folder, 20 checks in
+about 7 minutes. The commits after the release commit add run records and
+documents only. The RTL is frozen at commit `161889a`, which release 1.3
+shares with release 1.2.
 
 What rests on an estimate or an assumption, or is left open:
 
