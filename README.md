@@ -130,9 +130,9 @@ What rests on an estimate or an assumption, or is left open:
   hand, would take about 106 gates and 4 flops, about eight full groups,
   while the result stream has three full groups near it (section 13.1 of
   the floorplan document).
-- `scripts/spare_check.py` and `scripts/spare_map.py` repeat a few short
-  runs of the same shape (reading the plan and the DEF's components); they
-  were left as released, because the map is part of the hand-off.
+- `scripts/spare_check.py` and `scripts/spare_map.py` declare the same
+  command-line options in two places; they were left as released, because
+  the map is part of the hand-off.
 - In the committed picture of the top with its spares marked
   (`runs/r18_tile_spares.png`, scaled to 900 pixels), the spare groups show
   only as small grey marks; the full-size picture from
