@@ -19,7 +19,8 @@ module mxu_result_out (
 
   output reg          tile_done,
   output wire         beat_nan,
-  output wire         beat_infinity
+  output wire         beat_infinity,
+  output wire         beat_large
 );
 
   // --------------------------------------------------------------------------
@@ -129,22 +130,25 @@ module mxu_result_out (
   end
 
   // --------------------------------------------------------------------------
-  // Non-finite words of a transferred beat
+  // Non-finite and near-overflow words of a transferred beat
   // --------------------------------------------------------------------------
 
   reg [3:0] word_nan;
   reg [3:0] word_infinity;
+  reg [3:0] word_large;
   integer   word;
 
   always @(*) begin
     for (word = 0; word < 4; word = word + 1) begin
       word_nan[word]      = (res_data[32*word+23 +: 8] == 8'hFF) & (res_data[32*word +: 23] != 23'd0);
       word_infinity[word] = (res_data[32*word+23 +: 8] == 8'hFF) & (res_data[32*word +: 23] == 23'd0);
+      word_large[word]    = (res_data[32*word+27 +: 4] == 4'hF);
     end
   end
 
   assign beat_nan      = res_valid & res_ready & (word_nan != 4'd0);
   assign beat_infinity = res_valid & res_ready & (word_infinity != 4'd0);
+  assign beat_large    = res_valid & res_ready & (word_large != 4'd0);
 
   // --------------------------------------------------------------------------
   // Row register data, clocked only when a row arrives

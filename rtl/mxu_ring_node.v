@@ -16,7 +16,8 @@ module mxu_ring_node (
   input  wire       busy,
   input  wire       tile_done,
   input  wire       result_nan,
-  input  wire       result_infinity
+  input  wire       result_infinity,
+  input  wire       result_large
 );
 
   // --------------------------------------------------------------------------
@@ -30,7 +31,7 @@ module mxu_ring_node (
   localparam [7:0] ADDRESS_CORE_SCRATCH = 8'h13;
   localparam [7:0] ADDRESS_NONFINITE    = 8'h14;
   localparam [7:0] ID_VALUE             = 8'h4D;
-  localparam [7:0] REVISION_VALUE       = 8'h02;
+  localparam [7:0] REVISION_VALUE       = 8'h03;
 
   localparam [2:0] STATUS_DONE          = 3'd0;
   localparam [2:0] STATUS_CORE_RESET    = 3'd1;
@@ -408,7 +409,7 @@ module mxu_ring_node (
   reg         busy_q;
   reg  [7:0]  tiles_done_count;
   reg  [7:0]  core_scratch;
-  reg  [1:0]  nonfinite;
+  reg  [2:0]  nonfinite;
 
   wire request_event = core_run & (request_sync != request_seen);
 
@@ -427,7 +428,7 @@ module mxu_ring_node (
       3'd1:    core_read_data = {6'd0, error_blocks_q, error_opcode_q};
       3'd2:    core_read_data = tiles_done_count;
       3'd3:    core_read_data = core_scratch;
-      default: core_read_data = {6'd0, nonfinite};
+      default: core_read_data = {5'd0, nonfinite};
     endcase
   end
 
@@ -472,19 +473,19 @@ module mxu_ring_node (
   end
 
   // --------------------------------------------------------------------------
-  // Non-finite result flags
+  // Non-finite and near-overflow result flags
   // --------------------------------------------------------------------------
 
   // Write one to clear. A result beat in the cycle of the clear sets its flag
   // again, so that no event is lost.
   wire       clear_nonfinite = core_run & command_valid & command_write & (command_index == 3'd4);
-  wire [1:0] clear_mask      = {2{clear_nonfinite}} & command_data[1:0];
+  wire [2:0] clear_mask      = {3{clear_nonfinite}} & command_data[2:0];
 
   always @(posedge clk) begin
     if (!rst_n)
-      nonfinite <= 2'b00;
+      nonfinite <= 3'b000;
     else
-      nonfinite <= (nonfinite & ~clear_mask) | {result_infinity, result_nan};
+      nonfinite <= (nonfinite & ~clear_mask) | {result_large, result_infinity, result_nan};
   end
 
 endmodule

@@ -227,6 +227,7 @@ module mxu_tile #(
   wire       status_tile_done;
   wire       result_nan;
   wire       result_infinity;
+  wire       result_large;
 
   mxu_sequencer u_sequencer (
     .clk                  (clk),
@@ -477,7 +478,8 @@ module mxu_tile #(
     .buffer_read_data    (buffer_read_data),
     .tile_done           (tile_done),
     .beat_nan            (result_nan),
-    .beat_infinity       (result_infinity)
+    .beat_infinity       (result_infinity),
+    .beat_large          (result_large)
   );
 
   // ==========================================================================
@@ -498,7 +500,8 @@ module mxu_tile #(
     .busy            (status_busy),
     .tile_done       (status_tile_done),
     .result_nan      (result_nan),
-    .result_infinity (result_infinity)
+    .result_infinity (result_infinity),
+    .result_large    (result_large)
   );
 
 endmodule
