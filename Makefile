@@ -15,6 +15,7 @@ export FLOW_HOME
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/eco.mk
 include scripts/checks.mk
 include scripts/handoff.mk
 include scripts/own_checks.mk
@@ -162,7 +163,8 @@ scan-shift-final: mxu_strip-final mxu_tile-final
 xcheck-final: mxu_strip-final mxu_tile-final
 	$(MAKE) --no-print-directory xcheck-netlist $(FINAL_NETLISTS)
 
-SIGNOFF_CHECKS := signoff-strip signoff-tile spare-check spare-check-selftest pin-compare \
+SIGNOFF_CHECKS := base-check base-check-selftest strip-unchanged strip-unchanged-selftest eco-masks \
+                  signoff-strip signoff-tile spare-check spare-check-selftest pin-compare \
                   pin-compare-selftest check-clock-layers flat-timing strip-edges \
                   check-vt-util cell-classes hold-classes ir-summary scan-shift-final xcheck \
                   xcheck-final own-checks-faults

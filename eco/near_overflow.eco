@@ -7,7 +7,8 @@
 # (a base cell's pin moved to another net), clock INSTANCE NET REASON.
 # Nets named eco_* are new. Instance and net names are the netlist's,
 # unescaped. Every tapped net is one whose base wiring stays on M1 to M4,
-# so that the change re-cuts no mask above M4.
+# so that the wiring above M4 changes only where the one long leg below
+# needs it.
 
 # ----------------------------------------------------------------------------
 # Large words of a result beat, by the result_data, result_control and
@@ -16,16 +17,18 @@
 
 # A word is large when exponent bits 30:27 are all ones. Each word is read
 # from the flops' inverted outputs, because several true outputs run on M5.
+# Words 0 and 2 take an OR4 each; words 1 and 3 take NOR2 pairs, because
+# the drain_collect OR4, the next one free, lies 30 um from word 3's flops
+# and its wires broke the 90 ps slew limit.
 spare    spare_result_data_or41          or4       word 0 not large
 spare    spare_result_data_nor21         nor2      word 1 bits 28:27 both ones
 spare    spare_result_data_nor22         nor2      word 1 bits 30:29 both ones
 spare    spare_result_control_or41       or4       word 2 not large
-spare    spare_drain_collect_or41        or4       word 3 not large
-spare    spare_result_control_nand31     nand3     word 0, 2 or 3 large
-spare    spare_result_data_aoi211        aoi21     no word large
-spare    spare_result_data_inverter1     inverter  some word large
+spare    spare_result_data_nor23         nor2      word 3 bits 29:28 both ones
+spare    spare_result_control_nor21      nor2      word 3 bits 30 and 27 both ones
+spare    spare_result_data_aoi221        aoi22     neither word 1 nor word 3 large
+spare    spare_result_control_nand31     nand3     some word large
 spare    spare_result_data_nand31        nand3     large beat transferred, low active
-
 tap      _00167_      res_data[27], inverted
 tap      _00168_      res_data[28], inverted
 tap      _00169_      res_data[29], inverted
@@ -61,21 +64,21 @@ connect  spare_result_control_or41       B    _00232_
 connect  spare_result_control_or41       C    _00233_
 connect  spare_result_control_or41       D    _00234_
 connect  spare_result_control_or41       Y    eco_small_word2
-connect  spare_drain_collect_or41        A    _00263_
-connect  spare_drain_collect_or41        B    _00264_
-connect  spare_drain_collect_or41        C    _00265_
-connect  spare_drain_collect_or41        D    _00266_
-connect  spare_drain_collect_or41        Y    eco_small_word3
+connect  spare_result_data_nor23         A    _00264_
+connect  spare_result_data_nor23         B    _00265_
+connect  spare_result_data_nor23         Y    eco_large_word3_middle
+connect  spare_result_control_nor21      A    _00263_
+connect  spare_result_control_nor21      B    _00266_
+connect  spare_result_control_nor21      Y    eco_large_word3_outer
+connect  spare_result_data_aoi221        A1   eco_large_word1_low
+connect  spare_result_data_aoi221        A2   eco_large_word1_high
+connect  spare_result_data_aoi221        B1   eco_large_word3_middle
+connect  spare_result_data_aoi221        B2   eco_large_word3_outer
+connect  spare_result_data_aoi221        Y    eco_small_words13
 connect  spare_result_control_nand31     A    eco_small_word0
 connect  spare_result_control_nand31     B    eco_small_word2
-connect  spare_result_control_nand31     C    eco_small_word3
-connect  spare_result_control_nand31     Y    eco_large_words023
-connect  spare_result_data_aoi211        A1   eco_large_word1_low
-connect  spare_result_data_aoi211        A2   eco_large_word1_high
-connect  spare_result_data_aoi211        B    eco_large_words023
-connect  spare_result_data_aoi211        Y    eco_small_words
-connect  spare_result_data_inverter1     A    eco_small_words
-connect  spare_result_data_inverter1     Y    eco_large_any
+connect  spare_result_control_nand31     C    eco_small_words13
+connect  spare_result_control_nand31     Y    eco_large_any
 connect  spare_result_data_nand31        A    net1311
 connect  spare_result_data_nand31        B    net2979
 connect  spare_result_data_nand31        C    eco_large_any
@@ -88,6 +91,10 @@ connect  spare_result_data_nand31        Y    eco_large_set_n0
 # The set travels low active from the south band through the west band,
 # repeated by the buffers of result_data, grid01, grid00, grid03 and
 # row_skew, about 73, 80, 66 and 102 um apart, 34 um short of the flag.
+# No spare lies between grid03 and row_skew, beside the activation SRAMs,
+# so that leg alone may use M5 to M7. Its 102 um gave 114 ps of slew at the
+# far buffer on M3 and 100 ps on M5, against the 90 ps limit, and 85 ps on
+# M7.
 spare    spare_result_data_buffer1       buffer    repeater of the set
 spare    spare_grid01_buffer1            buffer    repeater of the set
 spare    spare_grid00_buffer1            buffer    repeater of the set

@@ -28,15 +28,18 @@ close $stream
 
 set shape [odb::dbShape]
 set shapes [odb::dbWireShapeItr]
-set held 0
-set held_boxes 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $changed [$net getName]]} continue
+
+# A held net keeps its wiring as special boxes of its own, exactly as
+# drawn, which the router treats as fixed shapes of that net
+proc hold_net {net} {
+  global shape shapes
   set wire [$net getWire]
   $net setSpecial
-  incr held
-  if {$wire eq "NULL"} continue
+  if {$wire eq "NULL"} {
+    return 0
+  }
   set swire [odb::dbSWire_create $net ROUTED]
+  set count 0
   $shapes begin $wire
   while {[$shapes next $shape]} {
     if {[$shape isVia]} {
@@ -55,18 +58,55 @@ foreach net [$block getNets] {
       odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
         [$shape xMax] [$shape yMax] STRIPE $direction
     }
-    incr held_boxes
+    incr count
   }
   odb::dbWire_destroy $wire
+  return $count
+}
+
+set held 0
+set held_boxes 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $changed [$net getName]]} continue
+  incr held_boxes [hold_net $net]
+  incr held
 }
 puts "eco route: $held nets held as special, $held_boxes shapes, [dict size $changed] nets to route"
 
-set eco_layers $::env(ECO_LAYERS)
-lassign [split $eco_layers -] bottom_layer top_layer
-set_routing_layers -signal $eco_layers
-global_route -verbose
-detailed_route -output_drc $eco_dir/route_drc.rpt \
-  -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-  -droute_end_iter 64 -verbose 1
+proc route_pass {layers drc_report} {
+  lassign [split $layers -] bottom_layer top_layer
+  set_routing_layers -signal $layers
+  global_route -verbose
+  detailed_route -output_drc $drc_report \
+    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -droute_end_iter 64 -verbose 1
+}
 
+# Long nets first, on the layers that their length needs, with the other
+# changed nets set aside; then the rest on the ECO's own layers, with the
+# long nets held
+set long_nets $::env(ECO_LONG_NETS)
+foreach name $long_nets {
+  if {![dict exists $changed $name]} {
+    error "eco route: long net $name is not a changed net"
+  }
+}
+if {[llength $long_nets] > 0} {
+  set aside {}
+  dict for {name kind} $changed {
+    if {$name ni $long_nets} {
+      [$block findNet $name] setSpecial
+      lappend aside $name
+    }
+  }
+  route_pass $::env(ECO_LONG_LAYERS) $eco_dir/route_drc_long.rpt
+  write_def $eco_dir/routed_long.def
+  foreach name $long_nets {
+    hold_net [$block findNet $name]
+  }
+  foreach name $aside {
+    [$block findNet $name] clearSpecial
+  }
+}
+route_pass $::env(ECO_LAYERS) $eco_dir/route_drc.rpt
 write_def $eco_dir/routed_scratch.def

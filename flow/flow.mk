@@ -265,6 +265,8 @@ $(eval $(call level_rules,mxu_tile,tile,$(STRIP_VIEWS) $(BUILD)/mxu_strip/final/
   $(PLATFORM_LEF)/fakeram_256x64.lef $(PLATFORM_LEF)/fakeram_32x46.lef \
   $(PLATFORM_LEF)/fakeram7_64x256.lef $(BUILD)/mxu_strip/final/mxu_strip.lef,\
   $(BUILD)/mxu_strip/final/mxu_strip.gds))
-$(eval $(call level_back_rules,mxu_tile,tile,$(STRIP_VIEWS) $(BUILD)/mxu_strip/final/mxu_strip.ff.lib))
+
+# The top is built to placement from its RTL for the checks of CI. Its
+# routed database is release 1.3's with the ECO of flow/eco.mk applied.
 
 FORCE:

@@ -217,6 +217,12 @@ define manifest_line
 printf '%-36s %s\n' '$(1)/$(2)' '$(3)' >> $(HANDOFF_DIR)/MANIFEST;
 endef
 
+# The strip is routed by the flow, the top by the ECO on release 1.3
+ROUTED_BY_mxu_strip := make mxu_strip-final with flow/finish.tcl
+ROUTED_BY_mxu_tile  := make mxu_tile-eco with flow/eco_finish.tcl
+CHAINS_BY_mxu_strip := make mxu_strip-cts with flow/scan_order.tcl
+CHAINS_BY_mxu_tile  := make mxu_tile-eco with flow/eco_connect.tcl on the order of release 1.3
+
 # The kit has one set of extraction rules and each level is extracted once,
 # so one SPEF a level serves every corner
 #
@@ -229,12 +235,12 @@ define handoff_level
 	@$(call manifest_line,$(1),$(1).gds,make $(1)-gds with scripts/def2stream.py (final DEF with the cell layouts of the kit))
 	@$(call manifest_line,$(1),$(1).lef,make $(2)-views with flow/strip_views.tcl (abstract of the routed block))
 	@$(foreach corner,$(HANDOFF_CORNERS),$(call manifest_line,$(1),$(1).$(corner).lib,make $(2)-views with flow/strip_views.tcl (timing model at $(shell echo $(corner) | tr a-z A-Z) without derates)))
-	@$(call manifest_line,$(1),$(1).v,make $(1)-final with flow/finish.tcl (netlist of the routed block))
-	@$(call manifest_line,$(1),$(1).spef,make $(1)-final with flow/finish.tcl (extraction for every corner because the kit has one set of rules))
+	@$(call manifest_line,$(1),$(1).v,$(ROUTED_BY_$(1)) (netlist of the routed block))
+	@$(call manifest_line,$(1),$(1).spef,$(ROUTED_BY_$(1)) (extraction for every corner because the kit has one set of rules))
 	@$(call manifest_line,$(1),$(1).sdc,committed constraints/$(1).sdc (every mode and corner))
 	@$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call manifest_line,$(1),$(1).$(mode).$(corner).sdc,make handoff with flow/strip_views.tcl ($(mode) at $(shell echo $(corner) | tr a-z A-Z) with derates on the routed block))))
 	@$(call manifest_line,$(1),pin_order_$(1).csv,make pin-order with scripts/pin_order.tcl (checked by make pin-order-check))
-	@$(call manifest_line,$(1),$(1).scan_chains.txt,make $(1)-cts with flow/scan_order.tcl (chain and flop in shift order))
+	@$(call manifest_line,$(1),$(1).scan_chains.txt,$(CHAINS_BY_$(1)) (chain and flop in shift order))
 	@$(PYTHON) scripts/spare_map.py --level $(1) --plan $(SPARE_PLAN) --def $(BUILD)/$(1)/final/$(1).def \
 	  --netlist $(BUILD)/$(1)/final/$(1).v --groups $(BUILD)/$(1)/spare_groups.txt \
 	  --out $(HANDOFF_DIR)/$(1)/spare_map_$(1).csv $(LEFS_$(1))

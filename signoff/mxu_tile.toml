@@ -11,6 +11,21 @@ def   = "build/mxu_tile/final/mxu_tile.def"
 gds   = "build/mxu_tile/final/mxu_tile.gds"
 
 # ----------------------------------------------------------------------------
+# Metal-only ECO on release 1.3
+# ----------------------------------------------------------------------------
+
+# The start is release 1.3's final top, rebuilt from its commit and checked
+# against its recorded checksums. The change connects spares in metal alone.
+# Every wiring layer below M8 carries the change's routes (the long leg of
+# the set alone reaches M5 to M7); M8, M9 and their vias hold only power.
+[frozen]
+start  = "build/base/src/build/mxu_tile/final/mxu_tile.def"
+keep   = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["M8", "V7", "V8", "M9", "V9", "Pad"]
+except = ["spare_ring_node_core_flop1"]
+reason = "the spare flop that becomes NONFINITE bit 2 leaves its tie for an ungated leaf of the core clock tree, which is the change's one clock tree edit"
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 
