@@ -179,3 +179,17 @@ connect  spare_ring_node_core_oai211     Y    eco_read_hold2_next
 # the spare flop joins the chain between command_data[1] and command_data[0].
 move     u_ring_node.core_read_hold[2]$_DFFE_PP_    D    _04246_    eco_read_hold2_next
 move     u_ring_node.command_data[0]$_DFFE_PP_      SI   _00117_    eco_large_flag_n
+
+# ----------------------------------------------------------------------------
+# REVISION 0x03
+# ----------------------------------------------------------------------------
+
+# Bit 0 of a ring read answers 1 at address 0 (ID 0x4D) and now at address
+# 1 too. The gate that forms it drops address bit 0 from its ID term, in
+# metal alone: its two pins on the ID decode move to the decode's own
+# inputs other than address bit 0. The other bits keep the ID decode.
+tap      _04150_      packet_header[0]
+tap      _04135_      packet_address[1]
+
+move     _09310_      A2   _04151_    _04150_
+move     _09310_      A3   _04151_    _04135_

@@ -126,3 +126,24 @@ PLACED_DEF_mxu_tile    := $(BASE_BUILD)/mxu_tile/3_place.def
 eco-masks: $(BUILD)/mxu_tile/final/mxu_tile.def $(BUILD)/base/checked
 	$(PYTHON) scripts/mask_changes.py $(BASE_BUILD)/mxu_tile/final/mxu_tile.def \
 	  $(BUILD)/mxu_tile/final/mxu_tile.def $(BUILD)/mxu_tile/reports/eco_masks.rpt
+
+# Picture of the top with the used spares (larger marks), the unused ones
+# and the changed nets' wires, and nothing else of the standard cells
+ECO_PICTURE := $(BUILD)/mxu_tile/6_final_eco.png
+
+$(ECO_PICTURE): $(BUILD)/mxu_tile/final/mxu_tile.def $(ECO_FILE) scripts/layout_picture.tcl
+	awk '$$1 == "spare" {print $$2}' $(ECO_FILE) | sort -u > $(ECO_DIR)/used_spares.txt
+	awk 'NR > 1 && $$2 !~ /^TIELO/ {print $$1}' $(BUILD)/mxu_tile/spares_inserted.txt \
+	  | grep -v -x -F -f $(ECO_DIR)/used_spares.txt > $(ECO_DIR)/unused_spares.txt
+	DEF=$< PICTURE=$@ PICTURE_WIDTH=1000 USED_SPARES=$(ECO_DIR)/used_spares.txt \
+	  SPARES=$(ECO_DIR)/unused_spares.txt NETS=$(ECO_DIR)/changed_nets.txt \
+	  LEFS="$(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
+	    $(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+	    $(PLATFORM_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_LEF)/fakeram_256x64.lef \
+	    $(PLATFORM_LEF)/fakeram_32x46.lef $(PLATFORM_LEF)/fakeram7_64x256.lef \
+	    $(BUILD)/mxu_strip/final/mxu_strip.lef" \
+	  $(VIEWER_CMD) scripts/layout_picture.tcl > $(BUILD)/mxu_tile/logs/6_final_eco_picture.log 2>&1 \
+	  || { tail -20 $(BUILD)/mxu_tile/logs/6_final_eco_picture.log; exit 1; }
+
+.PHONY: eco-picture
+eco-picture: $(ECO_PICTURE)
