@@ -345,12 +345,20 @@ def decode_result_beats(beats):
 # Ring registers: REVISION and NONFINITE
 # ----------------------------------------------------------------------------
 
-REVISION = 0x02
+REVISION = 0x03
 
 NONFINITE_ADDRESS = 0x14
 NONFINITE_NAN = 0x01
 NONFINITE_INFINITY = 0x02
-NONFINITE_MASK = NONFINITE_NAN | NONFINITE_INFINITY
+NONFINITE_LARGE = 0x04
+NONFINITE_MASK = NONFINITE_NAN | NONFINITE_INFINITY | NONFINITE_LARGE
+
+# 2^113, a factor of 2^15 below the FP32 limit
+LARGE_EXPONENT = 0xF0
+
+
+def is_large(bits):
+    return fp32_exponent(bits) >= LARGE_EXPONENT
 
 
 def beat_nonfinite(beat):
@@ -358,7 +366,8 @@ def beat_nonfinite(beat):
 
     Bit 0 for any of the four FP32 words a NaN (exponent 0xFF, fraction not
     zero), bit 1 for any an infinity of either sign (exponent 0xFF, fraction
-    zero).
+    zero), bit 2 for any with a biased exponent of 0xF0 or more, so that a
+    NaN or an infinity sets bit 2 as well.
     """
     if not 0 <= beat <= MASK128:
         raise ValueError("result beat out of range")
@@ -369,6 +378,8 @@ def beat_nonfinite(beat):
             flags |= NONFINITE_NAN
         elif is_inf(word):
             flags |= NONFINITE_INFINITY
+        if is_large(word):
+            flags |= NONFINITE_LARGE
     return flags
 
 
@@ -377,15 +388,15 @@ class NonfiniteRegister:
 
     Flags are set by a result beat that is transferred at the edge, and a
     clear that takes effect at the edge clears each flag whose data bit is 1.
-    A flag set at the edge of its clear stays set. The core reset clears both
-    flags, whatever else happens at the edge; the ring reset leaves them.
+    A flag set at the edge of its clear stays set. The core reset clears
+    every flag, whatever else happens at the edge; the ring reset leaves them.
     """
 
     def __init__(self):
         self.value = 0x00
 
     def read(self):
-        """Read data of the register, bits 7:2 zero."""
+        """Read data of the register, bits 7:3 zero."""
         return self.value & NONFINITE_MASK
 
     def edge(self, beat=None, ready=True, clear=None, core_reset=False, ring_reset=False):

@@ -392,6 +392,14 @@ class StreamTest(unittest.TestCase):
 
 FINITE = 0x3F800000
 
+# Either side of 2^113, the least magnitude that sets bit 2
+LARGE_EDGE = 0x78000000
+BELOW_LARGE = 0x77FFFFFF
+
+NAN_FLAGS = mx.NONFINITE_NAN | mx.NONFINITE_LARGE
+INFINITY_FLAGS = mx.NONFINITE_INFINITY | mx.NONFINITE_LARGE
+ALL_FLAGS = mx.NONFINITE_MASK
+
 
 def beat_of(words):
     """128-bit beat from four FP32 words, word 0 in bits [31:0]."""
@@ -408,54 +416,96 @@ class NonfiniteBeatTest(unittest.TestCase):
         words[lane] = word
         return mx.beat_nonfinite(beat_of(words))
 
+    # A NaN or an infinity has exponent 0xFF, so it sets bit 2 with its own
+    # bit from release 1.4 on.
     def test_nan(self):
         for word in (mx.QNAN, 0x7F800001, 0x7FFFFFFF, 0xFFC00000, 0xFF800001):
             for lane in range(4):
                 with self.subTest(word="%08x" % word, lane=lane):
-                    self.assertEqual(self.flags(word, lane), mx.NONFINITE_NAN)
+                    self.assertEqual(self.flags(word, lane), NAN_FLAGS)
 
     def test_quiet_nan(self):
-        self.assertEqual(mx.beat_nonfinite(0x7FC00000), mx.NONFINITE_NAN)
-        self.assertEqual(mx.beat_nonfinite(mx.QNAN << 96), mx.NONFINITE_NAN)
+        self.assertEqual(mx.beat_nonfinite(0x7FC00000), NAN_FLAGS)
+        self.assertEqual(mx.beat_nonfinite(mx.QNAN << 96), NAN_FLAGS)
 
     def test_infinity_of_either_sign(self):
         for word in (mx.POS_INF, mx.NEG_INF):
             for lane in range(4):
                 with self.subTest(word="%08x" % word, lane=lane):
-                    self.assertEqual(self.flags(word, lane), mx.NONFINITE_INFINITY)
-        self.assertEqual(mx.beat_nonfinite(0xFF800000), mx.NONFINITE_INFINITY)
+                    self.assertEqual(self.flags(word, lane), INFINITY_FLAGS)
+        self.assertEqual(mx.beat_nonfinite(0xFF800000), INFINITY_FLAGS)
 
     def test_nan_and_infinity_in_one_beat(self):
-        both = mx.NONFINITE_NAN | mx.NONFINITE_INFINITY
-        self.assertEqual(mx.beat_nonfinite(beat_of([mx.QNAN, mx.NEG_INF, FINITE, FINITE])), both)
-        self.assertEqual(mx.beat_nonfinite(beat_of([FINITE, mx.POS_INF, FINITE, 0xFFC00000])), both)
-        self.assertEqual(mx.beat_nonfinite(beat_of([mx.QNAN, mx.QNAN, mx.POS_INF, mx.NEG_INF])), both)
+        self.assertEqual(mx.beat_nonfinite(beat_of([mx.QNAN, mx.NEG_INF, FINITE, FINITE])), ALL_FLAGS)
+        self.assertEqual(mx.beat_nonfinite(beat_of([FINITE, mx.POS_INF, FINITE, 0xFFC00000])), ALL_FLAGS)
+        self.assertEqual(mx.beat_nonfinite(beat_of([mx.QNAN, mx.QNAN, mx.POS_INF, mx.NEG_INF])), ALL_FLAGS)
 
-    def test_exponent_partly_ones_is_not_flagged(self):
+    def test_exponent_partly_ones(self):
         # Exponents with some but not all of their eight bits set, with a
-        # fraction of zero and of all ones and either sign.
+        # fraction of zero and of all ones and either sign. None is a NaN or
+        # an infinity, and those of 0xF0 or more set bit 2.
         exponents = [0xFF & ~(1 << bit) for bit in range(8)] + [0x7F, 0x80, 0xF0, 0x0F, 0x00]
         for exponent in exponents:
+            large = mx.NONFINITE_LARGE if exponent >= 0xF0 else 0
             for fraction in (0, 1, 0x400000, 0x7FFFFF):
                 for sign in (0, 1):
                     word = (sign << 31) | (exponent << 23) | fraction
                     with self.subTest(word="%08x" % word):
-                        self.assertEqual(self.flags(word), 0)
-                        self.assertEqual(self.flags(word, 3), 0)
+                        self.assertEqual(self.flags(word), large)
+                        self.assertEqual(self.flags(word, 3), large)
         # The largest finite values carry a byte of ones that is not the
-        # exponent.
-        self.assertEqual(mx.beat_nonfinite(beat_of([0xFF7FFFFF, 0x7F7FFFFF, 0x7F000000, 0xFF000000])), 0)
+        # exponent, and set bit 2 alone.
+        self.assertEqual(mx.beat_nonfinite(beat_of([0xFF7FFFFF, 0x7F7FFFFF, 0x7F000000, 0xFF000000])),
+                         mx.NONFINITE_LARGE)
 
     def test_ones_across_word_edges_are_not_flagged(self):
-        # Eight ones that straddle two words are no exponent.
+        # Eight ones that straddle two words are no exponent, and four that
+        # straddle them are no large one.
         for shift in (28, 60, 92):
             self.assertEqual(mx.beat_nonfinite(0xFF << shift), 0)
+        for shift in (29, 30, 31, 61, 62, 63, 93, 94, 95):
+            self.assertEqual(mx.beat_nonfinite(0xF << shift), 0)
         self.assertEqual(mx.beat_nonfinite(beat_of([0x007FFFFF, 0x00000001, 0, 0])), 0)
 
     def test_finite_words(self):
-        for words in ([mx.POS_ZERO, mx.NEG_ZERO, FINITE, 0xBF800000],
-                      [0x00000001, 0x807FFFFF, 0x00800000, 0x7F7FFFFF]):
-            self.assertEqual(mx.beat_nonfinite(beat_of(words)), 0)
+        self.assertEqual(mx.beat_nonfinite(beat_of([mx.POS_ZERO, mx.NEG_ZERO, FINITE, 0xBF800000])), 0)
+        self.assertEqual(mx.beat_nonfinite(beat_of([0x00000001, 0x807FFFFF, 0x00800000, 0x77FFFFFF])), 0)
+        self.assertEqual(mx.beat_nonfinite(beat_of([0x00000001, 0x807FFFFF, 0x00800000, 0x7F7FFFFF])),
+                         mx.NONFINITE_LARGE)
+
+    def test_large_edge_in_every_word(self):
+        # Exponent 0xEF sets nothing and 0xF0 sets bit 2, in each word
+        # position, for either sign and any fraction.
+        for lane in range(4):
+            for sign in (0, 1):
+                for fraction in (0, 1, 0x400000, 0x7FFFF0, 0x7FFFFF):
+                    below = (sign << 31) | (0xEF << 23) | fraction
+                    large = (sign << 31) | (0xF0 << 23) | fraction
+                    with self.subTest(lane=lane, word="%08x" % large):
+                        self.assertEqual(self.flags(below, lane), 0)
+                        self.assertEqual(self.flags(large, lane), mx.NONFINITE_LARGE)
+        self.assertEqual(self.flags(BELOW_LARGE, 2), 0)
+        self.assertEqual(self.flags(LARGE_EDGE, 2), mx.NONFINITE_LARGE)
+        self.assertEqual(self.flags(LARGE_EDGE | mx.SIGN_BIT, 1), mx.NONFINITE_LARGE)
+
+    def test_every_exponent(self):
+        for exponent in range(256):
+            word = (exponent << 23) | 0x2AAAAA
+            flags = self.flags(word, exponent % 4)
+            with self.subTest(exponent="%02x" % exponent):
+                self.assertEqual(bool(flags & mx.NONFINITE_LARGE), exponent >= 0xF0)
+                self.assertEqual(flags & ~mx.NONFINITE_LARGE, mx.NONFINITE_NAN if exponent == 0xFF else 0)
+        self.assertTrue(mx.is_large(LARGE_EDGE))
+        self.assertFalse(mx.is_large(BELOW_LARGE))
+
+    def test_large_beside_nonfinite(self):
+        self.assertEqual(mx.beat_nonfinite(beat_of([LARGE_EDGE, FINITE, FINITE, FINITE])),
+                         mx.NONFINITE_LARGE)
+        self.assertEqual(mx.beat_nonfinite(beat_of([LARGE_EDGE, mx.QNAN, FINITE, FINITE])), NAN_FLAGS)
+        self.assertEqual(mx.beat_nonfinite(beat_of([BELOW_LARGE, FINITE, mx.NEG_INF, FINITE])),
+                         INFINITY_FLAGS)
+        self.assertEqual(mx.beat_nonfinite(beat_of([BELOW_LARGE] * 4)), 0)
+        self.assertEqual(mx.beat_nonfinite(beat_of([LARGE_EDGE | mx.SIGN_BIT] * 4)), mx.NONFINITE_LARGE)
 
     def test_range_checked(self):
         with self.assertRaises(ValueError):
@@ -464,9 +514,11 @@ class NonfiniteBeatTest(unittest.TestCase):
             mx.beat_nonfinite(-1)
 
     def test_cases(self):
-        # The finite cases set nothing, and the cases with specials set both.
+        # The cases with specials set every bit from release 1.4 on, since a
+        # NaN or an infinity sets bit 2 too. The finite cases set nothing.
         for name, expected in (("workload", 0), ("k512", 0), ("mixed", 0), ("k32", 0),
-                               ("arith", 3), ("corners", 3)):
+                               ("arith", ALL_FLAGS), ("corners", ALL_FLAGS),
+                               ("nonfinite", ALL_FLAGS)):
             flags = 0
             for beat in read_hex(os.path.join(CASE_DIR, name + ".res.hex")):
                 flags |= mx.beat_nonfinite(beat)
@@ -479,13 +531,17 @@ class NonfiniteRegisterTest(unittest.TestCase):
     NAN_BEAT = beat_of([FINITE, mx.QNAN, FINITE, FINITE])
     INF_BEAT = beat_of([FINITE, FINITE, FINITE, mx.NEG_INF])
     BOTH_BEAT = beat_of([mx.POS_INF, FINITE, mx.QNAN, FINITE])
+    LARGE_BEAT = beat_of([FINITE, FINITE, LARGE_EDGE, FINITE])
+    BELOW_BEAT = beat_of([BELOW_LARGE, BELOW_LARGE | mx.SIGN_BIT, BELOW_LARGE, FINITE])
     FINITE_BEAT = beat_of([FINITE] * 4)
 
     def test_reset_value_and_register_constants(self):
         register = mx.NonfiniteRegister()
         self.assertEqual(register.read(), 0x00)
         self.assertEqual(mx.NONFINITE_ADDRESS, 0x14)
-        self.assertEqual(mx.REVISION, 0x02)
+        self.assertEqual(mx.REVISION, 0x03)
+        self.assertEqual(mx.NONFINITE_LARGE, 0x04)
+        self.assertEqual(mx.NONFINITE_MASK, 0x07)
 
     def test_set_by_transferred_beat_only(self):
         register = mx.NonfiniteRegister()
@@ -497,55 +553,87 @@ class NonfiniteRegisterTest(unittest.TestCase):
         self.assertEqual(register.read(), 0x00)
         # Transferred: set at that edge.
         register.edge(self.NAN_BEAT, ready=True)
-        self.assertEqual(register.read(), mx.NONFINITE_NAN)
+        self.assertEqual(register.read(), NAN_FLAGS)
         register.edge(self.INF_BEAT, ready=False)
-        self.assertEqual(register.read(), mx.NONFINITE_NAN)
+        self.assertEqual(register.read(), NAN_FLAGS)
         register.edge(self.INF_BEAT)
-        self.assertEqual(register.read(), mx.NONFINITE_NAN | mx.NONFINITE_INFINITY)
+        self.assertEqual(register.read(), ALL_FLAGS)
+
+    def test_large_set_by_transferred_beat_only(self):
+        register = mx.NonfiniteRegister()
+        for _ in range(4):
+            self.assertEqual(register.edge(self.LARGE_BEAT, ready=False), 0x00)
+        self.assertEqual(register.edge(self.BELOW_BEAT), 0x00)
+        self.assertEqual(register.edge(self.LARGE_BEAT), mx.NONFINITE_LARGE)
+        self.assertEqual(register.edge(self.NAN_BEAT, ready=False), mx.NONFINITE_LARGE)
+        self.assertEqual(register.read(), mx.NONFINITE_LARGE)
 
     def test_both_in_one_beat(self):
         register = mx.NonfiniteRegister()
-        self.assertEqual(register.edge(self.BOTH_BEAT), 0x03)
+        self.assertEqual(register.edge(self.BOTH_BEAT), ALL_FLAGS)
 
     def test_sticky(self):
         register = mx.NonfiniteRegister()
         register.edge(self.INF_BEAT)
         for _ in range(5):
             register.edge(self.FINITE_BEAT)
+            register.edge(self.BELOW_BEAT)
             register.edge(None)
-        self.assertEqual(register.read(), mx.NONFINITE_INFINITY)
+        self.assertEqual(register.read(), INFINITY_FLAGS)
 
     def test_write_one_to_clear(self):
-        for data, left in ((0x01, 0x02), (0x02, 0x01), (0x03, 0x00), (0x00, 0x03),
-                           (0xFC, 0x03), (0xFD, 0x02), (0xFF, 0x00)):
+        # Bit 2 alone, and bits 0 and 1 alone, each leave the others.
+        for data, left in ((0x01, 0x06), (0x02, 0x05), (0x03, 0x04), (0x04, 0x03),
+                           (0x00, 0x07), (0xF8, 0x07), (0xFB, 0x04), (0xFC, 0x03),
+                           (0x07, 0x00), (0xFF, 0x00)):
             with self.subTest(data="%02x" % data):
                 register = mx.NonfiniteRegister()
                 register.edge(self.BOTH_BEAT)
                 self.assertEqual(register.edge(clear=data), left)
                 self.assertEqual(register.read(), left)
+        for data in range(256):
+            register = mx.NonfiniteRegister()
+            register.edge(self.BOTH_BEAT)
+            self.assertEqual(register.edge(clear=data), ALL_FLAGS & ~data)
         with self.assertRaises(ValueError):
             mx.NonfiniteRegister().edge(clear=0x100)
 
     def test_set_wins_over_clear_in_the_same_cycle(self):
         register = mx.NonfiniteRegister()
         register.edge(self.NAN_BEAT)
-        self.assertEqual(register.edge(self.NAN_BEAT, clear=0x01), mx.NONFINITE_NAN)
+        self.assertEqual(register.edge(self.NAN_BEAT, clear=0x01), NAN_FLAGS)
         # The other flag is still cleared.
         register.edge(self.INF_BEAT)
-        self.assertEqual(register.edge(self.NAN_BEAT, clear=0x03), mx.NONFINITE_NAN)
+        self.assertEqual(register.edge(self.NAN_BEAT, clear=0x03), NAN_FLAGS)
         # A flag clear before the edge is set by it too.
         register = mx.NonfiniteRegister()
-        self.assertEqual(register.edge(self.BOTH_BEAT, clear=0x03), 0x03)
+        self.assertEqual(register.edge(self.BOTH_BEAT, clear=0x07), ALL_FLAGS)
         # A beat that is only presented does not hold off the clear.
-        self.assertEqual(register.edge(self.BOTH_BEAT, ready=False, clear=0x03), 0x00)
+        self.assertEqual(register.edge(self.BOTH_BEAT, ready=False, clear=0x07), 0x00)
+
+    def test_large_set_wins_over_its_clear(self):
+        register = mx.NonfiniteRegister()
+        register.edge(self.LARGE_BEAT)
+        self.assertEqual(register.edge(self.LARGE_BEAT, clear=0x04), mx.NONFINITE_LARGE)
+        self.assertEqual(register.edge(self.LARGE_BEAT, clear=0xFF), mx.NONFINITE_LARGE)
+        # A NaN beat at the edge of the clear sets bit 2 again with bit 0.
+        self.assertEqual(register.edge(self.NAN_BEAT, clear=0x04), NAN_FLAGS)
+        self.assertEqual(register.edge(self.LARGE_BEAT, ready=False, clear=0x04), mx.NONFINITE_NAN)
+        self.assertEqual(register.edge(self.BELOW_BEAT, clear=0x01), 0x00)
+        # From clear, a set and a clear at one edge leave the bit set.
+        self.assertEqual(register.edge(self.LARGE_BEAT, clear=0x04), mx.NONFINITE_LARGE)
 
     def test_clear_then_set(self):
         register = mx.NonfiniteRegister()
         register.edge(self.NAN_BEAT)
         register.edge(clear=0x01)
+        self.assertEqual(register.read(), mx.NONFINITE_LARGE)
+        register.edge(clear=0x04)
         self.assertEqual(register.read(), 0x00)
         register.edge(self.NAN_BEAT)
-        self.assertEqual(register.read(), mx.NONFINITE_NAN)
+        self.assertEqual(register.read(), NAN_FLAGS)
+        register.edge(self.LARGE_BEAT, clear=0x05)
+        self.assertEqual(register.read(), mx.NONFINITE_LARGE)
 
     def test_core_reset_clears(self):
         register = mx.NonfiniteRegister()
@@ -555,15 +643,20 @@ class NonfiniteRegisterTest(unittest.TestCase):
         register.edge(self.BOTH_BEAT)
         self.assertEqual(register.edge(self.NAN_BEAT, core_reset=True), 0x00)
         self.assertEqual(register.edge(self.INF_BEAT, core_reset=True, ring_reset=True), 0x00)
+        register.edge(self.LARGE_BEAT)
+        self.assertEqual(register.edge(self.LARGE_BEAT, core_reset=True), 0x00)
 
     def test_ring_reset_keeps(self):
         register = mx.NonfiniteRegister()
         register.edge(self.NAN_BEAT)
         for _ in range(4):
-            self.assertEqual(register.edge(ring_reset=True), mx.NONFINITE_NAN)
+            self.assertEqual(register.edge(ring_reset=True), NAN_FLAGS)
         # Beats still set the flags while the ring is in reset.
-        self.assertEqual(register.edge(self.INF_BEAT, ring_reset=True), 0x03)
-        self.assertEqual(register.read(), 0x03)
+        self.assertEqual(register.edge(self.INF_BEAT, ring_reset=True), ALL_FLAGS)
+        self.assertEqual(register.read(), ALL_FLAGS)
+        register = mx.NonfiniteRegister()
+        self.assertEqual(register.edge(self.LARGE_BEAT, ring_reset=True), mx.NONFINITE_LARGE)
+        self.assertEqual(register.edge(ring_reset=True), mx.NONFINITE_LARGE)
 
     def test_tile_with_nan_then_core_reset(self):
         # The results of a tile that produced a NaN: its beats set the flag
@@ -573,9 +666,18 @@ class NonfiniteRegisterTest(unittest.TestCase):
         register = mx.NonfiniteRegister()
         for number, beat in enumerate(mx.result_beats(c)):
             register.edge(beat)
-            self.assertEqual(register.read(), mx.NONFINITE_NAN if number >= 5 else 0)
+            self.assertEqual(register.read(), NAN_FLAGS if number >= 5 else 0)
         register.edge(core_reset=True)
         self.assertEqual(register.read(), 0x00)
+
+    def test_tile_with_large_result(self):
+        c = [[FINITE] * 8 for _ in range(4)]
+        c[0][3] = BELOW_LARGE
+        c[1][6] = LARGE_EDGE | mx.SIGN_BIT
+        register = mx.NonfiniteRegister()
+        for number, beat in enumerate(mx.result_beats(c)):
+            register.edge(beat)
+            self.assertEqual(register.read(), mx.NONFINITE_LARGE if number >= 3 else 0)
 
 
 # ----------------------------------------------------------------------------
