@@ -1431,6 +1431,143 @@ def nonfinite_tiles():
 
 
 # ----------------------------------------------------------------------------
+# Large-result tiles
+# ----------------------------------------------------------------------------
+
+# Exponent fields with one of the four top bits clear and the rest set, each
+# the nearest a finite word comes to 0xF0 without that bit
+LARGE_NEAR = [0xEF, 0xDF, 0xBF, 0x7F]
+
+# Block of each planned field. Block b scales a product with leading bit 13
+# to field LARGE_BLOCK_TOPS[b], so block 0 gives 0xF0 from bit 13 and 0xEF
+# from bit 12.
+LARGE_BLOCKS = {0xF0: 0, 0xEF: 0, 0xDF: 1, 0xBF: 2, 0x7F: 3}
+LARGE_BLOCK_TOPS = [0xF0, 0xDF, 0xBF, 0x7F]
+
+# Sign and field of the edge word of row r, which lies in beat 2r + r mod 2
+LARGE_ROWS = [(0, 0xEF), (0, 0xF0), (1, 0xEF), (1, 0xF0)]
+
+
+def large_beat_plan(lane):
+    """Planned (sign, field, edge) of each word of the 8 beats of a tile.
+
+    sign is None where it is drawn, and field where the word is an ordinary
+    one of the last block. An edge word of 0xF0 is exactly 2^113 and one of
+    0xEF the largest product below it.
+    """
+    plan = []
+    near = 0
+    for beat in range(2 * mx.ROWS):
+        row, half = divmod(beat, 2)
+        words = []
+        if half == row % 2:
+            sign, field = LARGE_ROWS[row]
+            for word in range(4):
+                if word == lane:
+                    words.append((sign, field, sign == lane % 2))
+                else:
+                    words.append((None, None, False))
+        else:
+            for word in range(4):
+                words.append((None, LARGE_NEAR[(near + word) % 4], False))
+            near += 1
+        plan.append(words)
+    return plan
+
+
+def large_magnitude(rng, field, edge):
+    if edge:
+        return 8192 if field == 0xF0 else 8190
+    return product_with_msb(rng, 12 if field == 0xEF else 13)
+
+
+def large_tile(rng, lane):
+    """K = 128 tile with exponents 0xEF and 0xF0 of both signs in one word."""
+    t = CornerTile(rng, len(LARGE_BLOCK_TOPS))
+    sums = [{} for _ in LARGE_BLOCK_TOPS]
+    fields = {}
+    for beat, words in enumerate(large_beat_plan(lane)):
+        row, half = divmod(beat, 2)
+        for word, (sign, field, edge) in enumerate(words):
+            pe = (row, 4 * half + word)
+            sign = rng.bits(1) if sign is None else sign
+            if field is None:
+                block, msb = 3, rng.int(0, 11)
+                magnitude = product_with_msb(rng, msb)
+                field = LARGE_BLOCK_TOPS[block] - 13 + msb
+            else:
+                block = LARGE_BLOCKS[field]
+                magnitude = large_magnitude(rng, field, edge)
+            sums[block][pe] = -magnitude if sign else magnitude
+            fields[pe] = (sign, field)
+    for block, top in enumerate(LARGE_BLOCK_TOPS):
+        t.block(block, top - 127 - 13, sums[block])
+    item = t.build()
+
+    for (i, j), (sign, field) in fields.items():
+        bits = item.result[i][j]
+        assert (mx.fp32_sign(bits), mx.fp32_exponent(bits)) == (sign, field), \
+            "PE(%d,%d) gives %08x" % (i, j, bits)
+    return item
+
+
+def top_bits_without(skip):
+    return lambda bits: all((mx.fp32_exponent(bits) >> bit) & 1 for bit in range(4, 8) if bit != skip)
+
+
+# Faults of the decode of one word, each as the word's large flag
+LARGE_FAULTS = {
+    "exponent 0xEF taken as large": lambda bits: mx.fp32_exponent(bits) >= 0xEF,
+    "exponent 0xF0 missed": lambda bits: mx.fp32_exponent(bits) >= 0xF1,
+    "field one bit high": lambda bits: (bits >> 28) & 0xF == 0xF,
+    "field one bit low": lambda bits: (bits >> 26) & 0xF == 0xF,
+    "word never large": lambda bits: False,
+}
+LARGE_FAULTS.update({"exponent bit %d ignored" % bit: top_bits_without(bit) for bit in range(4, 8)})
+
+
+def beat_large(beat, lane=None, fault=None, source=None):
+    """Bit 2 of a beat, with a fault in the decode of one lane, or that lane
+    read from word source."""
+    large = False
+    for word in range(4):
+        bits = (beat >> (32 * word)) & mx.MASK32
+        if word == lane and source is not None:
+            bits = (beat >> (32 * source)) & mx.MASK32
+        if word == lane and fault is not None:
+            large |= LARGE_FAULTS[fault](bits)
+        else:
+            large |= mx.is_large(bits)
+    return large
+
+
+def large_escapes(beats):
+    """Decode faults of a lane that leave bit 2 of every beat unchanged."""
+    good = [beat_large(beat) for beat in beats]
+    escapes = []
+    for lane in range(4):
+        for fault in LARGE_FAULTS:
+            if [beat_large(beat, lane, fault) for beat in beats] == good:
+                escapes.append("lane %d %s" % (lane, fault))
+        for source in range(4):
+            if source != lane and [beat_large(beat, lane, source=source) for beat in beats] == good:
+                escapes.append("lane %d read from word %d" % (lane, source))
+    return escapes
+
+
+def large_tiles():
+    """One tile for each word position, in lane order."""
+    rng = Random(0x1A260001)
+    tiles = [large_tile(rng, lane) for lane in range(4)]
+    beats = [beat for item in tiles for beat in mx.result_beats(item.result)]
+    for number, beat in enumerate(beats):
+        assert mx.beat_nonfinite(beat) == (mx.NONFINITE_LARGE if number % 8 in (3, 7) else 0)
+    escapes = large_escapes(beats)
+    assert not escapes, ", ".join(escapes)
+    return tiles
+
+
+# ----------------------------------------------------------------------------
 # Case files
 # ----------------------------------------------------------------------------
 
@@ -1478,6 +1615,8 @@ def tile_files():
                             "random depth, data and scales"))
     files.update(case_files("nonfinite", nonfinite_tiles(),
                             "NaN and infinity by lane and by beat"))
+    files.update(case_files("large", large_tiles(),
+                            "exponents 0xEF and 0xF0 by word, one word a beat"))
     return files
 
 

@@ -518,7 +518,7 @@ class NonfiniteBeatTest(unittest.TestCase):
         # NaN or an infinity sets bit 2 too. The finite cases set nothing.
         for name, expected in (("workload", 0), ("k512", 0), ("mixed", 0), ("k32", 0),
                                ("arith", ALL_FLAGS), ("corners", ALL_FLAGS),
-                               ("nonfinite", ALL_FLAGS)):
+                               ("nonfinite", ALL_FLAGS), ("large", mx.NONFINITE_LARGE)):
             flags = 0
             for beat in read_hex(os.path.join(CASE_DIR, name + ".res.hex")):
                 flags |= mx.beat_nonfinite(beat)
@@ -734,7 +734,8 @@ class TileTest(unittest.TestCase):
 # Case files
 # ----------------------------------------------------------------------------
 
-CASES = ["workload", "k512", "mixed", "k32", "pairing", "arith", "corners", "edges", "random"]
+CASES = ["workload", "k512", "mixed", "k32", "pairing", "arith", "corners", "edges", "random",
+         "large"]
 
 
 def signed_byte(word, lane):
@@ -854,6 +855,43 @@ class CaseTest(unittest.TestCase):
         escapes = gen_cases.edge_escapes(kept)
         self.assertTrue(any(escape.endswith("depth 12") for escape in escapes))
         self.assertTrue(all(" depth " in escape for escape in escapes))
+
+    def test_large_by_beat(self):
+        beats = read_hex(os.path.join(CASE_DIR, "large.res.hex"))
+        self.assertEqual(len(beats), 32)
+        seen = set()
+        for number, beat in enumerate(beats):
+            words = [(beat >> (32 * lane)) & mx.MASK32 for lane in range(4)]
+            with self.subTest(beat=number):
+                self.assertEqual(mx.beat_nonfinite(beat),
+                                 mx.NONFINITE_LARGE if number % 8 in (3, 7) else 0)
+                if number % 2 == (number // 2) % 2:
+                    # One word at 0xEF or 0xF0, in the word position of its tile
+                    edge = [lane for lane, bits in enumerate(words)
+                            if mx.fp32_exponent(bits) in (0xEF, 0xF0)]
+                    self.assertEqual(edge, [number // 8])
+                    bits = words[number // 8]
+                    seen.add((number // 8, mx.fp32_sign(bits), mx.fp32_exponent(bits)))
+                else:
+                    fields = sorted(mx.fp32_exponent(bits) for bits in words)
+                    self.assertEqual(fields, sorted(gen_cases.LARGE_NEAR))
+        self.assertEqual(seen, {(lane, sign, field) for lane in range(4)
+                                for sign in (0, 1) for field in (0xEF, 0xF0)})
+
+        # 2^113 and the largest product below it, of both signs
+        words = {(beat >> (32 * lane)) & mx.MASK32 for beat in beats for lane in range(4)}
+        self.assertLessEqual({0x78000000, 0xF8000000, 0x77FFF000, 0xF7FFF000}, words)
+
+    def test_large_catches_decode_faults(self):
+        beats = read_hex(os.path.join(CASE_DIR, "large.res.hex"))
+        self.assertEqual(gen_cases.large_escapes(beats), [])
+
+        # Without the beats of near fields, a decode that ignores exponent
+        # bit 5 or 6 goes unseen.
+        edge_only = [beat for number, beat in enumerate(beats) if number % 2 == (number // 2) % 2]
+        escapes = gen_cases.large_escapes(edge_only)
+        self.assertTrue(any(escape.endswith("exponent bit 5 ignored") for escape in escapes))
+        self.assertTrue(all(escape.endswith(("bit 5 ignored", "bit 6 ignored")) for escape in escapes))
 
     def test_fault_free_add_matches_model(self):
         for word in read_hex(os.path.join(CASE_DIR, "fp_add.hex")):
