@@ -403,7 +403,7 @@ write) or W1C (read, and a write clears each bit whose data bit is 1).
      - ``REVISION``
      - ring
      - RO
-     - ``0x02``
+     - ``0x03``
      - Design revision
    * - ``0x02``
      - ``SCRATCH``
@@ -442,8 +442,11 @@ write) or W1C (read, and a write clears each bit whose data bit is 1).
      - core
      - W1C
      - ``0x00``
-     - Bit 0: NaN in a transferred result beat. Bit 1: infinity in a
-       transferred result beat. Both sticky, each cleared by writing 1.
+     - Bit 0, NaN: a NaN in a transferred result beat. Bit 1, infinity: an
+       infinity in a transferred result beat. Bit 2, large: a word of a
+       transferred result beat with a biased exponent of ``0xF0`` or more.
+       Each sticky, cleared by writing 1 and by the core reset, and kept
+       through a ring reset.
 
 Bits not named read as zero. Every address not in the table, ``0x03`` to
 ``0x0F`` and ``0x15`` upwards, is not mapped and is answered with status
@@ -456,11 +459,12 @@ earlier core access is still in the crossing is answered with status
 ``0x04``, because an access answered with ``0x00`` has left the crossing
 before its response's data byte leaves the node.
 
-8.3 Non-finite flags
---------------------
+8.3 Non-finite and large flags
+------------------------------
 
-``NONFINITE`` tells software whether a result was a NaN or an infinity since
-its flags were last cleared. Its rules are the following.
+``NONFINITE`` tells software whether a result was a NaN or an infinity, or
+came within a factor of 2\ :sup:`15` of the FP32 limit of 2\ :sup:`128`,
+since its flags were last cleared. Its rules are the following.
 
 - Bit 0, NaN, is set at the rising edge of ``clk`` at which a result beat is
   transferred (``res_valid`` and ``res_ready`` high) and any of its four FP32
@@ -468,17 +472,28 @@ its flags were last cleared. Its rules are the following.
 - Bit 1, infinity, is set in the same way by an infinity of either sign:
   exponent ``0xFF`` and a fraction of zero. A beat that holds a NaN and an
   infinity sets both bits at the same edge. A word whose exponent is not
-  ``0xFF`` in all eight bits sets nothing.
+  ``0xFF`` in all eight bits sets neither bit.
+- Bit 2, large, is set in the same way by any word of either sign whose
+  biased exponent is ``0xF0`` or more, which is a magnitude of at least
+  2\ :sup:`113`, an infinity or a NaN. A NaN or an infinity thus sets bit 2
+  at the same edge as its own bit. A word with an exponent of ``0xEF`` or
+  less, a magnitude below 2\ :sup:`113`, does not set it.
 - A beat that is presented but not transferred sets nothing. A beat held by
   ``res_ready`` low sets its flags once, at the edge at which it is
   transferred.
-- Bits 7:2 read as zero.
+- Bits 7:3 read as zero.
 - A write clears each flag whose data bit is 1 (bit 0 the NaN flag, bit 1
-  the infinity flag) and leaves a flag whose data bit is 0. Data bits 7:2
-  are ignored. The write is answered with status ``0x00``, and its response
-  carries the write data, as for every write.
-- The core reset clears both flags, and a ring reset leaves them as they
+  the infinity flag, bit 2 the large flag) and leaves a flag whose data bit
+  is 0. Data bits 7:3 are ignored. The write is answered with status
+  ``0x00``, and its response carries the write data, as for every write.
+- The core reset clears every flag, and a ring reset leaves them as they
   are (section 9).
+
+Bit 2 is added in release 1.4, and bits 0 and 1 follow the same rules as in
+release 1.2. Because a NaN or an infinity also sets bit 2, a read after such
+a result returns ``0x05``, ``0x06`` or ``0x07`` where releases 1.2 and 1.3
+return ``0x01``, ``0x02`` or ``0x03``, and a write of ``0x01``, ``0x02`` or
+``0x03`` leaves bit 2 set. A write of ``0x07`` clears every flag.
 
 A clear takes effect at one rising edge of ``clk``. A flag that a
 transferred beat sets at that same edge stays set, so that no event is lost.
@@ -521,18 +536,19 @@ reset through a further pipeline of two cycles.
 
 A core reset alone drops every queued command, loaded bank, tile in flight and
 buffered result, and clears the core registers. ``NONFINITE`` is cleared with
-them: a result beat transferred at a rising edge of ``clk`` while ``rst_n`` is
-low sets no flag, and a tile whose NaN or infinity was transferred before the
-reset leaves nothing in ``NONFINITE`` after it. ``cmd_ready``, ``act_ready``
-and ``wgt_ready`` fall as ``rst_n`` falls, and rise no earlier than the fifth
-rising edge of ``clk`` after ``rst_n`` rises. ``res_valid`` is low from the
-second rising edge of ``clk`` after ``rst_n`` falls until the next tile's
-results. The ring keeps forwarding, and an access to a core register during
-the core reset is answered with status ``0x01``.
+them, bit 2 included: a result beat transferred at a rising edge of ``clk``
+while ``rst_n`` is low sets no flag, and a tile whose NaN, infinity or large
+word was transferred before the reset leaves nothing in ``NONFINITE`` after
+it. ``cmd_ready``, ``act_ready`` and ``wgt_ready`` fall as ``rst_n`` falls,
+and rise no earlier than the fifth rising edge of ``clk`` after ``rst_n``
+rises. ``res_valid`` is low from the second rising edge of ``clk`` after
+``rst_n`` falls until the next tile's results. The ring keeps forwarding, and
+an access to a core register during the core reset is answered with status
+``0x01``.
 
 A ring reset alone clears ``SCRATCH`` and leaves the core running. The core
 registers keep their values, and result beats keep setting the ``NONFINITE``
-flags during the ring reset.
+flags, bit 2 among them, during the ring reset.
 ``ring_out_valid`` falls as ``ring_rst_n`` falls. A packet that was in the node
 is dropped, and after the release the node forwards nothing until the first
 valid byte that follows an idle cycle. A packet whose first byte arrives in

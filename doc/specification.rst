@@ -79,13 +79,14 @@ row, writes it into the output buffer, and the result stream sends each row
 as two 128-bit beats. The shadows are free again after four cycles, long
 before the next tile ends.
 
-2.5 Registers and non-finite flags
-----------------------------------
+2.5 Registers and result flags
+------------------------------
 
 The ring node holds eight registers, given in section 8.2 of the interface
 specification: ``ID`` (``0x4D``), ``REVISION``, ``SCRATCH``, ``STATUS``,
 ``ERROR``, ``TILES_DONE``, ``CORE_SCRATCH`` and ``NONFINITE``. ``REVISION``
-reads ``0x02`` from release 1.2. The ring domain holds ``ID``,
+reads ``0x03`` from release 1.4, ``0x02`` in releases 1.2 and 1.3 and
+``0x01`` before. The ring domain holds ``ID``,
 ``REVISION`` and ``SCRATCH`` at ``0x00`` to ``0x02``, and the core domain
 the other five at ``0x10`` to ``0x14``. The ring side passes the low three
 address bits of a core access through the crossing as its index, so that
@@ -105,6 +106,30 @@ third bit on each side of the crossing. The strips do not change. Release
 1.2 was built as a functional ECO on release 1.1's routed top level (run
 r14), and release 1.3 builds both levels from this RTL again, with spare
 cells (floorplan document, section 13).
+
+Bit 2 of ``NONFINITE`` (release 1.4) warns the same software while the
+results are still finite, so that it can lower its scale before a step
+overflows. It flags a word whose biased exponent is ``0xF0`` or more, a
+magnitude of at least 2\ :sup:`113`, which is within a factor of
+2\ :sup:`15` of the FP32 limit. NaN and infinity words have exponent
+``0xFF`` and set it too. The output stage decodes the four top exponent bits
+(bits 30:27) of each word of its output register, and a beat with all four
+set in any word raises ``beat_large`` in a cycle in which ``res_valid`` and
+``res_ready`` are both high. The top carries it to the ring node as
+``result_large``, where it sets a third sticky flag that follows the clear
+and reset rules of the other two. A write with index 4 clears it where data
+bit 2 is 1, a set in the cycle of its clear wins, the core reset clears it
+and the ring reset leaves it. A read returns the three flags in bits 2:0.
+
+Release 1.4 is made in the metal layers alone on release 1.3's top level,
+with its spare cells, and the strip's RTL and layout do not change. The
+flag takes one spare scan flop, clocked from a leaf of the ``clk`` tree and
+stitched into one of the top's scan chains, so that no register of the
+function stays off the chains (section 5.3). The decode takes a four-input
+AND for each word and an OR of the four words, gated with the transfer, and
+the ring node takes the flag's hold, clear and set, bit 2 of the read data
+and bit 0 of ``REVISION``. Section 10 of the integration notes gives how a
+metal-only change uses the spares.
 
 3 Units
 =======
@@ -157,8 +182,8 @@ given in the following table.
      - Four drain slices into 256-bit output buffer writes
    * - ``mxu_result_out``
      - top
-     - Output buffer reads, 256-to-128 split, result stream, NaN and
-       infinity words of a transferred beat
+     - Output buffer reads, 256-to-128 split, result stream, NaN,
+       infinity and large words of a transferred beat
    * - ``mxu_ring_node``
      - top
      - Ring protocol, register map, ``NONFINITE`` flags, crossings to and
