@@ -70,9 +70,9 @@ def list_table(lines, first_line):
     return rows
 
 
-def literal(text):
-    found = re.fullmatch(r"``(.*)``", text.strip())
-    return found.group(1) if found else text.strip()
+def plain(text):
+    """Cell text with its inline literals unmarked, as the CSV carries it."""
+    return re.sub(r"``(.+?)``", r"\1", text.strip())
 
 
 def register_map(path, title):
@@ -94,7 +94,7 @@ def register_map(path, title):
         label = f"row at line {number}"
         if len(row) != len(COLUMNS):
             raise Malformed(f"{label} has {len(row)} columns, {len(COLUMNS)} expected")
-        cells = [literal(cell) for cell in row]
+        cells = [plain(cell) for cell in row]
         for name, cell in zip(COLUMNS, cells):
             if not cell:
                 raise Malformed(f"{label} has an empty {name} column")
