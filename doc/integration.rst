@@ -14,8 +14,9 @@ and the port budgets in the timing constraints.
 
 ``make handoff`` builds both levels to GDS and collects their views into
 ``build/handoff/mxu_strip/`` and ``build/handoff/mxu_tile/``. Every view
-comes from the routed final stage of its level, and from release 1.3
-both levels are built from their RTL. The folder also holds
+comes from the routed final stage of its level. Release 1.3 builds both
+levels from their RTL, and release 1.4 changes only the top's routing
+layers on that layout (section 10). The folder also holds
 ``MANIFEST``, whose first line names the commit, whose second is a column
 header and whose other lines name
 the make target and script that made each file, and ``SHA256SUMS``. The
@@ -129,7 +130,8 @@ cell and the corner's derates are included.
 The register map is taken from section 8.2 of the interface specification
 and holds one register a row, with the columns ``address``, ``name``,
 ``domain``, ``access``, ``reset`` and ``content``. The access is ``RO``,
-``RW`` or ``W1C`` (read, and a write of 1 clears the bit, section 6). The
+``RW`` or ``W1C`` (read, and a write of 1 clears the bit, section 6).
+Inline literals of the specification are written as plain text. The
 generator fails on a missing section, a row with a missing cell, an address
 or reset value that is not a byte in hexadecimal and an address given
 twice.
@@ -311,13 +313,14 @@ the status codes and the register map are given in section 8 of the
 interface specification. The ring ports are on the west edge beside
 ``ring_clk``.
 
-``REVISION`` (``0x01``) reads ``0x02`` from release 1.2 and ``0x01`` in
-releases 1.0 and 1.1. Release 1.2 adds one register, ``NONFINITE`` at
-``0x14``, and leaves every other register, address and status code as it
-was. ``0x15`` upwards stay unmapped and are answered with status ``0x02``.
+``REVISION`` (``0x01``) reads ``0x03`` from release 1.4, ``0x02`` in
+releases 1.2 and 1.3 and ``0x01`` in releases 1.0 and 1.1. Release 1.2 adds
+one register, ``NONFINITE`` at ``0x14``, and release 1.4 adds its bit 2.
+Every other register, address and status code is as it was, and ``0x15``
+upwards stay unmapped and are answered with status ``0x02``.
 
-``NONFINITE`` holds two sticky flags for training software that scales its
-loss dynamically. They are given in the following table.
+``NONFINITE`` holds three sticky flags for training software that scales
+its loss dynamically. They are given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -333,7 +336,12 @@ loss dynamically. They are given in the following table.
      - Infinity
      - A result beat is transferred with any of its words an infinity of
        either sign
-   * - 7:2
+   * - 2
+     - Large
+     - A result beat is transferred with any of its words of biased
+       exponent ``0xF0`` or more: a magnitude of at least 2\ :sup:`113`,
+       an infinity or a NaN
+   * - 7:3
      - None
      - Never, read as zero
 
@@ -352,6 +360,16 @@ clears the flags as follows.
   flags, so software reads ``NONFINITE`` again before it relies on them.
   Status ``0x01`` means that the core is in reset, which clears the flags.
 
+Bit 0 or bit 1 means that the step produced a NaN or an infinity and is
+lost, and software skips it and lowers its loss scale. Bit 2 with bits 0
+and 1 clear means that every result since the last clear was finite but at
+least one came within a factor of 2\ :sup:`15` of overflow. Software keeps
+such a step and lowers the scale before the next one, so that the overflow
+is avoided rather than detected. A NaN or an infinity sets bit 2 as well,
+so software tests bits 0 and 1 first. Software written for release 1.2
+that clears the flags with ``0x03`` leaves bit 2 set, while writing back the
+value read, or ``0x07``, clears it.
+
 The cycle in which a clear takes effect is not visible on the ring. It lies
 between the request's last byte and the response's data byte (section 8.3
 of the interface specification), and a beat transferred in that window may
@@ -359,11 +377,11 @@ be cleared with the flag or leave it set. Writing back the value read
 clears only flags that were seen, but a beat that sets a seen flag again
 before the clear takes effect is cleared with it. Software that reads and
 clears while the next step's results flow can therefore lose that step's
-first NaN or infinity. Reading and clearing at a step boundary, with no
+first NaN, infinity or large result. Reading and clearing at a step boundary, with no
 result beat in flight, loses none.
 
-The core reset clears ``NONFINITE``, so software reads it before a core
-reset if the flags of the results already transferred matter. A ring reset
+The core reset clears ``NONFINITE``, bit 2 included, so software reads it
+before a core reset if the flags of the results already transferred matter. A ring reset
 leaves ``NONFINITE`` as it is, like every core register, and the result
 stream keeps setting the flags during it. Only ``SCRATCH`` is cleared. A
 clear that was inside the node when the ring reset came may have taken
@@ -375,7 +393,7 @@ after a ring reset.
 
 The tile has 14 scan chains, each from ``scan_in[n]`` to ``scan_out[n]`` on
 the west edge. Chains 0 and 1 are the top's own, and each strip holds three.
-The chains and their lengths are listed below.
+The chains and their lengths in release 1.3 are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -409,6 +427,14 @@ its data inverted at ``scan_out``. The top's chain 1 always ends on
 ``scan_out[1]`` is the same on any placement. The reset synchronizer flops and the
 spare flops (floorplan, section 13) are the only registers left off the
 chains.
+
+Release 1.4 stitches the spare flop that holds ``NONFINITE`` bit 2 into one
+of the top's chains, behind a flop of that chain, so that no chain's first
+or last flop changes (section 10). That chain holds one flop more than the
+table gives and delivers its data at ``scan_out`` with the other inversion.
+The release's ``mxu_tile.scan_chains.txt`` names the chain and the place,
+and ATPG patterns of the top are generated again for it. The strips' chains
+do not change.
 
 Test mode is entered as follows. Both resets are asserted with ``clk`` and
 ``ring_clk`` running, and ``test_mode`` is raised. In test mode the resets
@@ -514,5 +540,16 @@ with it. The hand-off files of the changed level change as given below.
        ATPG patterns are then generated again
    * - ``spare_map_<level>.csv``
      - Written again from the changed layout
+   * - ``ring_register_map.csv``, top only
+     - Written again from the interface specification where the change
+       alters a register
    * - ``<level>.lef``, ``pin_order_<level>.csv``
      - Unchanged, because the ports and obstructions stay as they are
+
+Release 1.4 is the first change made this way. It adds bit 2 of
+``NONFINITE`` and raises ``REVISION`` to ``0x03`` with the top's spares on
+release 1.3's layout, with one spare flop stitched into a chain of the top
+(section 7), and hands over the strip as released in release 1.3. The
+spares it used, its connections and its timing are given in its run
+record.
+
