@@ -455,3 +455,71 @@ needs it, the rules now in the flow and the checks that cover them.
      - ``make spare-check`` on the final layout of both levels, with its
        planted faults in ``make spare-check-selftest``, and the release
        run
+
+7 Findings of the review of release 1.4
+=======================================
+
+Release 1.4 adds bit 2, large, to ``NONFINITE`` and raises ``REVISION`` to
+``0x03`` (interface specification, sections 8.2 and 8.3), as a metal-only
+change of the top on release 1.3's layout. The change was read for every
+case in which a result word near the threshold, a held beat, a clear, a
+write of each flag, the two resets and scan shift meet on the new bit, and
+against the spares that it may use. The finding below gives its cases, the
+rules now in the design and the runs that cover them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R20
+     - The warning comes late, early or not at all, and loss-scaling
+       software lowers its scale after the step is lost or for no reason.
+       A word of exponent ``0xEF`` sets bit 2, or one of ``0xF0`` does not,
+       in any one of the four words of a beat. A beat held by ``res_ready``
+       low sets the bit while it is only presented. A clear in the ``clk``
+       cycle of a set drops the new warning. A write of ``0x04`` clears
+       bit 0 or 1, or a write of ``0x03`` clears bit 2. An infinity or a
+       NaN leaves bit 2 clear. A core reset leaves bit 2 set, or a ring
+       reset clears it or stops its setting. The flag's spare flop is left
+       off the chains, keeps its scan enable tied low, is clocked from the
+       ring clock's tree, or takes the last place of chain 1, so the shift
+       breaks or the chain's end moves.
+     - serious
+     - Bit 2 set at the edge at which a beat is transferred when exponent
+       bits 30:27 of any word are all ones, which takes in every infinity
+       and NaN. Sticky, cleared where write data bit 2 is 1, a set in the
+       cycle of its clear winning, cleared by the core reset and kept by
+       the ring reset, bits 7:3 zero. ``REVISION`` reads ``0x03``. The
+       flag's flop is a spare scan flop on a leaf of the ``clk`` tree,
+       stitched behind a flop of a top chain with its scan enable on
+       ``scan_en``, so that no chain's first or last flop changes
+       (integration notes, section 7). Reviewed against the spares: mapped
+       by hand, the change needs a four-input AND on each word, an OR4,
+       about six gates for the transfer, the clear, the hold and set, the
+       read data and ``REVISION``, and one flop. The three full groups at
+       the result stream and the drain collection and the two at the ring
+       node hold these kinds, with one AND4 built from ``NAND2`` and
+       ``NOR2`` because a full group keeps a single ``AND4`` (floorplan
+       document, section 13.1). The strips do not change.
+     - Bench runs ``large_words`` (case ``large``), ``large_hold``,
+       ``large_clear``, ``large_write_bits``, ``large_nonfinite``,
+       ``large_core_reset`` and ``large_ring_reset``; unit bench of the
+       ring node, case ``clear_during_set_large``; ``make scan-shift-final``;
+       the model's self-checks (``make model-test``)
+
+The change alters expected values of existing checks, which keep their
+cases with the new values. ``REVISION`` reads ``0x03`` where the bench's
+``core_reset``, ``ring_reset`` and ``ring_map`` runs and the ring node's unit
+bench expected ``0x02``. A NaN or
+an infinity now sets bit 2 beside its own bit, so a read after one returns
+``0x05``, ``0x06`` or ``0x07`` where the non-finite runs expected ``0x01``,
+``0x02`` or ``0x03``, and tile 0 of the ``nonfinite`` case, which is finite,
+sets bit 2 through its exponent fields ``0xF7`` to ``0xFE``. A clear with
+data ``0x01``, ``0x02`` or ``0x03`` leaves bit 2 set, so a run that expects
+no flag after such a clear must clear bit 2 as well. The model's
+self-checks expect the same values.
