@@ -498,13 +498,13 @@ rules now in the design and the runs that cover them.
        flag's flop is a spare scan flop on a leaf of the ``clk`` tree,
        stitched behind a flop of a top chain with its scan enable on
        ``scan_en``, so that no chain's first or last flop changes
-       (integration notes, section 7). Reviewed against the spares: mapped
-       by hand, the change needs a four-input AND on each word, an OR4,
-       about six gates for the transfer, the clear, the hold and set, the
-       read data and ``REVISION``, and one flop. The three full groups at
-       the result stream and the drain collection and the two at the ring
-       node hold these kinds, with one AND4 built from ``NAND2`` and
-       ``NOR2`` because a full group keeps a single ``AND4`` (floorplan
+       (integration notes, section 7). Reviewed against the spares: the
+       decode of the four words and the transfer fit the kinds of the full
+       groups at the result stream and the drain collection, and the
+       flag's hold, clear and set, its read data and ``REVISION`` those of
+       the ring node's groups, with one of their spare flops. The set's
+       wire from the south band to the ring node runs beyond the planned
+       50 um and takes spare buffers on the way as repeaters (floorplan
        document, section 13.1). The strips do not change.
      - Bench runs ``large_words`` (case ``large``), ``large_hold``,
        ``large_clear``, ``large_write_bits``, ``large_nonfinite``,

@@ -125,10 +125,10 @@ Release 1.4 is made in the metal layers alone on release 1.3's top level,
 with its spare cells, and the strip's RTL and layout do not change. The
 flag takes one spare scan flop, clocked from a leaf of the ``clk`` tree and
 stitched into one of the top's scan chains, so that no register of the
-function stays off the chains (section 5.3). The decode takes a four-input
-AND for each word and an OR of the four words, gated with the transfer, and
-the ring node takes the flag's hold, clear and set, bit 2 of the read data
-and bit 0 of ``REVISION``. Section 10 of the integration notes gives how a
+function stays off the chains (section 5.3). The spares at the result
+stream form the decode of the four words and its gating with the transfer,
+and those at the ring node the flag's hold, clear and set, bit 2 of the read
+data and bit 0 of ``REVISION``. Section 10 of the integration notes gives how a
 metal-only change uses the spares.
 
 3 Units
