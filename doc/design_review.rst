@@ -514,12 +514,12 @@ rules now in the design and the runs that cover them.
 
 The change alters expected values of existing checks, which keep their
 cases with the new values. ``REVISION`` reads ``0x03`` where the bench's
-``core_reset``, ``ring_reset`` and ``ring_map`` runs and the ring node's unit
-bench expected ``0x02``. A NaN or
-an infinity now sets bit 2 beside its own bit, so a read after one returns
-``0x05``, ``0x06`` or ``0x07`` where the non-finite runs expected ``0x01``,
-``0x02`` or ``0x03``, and tile 0 of the ``nonfinite`` case, which is finite,
-sets bit 2 through its exponent fields ``0xF7`` to ``0xFE``. A clear with
+``core_reset``, ``ring_reset`` and ``ring_map`` runs and the ring node's
+unit bench expected ``0x02``. A NaN or an infinity now sets bit 2 beside its
+own bit, so a read after one returns ``0x05``, ``0x06`` or ``0x07`` where
+the non-finite runs expected ``0x01``, ``0x02`` or ``0x03``, and tile 0 of
+the ``nonfinite`` case, which is finite, sets bit 2 through its exponent
+fields ``0xF7`` to ``0xFE``. A clear with
 data ``0x01``, ``0x02`` or ``0x03`` leaves bit 2 set, so a run that expects
 no flag after such a clear must clear bit 2 as well. The model's
 self-checks expect the same values.
