@@ -393,7 +393,7 @@ after a ring reset.
 
 The tile has 14 scan chains, each from ``scan_in[n]`` to ``scan_out[n]`` on
 the west edge. Chains 0 and 1 are the top's own, and each strip holds three.
-The chains and their lengths in release 1.3 are listed below.
+The chains and their lengths are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -403,7 +403,7 @@ The chains and their lengths in release 1.3 are listed below.
      - Flops
    * - ``scan_in[1:0]``, ``scan_out[1:0]``
      - top
-     - 1147, 1146
+     - 1148, 1146
    * - ``scan_in[4:2]``, ``scan_out[4:2]``
      - ``u_strip0``
      - 1296, 1296, 1295
@@ -425,16 +425,16 @@ passes its inverted output to the next, so a chain of odd length delivers
 its data inverted at ``scan_out``. The top's chain 1 always ends on
 ``u_ring_node.request_data[7]``, so that the crossing from the ring node to
 ``scan_out[1]`` is the same on any placement. The reset synchronizer flops and the
-spare flops (floorplan, section 13) are the only registers left off the
-chains.
+unused spare flops (floorplan, section 13) are the only registers left off
+the chains.
 
-Release 1.4 stitches the spare flop that holds ``NONFINITE`` bit 2 into one
-of the top's chains, behind a flop of that chain, so that no chain's first
-or last flop changes (section 10). That chain holds one flop more than the
-table gives and delivers its data at ``scan_out`` with the other inversion.
-The release's ``mxu_tile.scan_chains.txt`` names the chain and the place,
-and ATPG patterns of the top are generated again for it. The strips' chains
-do not change.
+Release 1.4 stitches the spare flop that holds ``NONFINITE`` bit 2
+(``spare_ring_node_core_flop1``) into the top's chain 0, between
+``u_ring_node.command_data[1]`` and ``u_ring_node.command_data[0]``, so that
+no chain's first or last flop changes (section 10). Chain 0 therefore holds
+one flop more than in release 1.3 (1147) and delivers its data at
+``scan_out[0]`` with the other inversion, and ATPG patterns of the top are
+generated again for the handed-over order. The strips' chains do not change.
 
 Test mode is entered as follows. Both resets are asserted with ``clk`` and
 ``ring_clk`` running, and ``test_mode`` is raised. In test mode the resets
