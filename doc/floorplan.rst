@@ -750,3 +750,34 @@ the level's build folder.
 The spare-cell map of each level, ``spare_map_<level>.csv``, is written
 from the final layout at hand-off (integration notes, section 1), and
 section 10 of the integration notes tells how a metal-only change uses it.
+
+13.7 Spares used
+----------------
+
+Release 1.4 uses 22 of the top's 324 spares for ``NONFINITE`` bit 2 and
+leaves the strip's untouched. The cells by group are listed below, with
+the function of each in ``eco/near_overflow.eco``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Spares used
+     - Function
+   * - ``result_data``
+     - OR4, three NOR2, AOI22, NAND3, buffer
+     - Large words 0, 1 and 3, transferred large beat, first repeater
+   * - ``result_control``
+     - OR4, NOR2, NAND3
+     - Large words 2 and 3, any word large
+   * - ``grid01``, ``grid00``, ``grid03``, ``row_skew``
+     - One buffer each
+     - Repeaters of the set on its way to the ring node
+   * - ``ring_node_core``
+     - SDFHx1, inverter, NOR3, NOR2, AOI21, AO22, NAND3, OAI21
+     - The flag, its set, clear and reset, and its read
+
+The set leaves the south band as one net and reaches the ring node
+through five repeaters, the last four about 73, 80, 66 and 102 um apart. No spare lies
+between ``grid03`` and ``row_skew``, where the activation SRAMs fill the
+west band, so that leg is the one connection routed above M4.
