@@ -3,7 +3,6 @@
 # spare_check.py   Spare cells of a final layout against the plan
 # ============================================================================
 
-import argparse
 import math
 import re
 import sys
@@ -12,6 +11,7 @@ from collections import defaultdict
 from layout_files import (Unreadable, component_box, counted_master, pattern_regex, read_chains,
                           read_def, read_groups, read_inserted, read_lef, read_netlist, read_plan,
                           signal_pins)
+from spare_options import spare_parser
 
 CHANNEL_UM = 10.0
 SHOWN = 20
@@ -354,17 +354,11 @@ def check_level(args, findings):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Check the spare cells of a final layout")
-    parser.add_argument("--level", required=True)
-    parser.add_argument("--plan", required=True, help="spare plan")
-    parser.add_argument("--def", dest="def_file", required=True, help="final DEF")
-    parser.add_argument("--netlist", required=True, help="final netlist")
-    parser.add_argument("--groups", required=True, help="spare_groups.txt of the spare step")
+    parser = spare_parser("Check the spare cells of a final layout")
     parser.add_argument("--inserted", required=True, help="spares_inserted.txt of the spare step")
     parser.add_argument("--chains", required=True, help="scan chains after the clock tree")
     parser.add_argument("--share", type=float, nargs=2, default=(1.5, 3.0), metavar=("LOW", "HIGH"),
                         help="spares in percent of the other placed cells")
-    parser.add_argument("lefs", nargs="+", help="LEF files of the level")
     args = parser.parse_args()
 
     print(f"spare_check: {args.level}, {args.def_file}, {args.netlist}")

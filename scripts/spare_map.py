@@ -3,13 +3,13 @@
 # spare_map.py   Spare-cell map of a level for the hand-off
 # ============================================================================
 
-import argparse
 import csv
 import re
 import sys
 from pathlib import Path
 
 from layout_files import Unreadable, read_def, read_groups, read_lef, read_netlist, read_plan, signal_pins
+from spare_options import spare_parser
 
 HEADER = ["instance", "kind", "master", "group", "x_um", "y_um", "orientation", "inputs"]
 
@@ -53,14 +53,8 @@ def map_rows(args):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Write the spare-cell map of a final layout")
-    parser.add_argument("--level", required=True)
-    parser.add_argument("--plan", required=True, help="spare plan")
-    parser.add_argument("--def", dest="def_file", required=True, help="final DEF")
-    parser.add_argument("--netlist", required=True, help="final netlist")
-    parser.add_argument("--groups", required=True, help="spare_groups.txt of the spare step")
+    parser = spare_parser("Write the spare-cell map of a final layout")
     parser.add_argument("--out", required=True, help="CSV to write")
-    parser.add_argument("lefs", nargs="+", help="LEF files of the level")
     args = parser.parse_args()
 
     try:
