@@ -1,5 +1,5 @@
 # ============================================================================
-# layout_files.py   Readers for DEF, LEF, netlist and spare plan
+# layout_files.py   Readers for DEF, LEF, netlist, spare plan and ECO
 # ============================================================================
 
 import re
@@ -504,3 +504,69 @@ def read_netlist_statement(netlist, cursor):
         netlist.instances[name] = (keyword, pins)
     if cursor.peek()[0] is not None:
         raise Unreadable(f"{cursor.where}: statement not understood near {cursor.peek()[1]!r}")
+
+
+# ----------------------------------------------------------------------------
+# ECO file
+# ----------------------------------------------------------------------------
+
+class Eco:
+    def __init__(self):
+        self.spares = {}
+        self.taps = {}
+        self.connects = []
+        self.moves = []
+        self.clocks = []
+
+
+# Fewest and most words of each row, None for free text at the end
+ECO_ROWS = {"spare": (4, None), "tap": (3, None), "connect": (4, 4), "move": (5, 5), "clock": (3, None)}
+
+
+def read_eco(path):
+    eco = Eco()
+    pins = {}
+    for number, line in enumerate(read_text(path).splitlines(), start=1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        fewest, most = ECO_ROWS.get(words[0], (None, None))
+        if fewest is None or len(words) < fewest or (most and len(words) > most):
+            raise Unreadable(f"{path} line {number} is not an ECO row: {line.strip()!r}")
+        row, name = words[0], words[1]
+        if row == "spare":
+            if name in eco.spares:
+                raise Unreadable(f"{path} line {number} lists {name} a second time")
+            eco.spares[name] = {"kind": words[2], "function": " ".join(words[3:]), "line": number}
+        elif row == "tap":
+            if name in eco.taps:
+                raise Unreadable(f"{path} line {number} taps {name} a second time")
+            eco.taps[name] = {"carries": " ".join(words[2:]), "line": number}
+        elif row == "connect":
+            instance, pin, net = words[1:]
+            if pins.get((instance, pin), net) != net:
+                raise Unreadable(f"{path} line {number} connects {instance}.{pin} to a second net")
+            pins[(instance, pin)] = net
+            eco.connects.append({"instance": instance, "pin": pin, "net": net, "line": number})
+        elif row == "move":
+            instance, pin, source, target = words[1:]
+            eco.moves.append({"instance": instance, "pin": pin, "from": source, "to": target, "line": number})
+        else:
+            eco.clocks.append({"instance": name, "net": words[2], "reason": " ".join(words[3:]), "line": number})
+    if not eco.spares:
+        raise Unreadable(f"{path} lists no spare")
+    return eco
+
+
+# Pin and net of every connection that the ECO file makes, a clock row
+# giving the flop's clock pin
+def eco_connections(eco, masters, macros):
+    wanted = {(row["instance"], row["pin"]): row["net"] for row in eco.connects}
+    for row in eco.clocks:
+        macro = macros.get(masters.get(row["instance"]))
+        clocks = [pin.name for pin in macro.pins.values() if pin.use == "CLOCK"] if macro else []
+        for pin in clocks:
+            wanted.setdefault((row["instance"], pin), row["net"])
+    for row in eco.moves:
+        wanted[(row["instance"], row["pin"])] = row["to"]
+    return wanted
