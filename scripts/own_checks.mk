@@ -297,3 +297,50 @@ spare-check-selftest:
 	    echo "fault spare $$fault: failed for another reason, see $$folder/check.log"; status=1; \
 	  fi; \
 	done; exit $$status
+
+# ----------------------------------------------------------------------------
+# Metal-only ECO of the top against its base
+# ----------------------------------------------------------------------------
+
+ECO_FILE_mxu_strip ?=
+ECO_FILE_mxu_tile  ?= eco/near_overflow.eco
+ECO_BASE_DIR       ?= $(BUILD)/base/src/build/mxu_tile
+ECO_FINAL_DIR      ?= $(BUILD)/mxu_tile/final
+ECO_RESULTS        ?= $(ECO_FINAL_DIR)/mxu_tile.v $(ECO_FINAL_DIR)/mxu_tile.def
+
+# $(1) ECO file, base netlist and results as arguments
+define eco_check
+$(PYTHON) scripts/eco_check.py --level mxu_tile --plan $(SPARE_PLAN) --base-def $(ECO_BASE_DIR)/final/mxu_tile.def \
+  --inserted $(ECO_BASE_DIR)/spares_inserted.txt --groups $(ECO_BASE_DIR)/spare_groups.txt $(1) $(LEFS_mxu_tile)
+endef
+
+.PHONY: eco-check eco-check-selftest
+
+eco-check:
+	@test -n "$(ECO_FILE_mxu_tile)" || { echo "eco-check: no ECO file given in ECO_FILE_mxu_tile"; exit 1; }
+	$(call eco_check,--eco $(ECO_FILE_mxu_tile) --base-netlist $(ECO_BASE_DIR)/final/mxu_tile.v \
+	  $(addprefix --final ,$(ECO_RESULTS)))
+
+# Each fault folder holds a copy of the ECO file and the arguments that
+# name the base and ECO'd netlists, one of them broken, and the check must
+# fail with the finding that the folder names
+ECO_FAULT_DIR := $(OWN_DIR)/eco_faults
+ECO_FAULTS    := missing_spare other_kind used_spare tap_without_pin floating_input idle_tie
+
+eco-check-selftest:
+	@test -n "$(ECO_FILE_mxu_tile)" || { echo "eco-check-selftest: no ECO file given in ECO_FILE_mxu_tile"; exit 1; }
+	@rm -rf $(ECO_FAULT_DIR) && mkdir -p $(ECO_FAULT_DIR)
+	$(PYTHON) tests/faults/eco_faults.py $(ECO_FILE_mxu_tile) $(ECO_BASE_DIR)/final/mxu_tile.v \
+	  $(ECO_FINAL_DIR)/mxu_tile.v $(ECO_FAULT_DIR)
+	@status=0; \
+	for fault in $(ECO_FAULTS); do \
+	  folder=$(ECO_FAULT_DIR)/$$fault; \
+	  expected="FAIL $$(cat $$folder/expected)"; \
+	  if $(call eco_check,$$(cat $$folder/arguments)) > $$folder/check.log 2>&1; then \
+	    echo "fault eco $$fault: NOT caught, see $$folder/check.log"; status=1; \
+	  elif grep -qF "$$expected" $$folder/check.log; then \
+	    echo "fault eco $$fault: caught"; grep -F "$$expected" $$folder/check.log | head -2; \
+	  else \
+	    echo "fault eco $$fault: failed for another reason, see $$folder/check.log"; status=1; \
+	  fi; \
+	done; exit $$status
