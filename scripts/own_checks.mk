@@ -257,6 +257,12 @@ SPARE_PLAN                 := flow/spare_plan.txt
 SPARE_SHARE                ?= 1.5 3.0
 FINAL_NETLIST_mxu_strip    ?= $(BUILD)/mxu_strip/final/mxu_strip.v
 FINAL_NETLIST_mxu_tile     ?= $(BUILD)/mxu_tile/final/mxu_tile.v
+SPARE_RECORDS_mxu_strip    ?= $(BUILD)/mxu_strip
+SPARE_RECORDS_mxu_tile     ?= $(BUILD)/mxu_tile
+
+# The top's spares that the metal-only ECO uses are held to the ECO file
+ECO_FILE_mxu_strip ?=
+ECO_FILE_mxu_tile  ?= eco/near_overflow.eco
 
 # $(1) level, $(2) DEF, $(3) netlist, $(4) folder of the spare records and chains
 define spare_check
@@ -270,7 +276,8 @@ endef
 spare-check:
 	@status=0; \
 	$(foreach level,mxu_strip mxu_tile,\
-	  $(call spare_check,$(level),$(FINAL_DEF_$(level)),$(FINAL_NETLIST_$(level)),$(BUILD)/$(level)) || status=1;) \
+	  $(call spare_check,$(level),$(FINAL_DEF_$(level)),$(FINAL_NETLIST_$(level)),$(SPARE_RECORDS_$(level))) \
+	    $(if $(ECO_FILE_$(level)),--eco $(ECO_FILE_$(level))) || status=1;) \
 	exit $$status
 
 # Each fault folder holds one broken copy, and the check must fail on it
@@ -279,31 +286,43 @@ SPARE_FAULT_LEVEL ?= mxu_strip
 SPARE_FAULT_DIR   := $(OWN_DIR)/spare_faults
 SPARE_FAULTS      := moved resized removed untied loaded clocked channel macro keep_out reach scan fanout share \
                      unparsed no_chains
+SPARE_ECO_LEVEL   := mxu_tile
+
+# $(1) level, $(2) fault
+define spare_fault_check
+folder=$(SPARE_FAULT_DIR)/$(2); \
+expected="FAIL $$(cat $$folder/expected)"; \
+if $(call spare_check,$(1),$$folder/$(1).def,$$folder/$(1).v,$$folder) \
+    $$(cat $$folder/arguments) > $$folder/check.log 2>&1; then \
+  echo "fault spare $(2): NOT caught, see $$folder/check.log"; status=1; \
+elif grep -qF "$$expected" $$folder/check.log; then \
+  echo "fault spare $(2): caught"; grep -F "$$expected" $$folder/check.log | head -2; \
+else \
+  echo "fault spare $(2): failed for another reason, see $$folder/check.log"; status=1; \
+fi;
+endef
+
+# The used spare's fault is planted in the ECO'd level, the others in
+# SPARE_FAULT_LEVEL. Without an ECO file the check takes no --eco, and the
+# used spare's fault is left out with a note.
+SPARE_ECO_FAULT = $(if $(ECO_FILE_$(SPARE_ECO_LEVEL)),wrong_connection)
 
 spare-check-selftest:
 	@rm -rf $(SPARE_FAULT_DIR) && mkdir -p $(SPARE_FAULT_DIR)
-	$(PYTHON) tests/faults/spare_faults.py $(SPARE_FAULT_LEVEL) $(BUILD)/$(SPARE_FAULT_LEVEL) \
-	  $(BUILD)/$(SPARE_FAULT_LEVEL)/final $(SPARE_FAULT_DIR) $(LEFS_$(SPARE_FAULT_LEVEL))
+	$(PYTHON) tests/faults/spare_faults.py $(SPARE_FAULT_LEVEL) $(SPARE_RECORDS_$(SPARE_FAULT_LEVEL)) \
+	  $(dir $(FINAL_DEF_$(SPARE_FAULT_LEVEL))) $(SPARE_FAULT_DIR) $(LEFS_$(SPARE_FAULT_LEVEL))
+	$(if $(SPARE_ECO_FAULT),$(PYTHON) tests/faults/spare_faults.py $(SPARE_ECO_LEVEL) \
+	  $(SPARE_RECORDS_$(SPARE_ECO_LEVEL)) $(dir $(FINAL_DEF_$(SPARE_ECO_LEVEL))) $(SPARE_FAULT_DIR) \
+	  --eco $(ECO_FILE_$(SPARE_ECO_LEVEL)),@echo "fault spare wrong_connection: not planted, ECO_FILE_$(SPARE_ECO_LEVEL) is empty")
 	@status=0; \
-	for fault in $(SPARE_FAULTS); do \
-	  folder=$(SPARE_FAULT_DIR)/$$fault; \
-	  expected="FAIL $$(cat $$folder/expected)"; \
-	  if $(call spare_check,$(SPARE_FAULT_LEVEL),$$folder/$(SPARE_FAULT_LEVEL).def,$$folder/$(SPARE_FAULT_LEVEL).v,$$folder) \
-	      $$(cat $$folder/arguments) > $$folder/check.log 2>&1; then \
-	    echo "fault spare $$fault: NOT caught, see $$folder/check.log"; status=1; \
-	  elif grep -qF "$$expected" $$folder/check.log; then \
-	    echo "fault spare $$fault: caught"; grep -F "$$expected" $$folder/check.log | head -2; \
-	  else \
-	    echo "fault spare $$fault: failed for another reason, see $$folder/check.log"; status=1; \
-	  fi; \
-	done; exit $$status
+	$(foreach fault,$(SPARE_FAULTS),$(call spare_fault_check,$(SPARE_FAULT_LEVEL),$(fault))) \
+	$(foreach fault,$(SPARE_ECO_FAULT),$(call spare_fault_check,$(SPARE_ECO_LEVEL),$(fault))) \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Metal-only ECO of the top against its base
 # ----------------------------------------------------------------------------
 
-ECO_FILE_mxu_strip ?=
-ECO_FILE_mxu_tile  ?= eco/near_overflow.eco
 ECO_BASE_DIR       ?= $(BUILD)/base/src/build/mxu_tile
 ECO_FINAL_DIR      ?= $(BUILD)/mxu_tile/final
 ECO_RESULTS        ?= $(ECO_FINAL_DIR)/mxu_tile.v $(ECO_FINAL_DIR)/mxu_tile.def

@@ -8,9 +8,9 @@ import re
 import sys
 from collections import defaultdict
 
-from layout_files import (Unreadable, component_box, counted_master, pattern_regex, read_chains,
-                          read_def, read_groups, read_inserted, read_lef, read_netlist, read_plan,
-                          signal_pins)
+from layout_files import (Unreadable, component_box, counted_master, eco_connections, pattern_regex,
+                          read_chains, read_def, read_eco, read_groups, read_inserted, read_lef, read_netlist,
+                          read_plan, signal_pins)
 from spare_options import spare_parser
 
 CHANNEL_UM = 10.0
@@ -165,7 +165,14 @@ def tie_fault(net, members, spares, ties, masters, macros, ports):
     return None
 
 
-def check_connections(view, nets, pins_of, masters, ports, macros, spares, ties, flops, fanout, findings):
+# A spare that an ECO uses carries the ECO's connections on the pins that
+# the ECO file names and is held to the plan on the others
+def eco_fault(name, pin, net, wanted, view, findings):
+    if net != wanted[(name, pin)]:
+        findings.add("eco", f"{name}.{pin} is on {net or 'no net'}, the ECO file gives {wanted[(name, pin)]} ({view})")
+
+
+def check_connections(view, nets, pins_of, masters, ports, macros, spares, ties, flops, fanout, wanted, findings):
     for name in sorted(spares):
         macro = macros.get(masters.get(name))
         if macro is None:
@@ -174,6 +181,9 @@ def check_connections(view, nets, pins_of, masters, ports, macros, spares, ties,
         for pin in signal_pins(macro, "INPUT"):
             category = "clock" if name in flops and macro.pins[pin].use == "CLOCK" else "inputs"
             net = connections.get(pin)
+            if (name, pin) in wanted:
+                eco_fault(name, pin, net, wanted, view, findings)
+                continue
             if net is None:
                 findings.add(category, f"{name}.{pin} is unconnected ({view})")
                 continue
@@ -182,6 +192,9 @@ def check_connections(view, nets, pins_of, masters, ports, macros, spares, ties,
                 findings.add(category, f"{name}.{pin} is on {net}, which {fault} ({view})")
         for pin in signal_pins(macro, "OUTPUT"):
             net = connections.get(pin)
+            if (name, pin) in wanted:
+                eco_fault(name, pin, net, wanted, view, findings)
+                continue
             if net is None:
                 continue
             loads = [member for member in nets.get(net, []) if member != (name, pin)]
@@ -320,16 +333,27 @@ def check_level(args, findings):
     check_record(inserted, design, groups, findings)
 
     masters = {name: component.master for name, component in design.components.items()}
+    used = set()
+    wanted = {}
+    if args.eco:
+        eco = read_eco(args.eco)
+        used = set(eco.spares)
+        wanted = {key: net for key, net in eco_connections(eco, masters, macros).items() if key[0] in used}
+        for name in sorted(used - spares):
+            findings.add("eco", f"{name} of the ECO file is no spare of the final DEF")
+        print(f"  eco: {len(used & spares)} spares in use with {len(wanted)} connections, as {args.eco} gives")
+
     net_masters = {name: master for name, (master, _) in netlist.instances.items()}
     netlist_pins = {name: pins for name, (_, pins) in netlist.instances.items()}
     for name in sorted(spare_names - set(netlist.instances)):
         findings.add("missing", f"{name} is in the final DEF but not in the netlist")
     check_connections("netlist", netlist.nets, netlist_pins, net_masters, netlist.ports, macros,
-                      spares & set(netlist.instances), ties, flops, plan.tie_fanout, findings)
+                      spares & set(netlist.instances), ties, flops, plan.tie_fanout, wanted, findings)
     check_connections("DEF", design.nets, def_pins(design), masters, netlist.ports, macros,
-                      spares, ties, flops, plan.tie_fanout, findings)
+                      spares, ties, flops, plan.tie_fanout, wanted, findings)
 
-    for name in sorted(flops & chains):
+    # A spare flop that an ECO uses may join a chain
+    for name in sorted((flops - used) & chains):
         findings.add("scan", f"spare flop {name} is in the scan chain file")
 
     block_count, channel_count = check_areas(design, macros, spare_names, findings)

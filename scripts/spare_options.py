@@ -12,5 +12,6 @@ def spare_parser(description):
     parser.add_argument("--def", dest="def_file", required=True, help="final DEF")
     parser.add_argument("--netlist", required=True, help="final netlist")
     parser.add_argument("--groups", required=True, help="spare_groups.txt of the spare step")
+    parser.add_argument("--eco", help="ECO file whose spares are in use")
     parser.add_argument("lefs", nargs="+", help="LEF files of the level")
     return parser

@@ -6,20 +6,30 @@
 # Bad inputs on purpose, never design files. Each fault is a folder with a
 # copy of the level's final DEF, netlist and spare step records, one of
 # them broken, and a file naming the finding that the check must print.
+# Given an ECO file, only the fault of a used spare is written, on the
+# level that the ECO changed.
 
 import re
 import shutil
 import sys
 from pathlib import Path
 
-if len(sys.argv) < 5:
-    sys.exit("usage: spare_faults.py LEVEL BUILD_LEVEL_FOLDER FINAL_FOLDER OUT_FOLDER [LEF...]")
-level, records, final, out = sys.argv[1], Path(sys.argv[2]), Path(sys.argv[3]), Path(sys.argv[4])
+arguments = sys.argv[1:]
+eco_file = None
+if "--eco" in arguments:
+    position = arguments.index("--eco")
+    if position + 1 >= len(arguments):
+        sys.exit("spare_faults: --eco needs a file")
+    eco_file = Path(arguments[position + 1])
+    del arguments[position:position + 2]
+if len(arguments) < 4:
+    sys.exit("usage: spare_faults.py LEVEL BUILD_LEVEL_FOLDER FINAL_FOLDER OUT_FOLDER [--eco FILE] [LEF...]")
+level, records, final, out = arguments[0], Path(arguments[1]), Path(arguments[2]), Path(arguments[3])
 
 # Sizes of the blocks among the LEF macros
 sizes = {}
 blocks = set()
-for lef in sys.argv[5:]:
+for lef in arguments[4:]:
     for text in re.split(r"^MACRO ", Path(lef).read_text(), flags=re.M)[1:]:
         name = text.split()[0]
         size = re.search(r"^\s*SIZE (\S+) BY (\S+)", text, re.M)
@@ -189,6 +199,29 @@ def component_place(name):
 inserted_source = (records / "spares_inserted.txt").read_text()
 chains_source = (records / "4_cts_scan_chains.txt").read_text()
 group = inserted[0][2]
+
+# A used spare's first connection moved onto the net of another of the
+# ECO's connections, as a swapped input would be
+if eco_file is not None:
+    rows = [line.split() for line in eco_file.read_text().splitlines()]
+    used = {words[1] for words in rows if len(words) > 3 and words[0] == "spare"}
+    connects = [words[1:] for words in rows if len(words) == 4 and words[0] == "connect" and words[1] in used]
+    if not connects:
+        sys.exit(f"spare_faults: {eco_file} connects no spare")
+    swapped, pin, net = connects[0]
+    other = next((row[2] for row in connects if row[2] != net and PLAIN.match(row[2])), None)
+    if other is None or not PLAIN.match(net):
+        sys.exit(f"spare_faults: {eco_file} has no two plain nets to swap")
+    if pin_net(verilog_lines, swapped, pin) != net:
+        sys.exit(f"spare_faults: {swapped}.{pin} is not on {net} in {final / f'{level}.v'}")
+    lines = list(def_lines)
+    def_unhook(lines, swapped, pin)
+    def_hook(lines, other, swapped, pin)
+    verilog = list(verilog_lines)
+    set_pin_net(verilog, swapped, pin, other)
+    write("wrong_connection", f"eco: {swapped}.{pin} is on {other}, the ECO file gives {net}",
+          def_text="\n".join(lines), verilog_text="\n".join(verilog), arguments=f"--eco {eco_file}")
+    sys.exit(0)
 
 moved = spare("nor21")
 lines = list(def_lines)
