@@ -237,8 +237,8 @@ define handoff_level
 	@$(call manifest_line,$(1),$(1).scan_chains.txt,make $(1)-cts with flow/scan_order.tcl (chain and flop in shift order))
 	@$(PYTHON) scripts/spare_map.py --level $(1) --plan $(SPARE_PLAN) --def $(BUILD)/$(1)/final/$(1).def \
 	  --netlist $(BUILD)/$(1)/final/$(1).v --groups $(BUILD)/$(1)/spare_groups.txt \
-	  --out $(HANDOFF_DIR)/$(1)/spare_map_$(1).csv $(LEFS_$(1))
-	@$(call manifest_line,$(1),spare_map_$(1).csv,make handoff with scripts/spare_map.py (spare cells and the tie net of each input))
+	  $(if $(ECO_FILE_$(1)),--eco $(ECO_FILE_$(1))) --out $(HANDOFF_DIR)/$(1)/spare_map_$(1).csv $(LEFS_$(1))
+	@$(call manifest_line,$(1),spare_map_$(1).csv,make handoff with scripts/spare_map.py (spare cells, the net of each input and the function of each used spare))
 endef
 
 handoff: strip-views tile-views mxu_strip-gds mxu_tile-gds pin-order-check handoff-sdc-check \
