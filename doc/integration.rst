@@ -139,8 +139,10 @@ registers that such fixes are likeliest to touch and on a grid elsewhere.
 Every input of a spare is tied low by a tie cell of its own group, every
 output is open, and every spare is fixed in place. The spare-cell map lists
 one spare a row, with the columns ``instance``, ``kind``, ``master``,
-``group``, ``x_um`` and ``y_um`` (the lower-left corner), ``orientation``
-and ``inputs``, which names each input pin with its tie net as ``pin=net``.
+``group``, ``x_um`` and ``y_um`` (the lower-left corner), ``orientation``,
+``inputs``, which names each input pin with its net as ``pin=net``, and
+``function``, which is empty for an unused spare and gives the use of a
+spare that a metal-only change has taken (section 10).
 ``make spare-check`` holds both final layouts to the spare plan
 (``flow/spare_plan.txt``), and ``make spare-check-selftest`` shows it
 failing on deliberate faults.
@@ -492,6 +494,19 @@ layers stay as released. A change is made as follows.
    the sign-off of the level and flat timing across the hierarchy are run
    again. A connection that is too slow takes a spare buffer or a pair of
    spare inverters as a repeater.
+
+The mapped change is written as an ECO file under ``eco/``, with one row
+for each spare used (with its kind and function), each existing net
+tapped, each pin connected, each base pin moved to another net and each
+spare flop's clock. ``make eco-check`` holds the file to the base layout
+and to the changed one. Every spare listed must exist, be of its kind and
+be unused in the base, every tapped net must gain a pin and no other
+existing net may gain one. In the changed layout every connection must be
+made, the used spares' other inputs must stay on their ties, every tie
+cell must keep a load and no other pin may change its net.
+``make spare-check`` holds the used spares to the ECO file and the others
+to the plan, and ``make eco-check-selftest`` shows the check failing on
+planted faults.
 
 A change in the strip is made in all four instances at once, and the top's
 GDS, which holds the strip's layout, and the top's timing models change

@@ -130,9 +130,6 @@ What rests on an estimate or an assumption, or is left open:
   hand, would take about 106 gates and 4 flops, about eight full groups,
   while the result stream has three full groups near it (section 13.1 of
   the floorplan document).
-- `scripts/spare_check.py` and `scripts/spare_map.py` declare the same
-  command-line options in two places; they were left as released, because
-  the map is part of the hand-off.
 - In the committed picture of the top with its spares marked
   (`runs/r18_tile_spares.png`, scaled to 900 pixels), the spare groups show
   only as small grey marks; the full-size picture from
@@ -196,6 +193,15 @@ manifest and checksums, as section 1 of the integration notes lists.
 `make handoff-record` writes a run record's file list from it. Each layout
 stage saves a database and reruns only when the content of its inputs
 changes; `build/` holds every result.
+
+`make eco-check` holds the ECO file of a metal-only change of the top
+(`ECO_FILE_mxu_tile`, by default `eco/near_overflow.eco`) to its base in
+`build/base/src/build/mxu_tile` and to the changed top in
+`build/mxu_tile/final`, and prints the spares and nets that the change
+uses. `make eco-check-selftest` runs it on its planted faults. With the
+ECO file set, `make spare-check` holds the used spares to their ECO
+connections, and the hand-off's spare map gives each used spare's
+function (section 10 of the integration notes).
 
 The project needs the sign-off command `signoff`, OpenROAD with `sta`,
 Verilator, KLayout, Python 3, and the synthesis, layout, simulation and
