@@ -163,7 +163,8 @@ scan-shift-final: mxu_strip-final mxu_tile-final
 xcheck-final: mxu_strip-final mxu_tile-final
 	$(MAKE) --no-print-directory xcheck-netlist $(FINAL_NETLISTS)
 
-SIGNOFF_CHECKS := base-check base-check-selftest strip-unchanged strip-unchanged-selftest eco-masks eco-picture \
+SIGNOFF_CHECKS := base-check base-check-selftest strip-unchanged strip-unchanged-selftest mxu_tile-eco eco-check \
+                  eco-check-selftest eco-masks eco-picture \
                   signoff-strip signoff-tile spare-check spare-check-selftest pin-compare \
                   pin-compare-selftest check-clock-layers flat-timing strip-edges \
                   check-vt-util cell-classes hold-classes ir-summary scan-shift-final xcheck \

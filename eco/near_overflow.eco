@@ -120,7 +120,7 @@ spare    spare_ring_node_core_flop1      flop      NONFINITE bit 2, large
 spare    spare_ring_node_core_inverter1  inverter  set of bit 2
 spare    spare_ring_node_core_nor31      nor3      write of NONFINITE
 spare    spare_ring_node_core_nor21      nor2      data bit 2 at index 4
-spare    spare_ring_node_core_aoi211     aoi21     flag held and not cleared
+spare    spare_ring_node_core_aoi212     aoi21     flag held and not cleared
 spare    spare_ring_node_core_mux21      mux2      next state under the core reset
 spare    spare_ring_node_core_nand31     nand3     read of index 4 to 7, low active
 spare    spare_ring_node_core_oai211     oai21     read data bit 2 into core_read_hold
@@ -141,7 +141,7 @@ tap      _00117_      scan hop from command_data[1] to command_data[0]
 # Leaf 14 and leaf 17 both reach within 4 um of the flop and are ungated,
 # as a sticky flag that takes a set or a clear in any cycle needs. Leaf 14
 # is taken because its wiring stays on M1 to M3, where leaf 17 reaches M5.
-clock    spare_ring_node_core_flop1      clknet_leaf_14_clk_branch_core_net
+clock    spare_ring_node_core_flop1      clknet_leaf_14_clk_branch_core_net    ungated leaf, below M4
 
 connect  spare_ring_node_core_inverter1  A    eco_large_set_n
 connect  spare_ring_node_core_inverter1  Y    eco_large_set
@@ -152,10 +152,10 @@ connect  spare_ring_node_core_nor31      Y    eco_nonfinite_write
 connect  spare_ring_node_core_nor21      A    _00086_
 connect  spare_ring_node_core_nor21      B    _00118_
 connect  spare_ring_node_core_nor21      Y    eco_large_data
-connect  spare_ring_node_core_aoi211     A1   eco_nonfinite_write
-connect  spare_ring_node_core_aoi211     A2   eco_large_data
-connect  spare_ring_node_core_aoi211     B    eco_large_flag_n
-connect  spare_ring_node_core_aoi211     Y    eco_large_kept
+connect  spare_ring_node_core_aoi212     A1   eco_nonfinite_write
+connect  spare_ring_node_core_aoi212     A2   eco_large_data
+connect  spare_ring_node_core_aoi212     B    eco_large_flag_n
+connect  spare_ring_node_core_aoi212     Y    eco_large_kept
 connect  spare_ring_node_core_mux21      A1   net1797
 connect  spare_ring_node_core_mux21      A2   eco_large_set
 connect  spare_ring_node_core_mux21      B1   net1797

@@ -262,7 +262,7 @@ SPARE_RECORDS_mxu_tile     ?= $(BUILD)/mxu_tile
 
 # The top's spares that the metal-only ECO uses are held to the ECO file
 ECO_FILE_mxu_strip ?=
-ECO_FILE_mxu_tile  ?= eco/near_overflow.eco
+ECO_FILE_mxu_tile  ?= $(ECO_FILE)
 
 # $(1) level, $(2) DEF, $(3) netlist, $(4) folder of the spare records and chains
 define spare_check
