@@ -197,7 +197,7 @@ nonfinite-selftest: $(NONFINITE_FAULTS:%=tests/faults/%.patch)
 	$(call sim_expect_message,$(SIM_CMD) $(NONFINITE_FAULT_DIR)/nonfinite_clear_wins/rtl/mxu_ring_node.v \
 	  rtl/mxu_sync.v tests/unit/mxu_ring_node_tb.sv --top tb,$(NONFINITE_FAULT_DIR)/clear_wins.log,clear_during_set: pulse)
 	$(call sim_expect_message,$(SIM_CMD) tb/mxu_tile_tb.sv $(NONFINITE_FAULT_DIR)/nonfinite_presented_beat/rtl/*.v \
-	  $(MODEL_FILES) --top mxu_tile_tb +test=nonfinite_clear +period_ns=1.25,$(NONFINITE_FAULT_DIR)/presented_beat.log,read 14: data 01 status 00)
+	  $(MODEL_FILES) --top mxu_tile_tb +test=nonfinite_clear +period_ns=1.25,$(NONFINITE_FAULT_DIR)/presented_beat.log,read 14: data 05 status 00)
 
 # ----------------------------------------------------------------------------
 # Bench tests on their deliberate faults
@@ -217,7 +217,7 @@ BENCH_MESSAGE_accumulate_zero_sign := tile 0 beat 0: got
 BENCH_MESSAGE_ring_clock_select    := bytes on ring_out
 BENCH_MESSAGE_wgt_dist_early_beat  := taken before its command
 BENCH_MESSAGE_sequencer_busy_drift := read 10: data 02 status 00
-BENCH_MESSAGE_ring_reset_replay    := read 14: data 00 status 00
+BENCH_MESSAGE_ring_reset_replay    := read 14: data 04 status 00
 
 bench-selftest: $(BENCH_FAULTS:%=$(BENCH_FAULT_DIR)/%.done)
 
