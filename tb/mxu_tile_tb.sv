@@ -1277,7 +1277,7 @@ module mxu_tile_tb;
     ring_idle(5);
     ring_rst_n = 1'b1;
     ring_idle(3);
-    ring_expect(1'b0, REG_REVISION, 8'h00, 8'h02, ST_DONE);
+    ring_expect(1'b0, REG_REVISION, 8'h00, 8'h03, ST_DONE);
     ring_expect(1'b0, REG_SCRATCH,  8'h00, 8'h00, ST_DONE);
 
     // Core registers through the crossing while tiles run
@@ -1351,7 +1351,7 @@ module mxu_tile_tb;
     ring_drive(1'b1, 8'h80);
     ring_drive(1'b1, 8'h00);
     ring_idle(1);
-    ring_expect(1'b0, REG_REVISION, 8'h00, 8'h02, ST_DONE);
+    ring_expect(1'b0, REG_REVISION, 8'h00, 8'h03, ST_DONE);
     ring_drive(1'b1, 8'h81);
     ring_drive(1'b1, 8'h00);
     ring_idle(1);
@@ -1550,7 +1550,7 @@ module mxu_tile_tb;
 
     // Reset values
     ring_expect(1'b0, REG_ID,           8'h00, 8'h4D, ST_DONE);
-    ring_expect(1'b0, REG_REVISION,     8'h00, 8'h02, ST_DONE);
+    ring_expect(1'b0, REG_REVISION,     8'h00, 8'h03, ST_DONE);
     ring_expect(1'b0, REG_SCRATCH,      8'h00, 8'h00, ST_DONE);
     ring_expect(1'b0, REG_STATUS,       8'h00, 8'h00, ST_DONE);
     ring_expect(1'b0, REG_ERROR,        8'h00, 8'h00, ST_DONE);
@@ -1574,7 +1574,7 @@ module mxu_tile_tb;
     ring_expect(1'b1, REG_ERROR,        8'h03, 8'h03, ST_READ_ONLY);
     ring_expect(1'b1, REG_TILES_DONE,   8'h21, 8'h21, ST_READ_ONLY);
     ring_expect(1'b0, REG_ID,           8'h00, 8'h4D, ST_DONE);
-    ring_expect(1'b0, REG_REVISION,     8'h00, 8'h02, ST_DONE);
+    ring_expect(1'b0, REG_REVISION,     8'h00, 8'h03, ST_DONE);
     ring_expect(1'b0, REG_STATUS,       8'h00, 8'h00, ST_DONE);
     ring_expect(1'b0, REG_ERROR,        8'h00, 8'h00, ST_DONE);
     ring_expect(1'b0, REG_TILES_DONE,   8'h00, 8'h00, ST_DONE);
@@ -1877,11 +1877,17 @@ module mxu_tile_tb;
   localparam logic [7:0] FLAG_NAN      = 8'h01;
   localparam logic [7:0] FLAG_INFINITY = 8'h02;
   localparam logic [7:0] FLAGS_BOTH    = 8'h03;
+  localparam logic [7:0] FLAG_LARGE    = 8'h04;
 
   function automatic logic [7:0] word_flags(input logic [31:0] word);
     if (word[30:23] != 8'hFF)
       return FLAGS_NONE;
     return word[22:0] != 23'd0 ? FLAG_NAN : FLAG_INFINITY;
+  endfunction
+
+  // A biased exponent of 0xF0 or more, infinities and NaNs included
+  function automatic logic [7:0] word_large(input logic [31:0] word);
+    return word[30:23] >= 8'hF0 ? FLAG_LARGE : FLAGS_NONE;
   endfunction
 
   // Flags that the expected result beats of tile n set
@@ -1890,7 +1896,8 @@ module mxu_tile_tb;
     flags = FLAGS_NONE;
     for (int b = 0; b < BEATS_PER_TILE; b++)
       for (int c = 0; c < 4; c++)
-        flags |= word_flags(res_mem[n * BEATS_PER_TILE + b][32 * c +: 32]);
+        flags |= word_flags(res_mem[n * BEATS_PER_TILE + b][32 * c +: 32])
+                 | word_large(res_mem[n * BEATS_PER_TILE + b][32 * c +: 32]);
     return flags;
   endfunction
 
@@ -1949,16 +1956,16 @@ module mxu_tile_tb;
     expect_flags(FLAGS_NONE);
 
     // Exponent fields one bit short of 0xFF in every lane
-    run_tile(NF_FINITE, FLAGS_NONE);
-    expect_flags(FLAGS_NONE);
+    run_tile(NF_FINITE, FLAG_LARGE);
+    expect_flags(FLAG_LARGE);
 
     // NaN in lanes 0 to 3 in turn, then in a whole row
     clears = '{8'h01, 8'h03, 8'hFD, 8'hFF, 8'h05};
     for (int n = NF_NAN_LANES; n <= NF_NAN_ROW; n++) begin
-      run_tile(n, FLAG_NAN);
-      expect_flags(FLAG_NAN);
+      run_tile(n, FLAG_NAN | FLAG_LARGE);
+      expect_flags(FLAG_NAN | FLAG_LARGE);
       clear_flags(clears[n - NF_NAN_LANES]);
-      expect_flags(FLAGS_NONE);
+      expect_flags((FLAG_NAN | FLAG_LARGE) & ~clears[n - NF_NAN_LANES]);
     end
   endtask
 
@@ -1968,16 +1975,16 @@ module mxu_tile_tb;
     nonfinite_start();
     if (tile_count == 0)
       return;
-    run_tile(NF_FINITE, FLAGS_NONE);
-    expect_flags(FLAGS_NONE);
+    run_tile(NF_FINITE, FLAG_LARGE);
+    expect_flags(FLAG_LARGE);
 
     // Infinities in lanes 0 to 3 in turn, then from the add in a whole row
     clears = '{8'h02, 8'hFE, 8'h03, 8'h06, 8'hFF};
     for (int n = NF_INF_LANES; n <= NF_INF_ADD; n++) begin
-      run_tile(n, FLAG_INFINITY);
-      expect_flags(FLAG_INFINITY);
+      run_tile(n, FLAG_INFINITY | FLAG_LARGE);
+      expect_flags(FLAG_INFINITY | FLAG_LARGE);
       clear_flags(clears[n - NF_INF_LANES]);
-      expect_flags(FLAGS_NONE);
+      expect_flags((FLAG_INFINITY | FLAG_LARGE) & ~clears[n - NF_INF_LANES]);
     end
   endtask
 
@@ -1987,18 +1994,18 @@ module mxu_tile_tb;
       return;
 
     // NaN in lane 1 and an infinity in lane 2 of the same beats
-    run_tile(NF_BOTH, FLAGS_BOTH);
-    expect_flags(FLAGS_BOTH);
+    run_tile(NF_BOTH, FLAGS_BOTH | FLAG_LARGE);
+    expect_flags(FLAGS_BOTH | FLAG_LARGE);
     clear_flags(8'h03);
-    expect_flags(FLAGS_NONE);
+    expect_flags(FLAG_LARGE);
 
     // Flags of separate tiles add up and stay through a finite tile
-    run_tile(NF_NAN_LANES + 3, FLAG_NAN);
-    expect_flags(FLAG_NAN);
-    run_tile(NF_INF_LANES + 1, FLAG_INFINITY);
-    expect_flags(FLAGS_BOTH);
-    run_tile(NF_FINITE, FLAGS_NONE);
-    expect_flags(FLAGS_BOTH);
+    run_tile(NF_NAN_LANES + 3, FLAG_NAN | FLAG_LARGE);
+    expect_flags(FLAG_NAN | FLAG_LARGE);
+    run_tile(NF_INF_LANES + 1, FLAG_INFINITY | FLAG_LARGE);
+    expect_flags(FLAGS_BOTH | FLAG_LARGE);
+    run_tile(NF_FINITE, FLAG_LARGE);
+    expect_flags(FLAGS_BOTH | FLAG_LARGE);
     clear_flags(8'hFF);
     expect_flags(FLAGS_NONE);
   endtask
@@ -2018,11 +2025,11 @@ module mxu_tile_tb;
       return;
 
     // Reads, and writes of zero, clear nothing
-    run_tile(NF_BOTH, FLAGS_BOTH);
-    expect_flags(FLAGS_BOTH);
-    ring_expect(1'b0, REG_NONFINITE, 8'h03, FLAGS_BOTH, ST_DONE);
+    run_tile(NF_BOTH, FLAGS_BOTH | FLAG_LARGE);
+    expect_flags(FLAGS_BOTH | FLAG_LARGE);
+    ring_expect(1'b0, REG_NONFINITE, 8'h03, FLAGS_BOTH | FLAG_LARGE, ST_DONE);
     clear_flags(8'h00);
-    expect_flags(FLAGS_BOTH);
+    expect_flags(FLAGS_BOTH | FLAG_LARGE);
     clear_flags(8'hFC);
     expect_flags(FLAGS_BOTH);
 
@@ -2035,14 +2042,14 @@ module mxu_tile_tb;
     expect_flags(FLAGS_NONE);
     clear_flags(8'h03);
     expect_flags(FLAGS_NONE);
-    run_tile(NF_BOTH, FLAGS_BOTH);
+    run_tile(NF_BOTH, FLAGS_BOTH | FLAG_LARGE);
     clear_flags(8'hFE);
     expect_flags(FLAG_NAN);
     clear_flags(8'hFD);
     expect_flags(FLAGS_NONE);
 
     // Other registers and unmapped neighbours leave the flags alone
-    run_tile(NF_BOTH, FLAGS_BOTH);
+    run_tile(NF_BOTH, FLAGS_BOTH | FLAG_LARGE);
     ring_expect(1'b1, REG_CORE_SCRATCH, 8'h03, 8'h03, ST_DONE);
     ring_expect(1'b1, REG_STATUS,       8'h03, 8'h03, ST_READ_ONLY);
     ring_expect(1'b1, REG_SCRATCH,      8'h03, 8'h03, ST_DONE);
@@ -2051,7 +2058,7 @@ module mxu_tile_tb;
       ring_expect(1'b1, neighbours[i], 8'hFF, 8'hFF, ST_UNMAPPED);
       ring_expect(1'b0, neighbours[i], 8'hFF, 8'h00, ST_UNMAPPED);
     end
-    expect_flags(FLAGS_BOTH);
+    expect_flags(FLAGS_BOTH | FLAG_LARGE);
     ring_expect(1'b1, REG_CORE_SCRATCH, 8'h5A, 8'h5A, ST_DONE);
     clear_flags(8'hFF);
     ring_expect(1'b0, REG_CORE_SCRATCH, 8'h00, 8'h5A, ST_DONE);
@@ -2063,7 +2070,7 @@ module mxu_tile_tb;
     // behind a DONE or taken over by the read.
     for (int i = 0; i < 4; i++) begin
       clear = i % 2 == 0 ? FLAG_NAN : FLAG_INFINITY;
-      run_tile(NF_BOTH, FLAGS_BOTH);
+      run_tile(NF_BOTH, FLAGS_BOTH | FLAG_LARGE);
       ring_idle(i);
       mark = response_count;
       ring_send(8'h80, 8'h00, 8'h00, REG_NONFINITE, 8'hFF, 8'h00);
@@ -2080,20 +2087,20 @@ module mxu_tile_tb;
         status_write = response_status[(mark + 1) % MAX_RESPONSES];
         flags_after  = response_data[(mark + 2) % MAX_RESPONSES];
         $display("INFO  clear %02h behind a read of the flags answered %02h", clear, status_write);
-        if (response_status[mark % MAX_RESPONSES] !== ST_DONE || flags_read !== FLAGS_BOTH)
-          report_error($sformatf("flags read %02h status %02h ahead of a clear, expected 03 00",
+        if (response_status[mark % MAX_RESPONSES] !== ST_DONE || flags_read !== (FLAGS_BOTH | FLAG_LARGE))
+          report_error($sformatf("flags read %02h status %02h ahead of a clear, expected 07 00",
                                  flags_read, response_status[mark % MAX_RESPONSES]));
         if (status_write !== ST_DONE && status_write !== ST_TIMEOUT)
           report_error($sformatf("clear behind a read answered %02h", status_write));
         if (response_status[(mark + 2) % MAX_RESPONSES] !== ST_DONE
-            || flags_after !== (status_write === ST_DONE ? FLAGS_BOTH & ~clear : FLAGS_BOTH))
+            || flags_after !== (status_write === ST_DONE ? (FLAGS_BOTH | FLAG_LARGE) & ~clear : FLAGS_BOTH | FLAG_LARGE))
           report_error($sformatf("flags %02h status %02h after a clear of %02h answered %02h",
                                  flags_after, response_status[(mark + 2) % MAX_RESPONSES],
                                  clear, status_write));
       end
       clear_flags(8'h03);
     end
-    expect_flags(FLAGS_NONE);
+    expect_flags(FLAG_LARGE);
 
     // A NaN beat held by res_ready low for the whole read sets nothing
     first = NF_NAN_LANES * BEATS_PER_TILE;
@@ -2105,24 +2112,24 @@ module mxu_tile_tb;
     while (res_valid !== 1'b1 && cycle < limit)
       tick();
     wait_cycles(8);
-    expect_flags(FLAGS_NONE);
+    expect_flags(FLAG_LARGE);
     if (res_valid !== 1'b1 || res_index != first)
       report_error("the NaN beat was not held through the read of the flags");
     ready_percent = 100;
     wait_results(first + BEATS_PER_TILE, 2000);
     wait_cycles(20);
     stop_streams();
-    expect_flags(FLAG_NAN);
+    expect_flags(FLAG_NAN | FLAG_LARGE);
     clear_flags(8'h01);
 
     // The last beat, a NaN, stays in the output register with res_valid low
     // and res_ready high, which sets nothing
-    run_tile(NF_NAN_ROW, FLAG_NAN);
+    run_tile(NF_NAN_ROW, FLAG_NAN | FLAG_LARGE);
     if (word_flags(res_mem[(NF_NAN_ROW + 1) * BEATS_PER_TILE - 1][127:96]) !== FLAG_NAN)
       report_error("the last beat of the NaN row tile holds no NaN in the case");
     clear_flags(8'h01);
     wait_cycles(40);
-    expect_flags(FLAGS_NONE);
+    expect_flags(FLAG_LARGE);
   endtask
 
   // Core reset with accesses to the flags inside it and in the first ring
@@ -2175,7 +2182,7 @@ module mxu_tile_tb;
       tick();
     ready_percent = 0;
     wait_cycles(2);
-    expect_flags(FLAG_NAN);
+    expect_flags(FLAG_NAN | FLAG_LARGE);
     if (res_index >= first + BEATS_PER_TILE)
       report_error("the tile ended before the core reset meant to cut it");
     nonfinite_core_reset();
@@ -2183,13 +2190,13 @@ module mxu_tile_tb;
     ring_expect(1'b0, REG_SCRATCH, 8'h00, 8'h3E, ST_DONE);
 
     // Set again after the reset, then a core reset between tiles
-    run_tile(NF_NAN_ROW, FLAG_NAN);
-    expect_flags(FLAG_NAN);
+    run_tile(NF_NAN_ROW, FLAG_NAN | FLAG_LARGE);
+    expect_flags(FLAG_NAN | FLAG_LARGE);
     nonfinite_core_reset();
     expect_flags(FLAGS_NONE);
 
     // A ring reset leaves the flags, with an access in its first ring cycle
-    run_tile(NF_BOTH, FLAGS_BOTH);
+    run_tile(NF_BOTH, FLAGS_BOTH | FLAG_LARGE);
     ring_reset_assert();
     ring_idle(5);
     ring_rst_n = 1'b1;
@@ -2198,10 +2205,10 @@ module mxu_tile_tb;
     outcome = optional_outcome == 1 ? "answered" : "dropped";
     $display("INFO  flags read in the first ring cycle after the release %s, %02h %02h", outcome,
              read_data, status);
-    if (status !== ST_NONE && (status !== ST_DONE || read_data !== FLAGS_BOTH))
+    if (status !== ST_NONE && (status !== ST_DONE || read_data !== (FLAGS_BOTH | FLAG_LARGE)))
       report_error($sformatf("flags read after a ring reset: data %02h status %02h", read_data,
                              status));
-    expect_flags(FLAGS_BOTH);
+    expect_flags(FLAGS_BOTH | FLAG_LARGE);
     ring_expect(1'b0, REG_SCRATCH, 8'h00, 8'h00, ST_DONE);
     clear_flags(8'h03);
 
@@ -2223,9 +2230,9 @@ module mxu_tile_tb;
     wait_results(first + BEATS_PER_TILE, 2000);
     wait_cycles(20);
     stop_streams();
-    expect_flags(FLAG_INFINITY);
+    expect_flags(FLAG_INFINITY | FLAG_LARGE);
     clear_flags(8'h02);
-    expect_flags(FLAGS_NONE);
+    expect_flags(FLAG_LARGE);
   endtask
 
   // ==========================================================================
@@ -2513,14 +2520,14 @@ module mxu_tile_tb;
     if (tile_count == 0)
       return;
     clear_flags(8'h03);
-    run_tile(NF_BOTH, FLAGS_BOTH);
+    run_tile(NF_BOTH, FLAGS_BOTH | FLAG_LARGE);
     ring_reset_assert();
     ring_idle(5);
     ring_rst_n = 1'b1;
     ring_idle(4);
-    expect_flags(FLAGS_BOTH);
+    expect_flags(FLAGS_BOTH | FLAG_LARGE);
     clear_flags(8'h03);
-    expect_flags(FLAGS_NONE);
+    expect_flags(FLAG_LARGE);
     stop_streams();
   endtask
 

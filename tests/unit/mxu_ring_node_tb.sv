@@ -24,6 +24,7 @@ module tb;
   logic       tile_done = 1'b0;
   logic       result_nan = 1'b0;
   logic       result_infinity = 1'b0;
+  logic       result_large = 1'b0;
 
   // The core period changes during the run, mostly to non-integer ratios
   real ring_half = 2.5;
@@ -52,7 +53,8 @@ module tb;
     .busy           (busy),
     .tile_done      (tile_done),
     .result_nan     (result_nan),
-    .result_infinity(result_infinity)
+    .result_infinity(result_infinity),
+    .result_large   (result_large)
   );
 
   // --------------------------------------------------------------------------
@@ -103,6 +105,7 @@ module tb;
   logic [7:0] m_tiles = 8'h00;
   logic [1:0] m_nonfinite = 2'b00;
   logic       m_nonfinite_known = 1'b1;
+  logic       m_large = 1'b0;
   int         core_mode = CORE_DOWN;
   int         core_epoch = 0;
 
@@ -169,7 +172,7 @@ module tb;
         if (address == 8'h00)
           rec_expect[r] = 8'h4D;
         else if (address == 8'h01)
-          rec_expect[r] = 8'h02;
+          rec_expect[r] = 8'h03;
         else
           rec_expect[r] = m_scratch;
         if (write)
@@ -200,7 +203,7 @@ module tb;
           end
           8'h14: begin
             rec_check[r]  = m_nonfinite_known;
-            rec_expect[r] = {6'd0, m_nonfinite};
+            rec_expect[r] = {5'd0, m_large, m_nonfinite};
           end
           default: begin
             rec_check[r]  = m_core_known;
@@ -211,6 +214,7 @@ module tb;
         endcase
         if (write && address == 8'h14 && rec_allowed[r] == 5'b00001) begin
           m_nonfinite = m_nonfinite & ~data[1:0];
+          m_large = m_large & ~data[2];
         end else if (write && rec_allowed[r] == 5'b00001) begin
           m_core_scratch = data;
           m_alt_valid = 1'b0;
@@ -252,6 +256,10 @@ module tb;
       if (status == 8'h00)
         m_nonfinite = m_nonfinite & ~rec_wdata[r][1:0];
       else if (status == 8'h04 && (m_nonfinite & rec_wdata[r][1:0]) != 2'b00)
+        m_nonfinite_known = 1'b0;
+      if (status == 8'h00)
+        m_large = m_large & ~rec_wdata[r][2];
+      else if (status == 8'h04 && m_large && rec_wdata[r][2])
         m_nonfinite_known = 1'b0;
     end
 
@@ -462,6 +470,7 @@ module tb;
     m_tiles = 8'h00;
     m_nonfinite = 2'b00;
     m_nonfinite_known = 1'b1;
+    m_large = 1'b0;
   endtask
 
   // Pulse of reset_hold core cycles, reset_delay cycles from now
