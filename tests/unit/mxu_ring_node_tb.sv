@@ -1022,6 +1022,8 @@ module tb;
       apply_cycle = clk_cycle;
     if (result_nan === 1'b1 || result_infinity === 1'b1)
       pulse_cycle = clk_cycle;
+    if (result_large === 1'b1)
+      pulse_cycle = clk_cycle;
   end
 
   // One clk cycle of the flag inputs, delay falling edges from now
@@ -1122,6 +1124,119 @@ module tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Near-overflow flag against a clear
+  // --------------------------------------------------------------------------
+
+  task automatic flag_pulse_large_later(input logic [2:0] flags, input int delay);
+    fork
+      begin
+        repeat (delay) @(negedge clk);
+        {result_large, result_infinity, result_nan} = flags;
+        @(negedge clk);
+        {result_large, result_infinity, result_nan} = 3'b000;
+      end
+    join_none
+  endtask
+
+  task automatic set_all_flags;
+    flag_pulse_large_later(3'b111, 1);
+    idle(2);
+    m_nonfinite = 2'b11;
+    m_large = 1'b1;
+  endtask
+
+  // Bit 2 is pulsed alone or with both other flags, against clears of bit 2
+  // alone, of bits 0 and 1 alone, of each of them and of all three
+  task automatic test_clear_during_set_large;
+    logic [2:0] pulses [0:1];
+    logic [2:0] masks  [0:4];
+    logic [2:0] pulse;
+    logic [2:0] mask;
+    logic [2:0] expected;
+    int         start;
+    int         base;
+    int         delay;
+    int         offset;
+    int         errors_before;
+    int         seen_before = 0;
+    int         seen_same = 0;
+    int         seen_after = 0;
+
+    pulses = '{3'b100, 3'b111};
+    masks  = '{3'b100, 3'b011, 3'b111, 3'b001, 3'b010};
+
+    // Each clear alone, from all three flags set
+    foreach (masks[m]) begin
+      set_all_flags();
+      errors_before = errors;
+      write_register(8'h14, {5'd0, masks[m]});
+      drain();
+      read_register(8'h14);
+      drain();
+      if (errors != errors_before)
+        fail($sformatf("clear_during_set_large: clear of %b alone", masks[m]));
+    end
+
+    // Delay from the end of a clear packet to the cycle the core applies it
+    set_all_flags();
+    apply_cycle = -1;
+    send_packet(8'h81, 16'h0000, 8'h14, 8'h07);
+    start = clk_cycle;
+    drain();
+    m_nonfinite = 2'b00;
+    m_large = 1'b0;
+    if (apply_cycle < 0) begin
+      fail("clear_during_set_large: the clear was never applied");
+      return;
+    end
+    base = apply_cycle - start;
+
+    for (int trial = 0; trial < 70; trial++) begin
+      pulse = pulses[trial % 2];
+      mask  = masks[(trial / 2) % 5];
+      delay = base - 3 + (trial / 10) % 7;
+      set_all_flags();
+      apply_cycle = -1;
+      pulse_cycle = -1;
+      send_packet(8'h81, 16'h0000, 8'h14, {5'($urandom), mask});
+      flag_pulse_large_later(pulse, delay > 0 ? delay : 0);
+      drain();
+      if (apply_cycle < 0 || pulse_cycle < 0) begin
+        fail($sformatf("clear_during_set_large: clear applied in cycle %0d, pulse in %0d",
+                       apply_cycle, pulse_cycle));
+        continue;
+      end
+
+      offset = pulse_cycle - apply_cycle;
+      for (int b = 0; b < 3; b++)
+        expected[b] = mask[b] ? (pulse[b] && offset >= 0) : 1'b1;
+      m_nonfinite = expected[1:0];
+      m_large = expected[2];
+      errors_before = errors;
+      read_register(8'h14);
+      drain();
+      if (errors != errors_before)
+        fail($sformatf("clear_during_set_large: pulse %b %0d cycles after a clear of %b", pulse,
+                       offset, mask));
+      if (offset == -1)
+        seen_before++;
+      else if (offset == 0)
+        seen_same++;
+      else if (offset == 1)
+        seen_after++;
+      write_register(8'h14, 8'h07);
+      drain();
+      m_nonfinite = 2'b00;
+      m_large = 1'b0;
+    end
+
+    $display("clear_during_set_large: pulses one cycle before, in and after the clear: %0d %0d %0d",
+             seen_before, seen_same, seen_after);
+    if (seen_before == 0 || seen_same == 0 || seen_after == 0)
+      fail("clear_during_set_large: a pulse one cycle before, in or after the clear was never placed");
+  endtask
+
+  // --------------------------------------------------------------------------
   // Sequence
   // --------------------------------------------------------------------------
 
@@ -1178,6 +1293,9 @@ module tb;
     test_clear_during_set();
     set_core_period(2.9);
     test_clear_during_set();
+    test_clear_during_set_large();
+    set_core_period(1.3);
+    test_clear_during_set_large();
 
     // Coverage of the cases above
     for (int s = 0; s < 5; s++)
