@@ -282,6 +282,11 @@ module mxu_tile_tb;
   int  ready_percent    = 100;
   int  restart_request  = 0;
 
+  // Result beats granted one at a time while not negative, and the time of
+  // the last transfer
+  int      beat_credit    = -1;
+  realtime beat_time      = 0.0;
+
   // Expected-idle windows and the malformed command, set by the tests
   int  ready_quiet_until = -1;
   int  res_quiet_from    = -1;
@@ -372,6 +377,8 @@ module mxu_tile_tb;
       res_ready = 1'b0;
     else
       res_ready = (next_driver_random() % 100) < ready_percent;
+    if (beat_credit >= 0)
+      res_ready = beat_credit > 0;
   end
 
   // ==========================================================================
@@ -480,6 +487,9 @@ module mxu_tile_tb;
       if (res_index % BEATS_PER_TILE == 0 && tile < MAX_TILES && res_first_valid[tile] < 0)
         res_first_valid[tile] = cycle;
       if (res_ready) begin
+        if (beat_credit > 0)
+          beat_credit--;
+        beat_time = $realtime;
         if (res_index >= res_limit)
           report_error($sformatf("unexpected result beat %0d: %032h", res_index, res_data));
         else if (res_data !== res_mem[res_index])
@@ -534,6 +544,7 @@ module mxu_tile_tb;
   logic [7:0] response_data    [MAX_RESPONSES];
   logic [7:0] response_status  [MAX_RESPONSES];
   int         response_count = 0;
+  realtime    ring_edge_time = 0.0;
 
   initial
     for (int i = 0; i < RING_SLOTS; i++)
@@ -681,6 +692,7 @@ module mxu_tile_tb;
 
   always @(posedge ring_clk) begin
     ring_cycle++;
+    ring_edge_time = $realtime;
     if (ring_out_valid === 1'b1) begin
       out_run_length++;
     end else if (out_run_length > 0) begin
@@ -2236,6 +2248,512 @@ module mxu_tile_tb;
   endtask
 
   // ==========================================================================
+  // Tests: near-overflow flag
+  // ==========================================================================
+  // Bit 2 of NONFINITE flags a transferred beat with a word whose biased
+  // exponent is 0xF0 or more. The tests take result beats one at a time and
+  // read the flags after each.
+
+  localparam int LARGE_TILES = 2;
+
+  // Directed case of two K = 32 tiles. Beat b holds the product 127 x 1 in
+  // word b % 4 and zero in the other words, from K step b of output
+  // (b / 2, 4 (b % 2) + b % 4). Column scales of 186 with row scales of 186
+  // or 187 give V = 127 x 2^106 or 2^107, biased exponents 0xEF and 0xF0
+  // (specification section 5). Tile 0 holds 0xEF, negative, in beats 0 to
+  // 3 and 0xF0 in beats 4 to 7, tile 1 the reverse with the signs swapped.
+  task automatic load_large_case();
+    int  row;
+    int  column;
+    bit  high;
+    bit  negative;
+
+    for (int i = 0; i < MAX_CMD; i++)
+      case_cmd[i] = FILL_64;
+    tile_count   = LARGE_TILES;
+    act_first[0] = 0;
+    wgt_first[0] = 0;
+    for (int n = 0; n < LARGE_TILES; n++) begin
+      tile_blocks[n]   = 1;
+      case_cmd[n]      = 64'h0000_0000_0000_0101;
+      cmd_mem[n]       = case_cmd[n];
+      act_first[n + 1] = act_first[n] + act_beats(1);
+      wgt_first[n + 1] = wgt_first[n] + wgt_beats(1);
+      for (int i = act_first[n]; i < act_first[n + 1]; i++)
+        act_mem[i] = '0;
+      for (int i = wgt_first[n]; i < wgt_first[n + 1]; i++)
+        wgt_mem[i] = '0;
+
+      for (int r = 0; r < 4; r++)
+        act_mem[act_first[n]][8 * r +: 8] = 8'(186 + int'((r >= 2) == (n == 0)));
+      for (int j = 0; j < 8; j++)
+        wgt_mem[wgt_first[n]][8 * j +: 8] = 8'd186;
+
+      for (int b = 0; b < BEATS_PER_TILE; b++) begin
+        row      = b / 2;
+        column   = 4 * (b % 2) + b % 4;
+        high     = (b >= 4) == (n == 0);
+        negative = high == (n == 1);
+        act_mem[act_first[n] + 1 + b / 4][32 * (b % 4) + 8 * row +: 8] = negative ? -8'sd127 : 8'sd127;
+        wgt_mem[wgt_first[n] + 1 + b / 2][64 * (b % 2) + 8 * column +: 8] = 8'd1;
+        res_mem[n * BEATS_PER_TILE + b] = '0;
+        res_mem[n * BEATS_PER_TILE + b][32 * (b % 4) +: 32] =
+          {negative, high ? 8'hF0 : 8'hEF, 23'h7E_0000};
+      end
+    end
+    act_total = act_first[LARGE_TILES];
+    wgt_total = wgt_first[LARGE_TILES];
+    res_total = LARGE_TILES * BEATS_PER_TILE;
+    $display("CASE large (directed)  tiles %0d  act beats %0d  wgt beats %0d  result beats %0d",
+             tile_count, act_total, wgt_total, res_total);
+  endtask
+
+  // Flags that one expected result beat sets
+  function automatic logic [7:0] beat_flags(input int index);
+    logic [7:0] flags;
+    flags = FLAGS_NONE;
+    for (int c = 0; c < 4; c++)
+      flags |= word_flags(res_mem[index][32 * c +: 32]) | word_large(res_mem[index][32 * c +: 32]);
+    return flags;
+  endfunction
+
+  // Words of one expected beat that set bit 2
+  function automatic int large_words_in(input int index);
+    int count;
+    count = 0;
+    for (int c = 0; c < 4; c++)
+      if (word_large(res_mem[index][32 * c +: 32]) != FLAGS_NONE)
+        count++;
+    return count;
+  endfunction
+
+  task automatic large_start();
+    stop_streams();
+    load_large_case();
+    reset_both();
+    set_gaps(0, 0);
+    ready_percent  = 0;
+    beat_credit    = 0;
+    res_quiet_from = -1;
+  endtask
+
+  task automatic large_finish();
+    beat_credit   = -1;
+    ready_percent = 100;
+    wait_cycles(4);
+    stop_streams();
+  endtask
+
+  // Transfer the presented beat alone
+  task automatic take_beat();
+    int mark;
+    int limit;
+    mark  = res_index;
+    limit = cycle + 2000;
+    while (res_valid !== 1'b1 && cycle < limit)
+      tick();
+    beat_credit = 1;
+    while (res_index == mark && cycle < limit)
+      tick();
+    if (res_index != mark + 1)
+      report_error($sformatf("result beat %0d was not taken alone", mark));
+  endtask
+
+  // The rest of the tile in delivery at full rate, then beats one at a time again
+  task automatic take_rest();
+    beat_credit   = -1;
+    ready_percent = 100;
+    wait_results(res_limit, 2000);
+    wait_cycles(20);
+    stop_streams();
+    ready_percent = 0;
+    beat_credit   = 0;
+  endtask
+
+  // The presented beat is transferred at the first clk edge at or after
+  // target. Its credit is given in the cycle before, so that res_ready rises
+  // at the falling edge ahead of it.
+  task automatic take_beat_at(input realtime target);
+    @(posedge clk);
+    while ($realtime + period_ns < target)
+      @(posedge clk);
+    #(period_ns / 4.0);
+    beat_credit = 1;
+  endtask
+
+  // Every word position has an exponent of exactly 0xEF and of exactly 0xF0
+  // in a beat whose other words stay below 0xF0
+  task automatic check_large_case();
+    int at_ef [4];
+    int at_f0 [4];
+    logic [7:0] exponent;
+
+    for (int c = 0; c < 4; c++) begin
+      at_ef[c] = 0;
+      at_f0[c] = 0;
+    end
+    for (int i = 0; i < res_total; i++)
+      for (int c = 0; c < 4; c++) begin
+        exponent = res_mem[i][32 * c + 23 +: 8];
+        if (exponent == 8'hEF && large_words_in(i) == 0)
+          at_ef[c]++;
+        if (exponent == 8'hF0 && large_words_in(i) == 1)
+          at_f0[c]++;
+      end
+    for (int c = 0; c < 4; c++)
+      if (at_ef[c] == 0 || at_f0[c] == 0)
+        report_error($sformatf("large case: word %0d has %0d beats at 0xEF and %0d at 0xF0 alone",
+                               c, at_ef[c], at_f0[c]));
+  endtask
+
+  task automatic test_large_words();
+    logic [7:0] flags;
+
+    large_start();
+    check_large_case();
+    expect_flags(FLAGS_NONE);
+
+    // Exponent 0xEF against 0xF0 in each word, one beat at a time
+    for (int n = 0; n < LARGE_TILES; n++) begin
+      start_tile(n);
+      for (int b = 0; b < BEATS_PER_TILE; b++) begin
+        flags = beat_flags(n * BEATS_PER_TILE + b);
+        take_beat();
+        expect_flags(flags);
+        if (flags != FLAGS_NONE) begin
+          clear_flags(FLAG_LARGE);
+          expect_flags(FLAGS_NONE);
+        end
+      end
+      wait_cycles(20);
+      stop_streams();
+    end
+    large_finish();
+  endtask
+
+  task automatic test_large_hold();
+    int first;
+    int last;
+    int limit;
+
+    large_start();
+
+    // Tile 1 starts with two large beats, each held through a read
+    first = BEATS_PER_TILE;
+    if (beat_flags(first) !== FLAG_LARGE || beat_flags(first + 1) !== FLAG_LARGE)
+      report_error("the first two beats of large tile 1 do not set bit 2 alone");
+    start_tile(1);
+    limit = cycle + 2000;
+    while (res_valid !== 1'b1 && cycle < limit)
+      tick();
+    wait_cycles(8);
+    expect_flags(FLAGS_NONE);
+    if (res_valid !== 1'b1 || res_index != first)
+      report_error("the large beat was not held through the read of the flags");
+    take_beat();
+    expect_flags(FLAG_LARGE);
+    clear_flags(FLAG_LARGE);
+    wait_cycles(8);
+    expect_flags(FLAGS_NONE);
+    if (res_valid !== 1'b1 || res_index != first + 1)
+      report_error("the second large beat was not held through the clear and the read");
+    take_rest();
+    expect_flags(FLAG_LARGE);
+    clear_flags(FLAG_LARGE);
+
+    // The last beat of tile 0, large, stays in the output register with
+    // res_valid low and res_ready high
+    last = BEATS_PER_TILE - 1;
+    if (beat_flags(last) !== FLAG_LARGE)
+      report_error("the last beat of large tile 0 does not set bit 2 alone");
+    start_tile(0);
+    take_rest();
+    clear_flags(FLAG_LARGE);
+    beat_credit   = -1;
+    ready_percent = 100;
+    wait_cycles(40);
+    if (res_valid === 1'b0 && word_large(res_data[32 * (last % 4) +: 32]) != FLAGS_NONE)
+      $display("INFO  large beat left in the output register with res_valid low");
+    expect_flags(FLAGS_NONE);
+    large_finish();
+  endtask
+
+  // Take beats until a large one is presented, the tiles alternating
+  int large_next_tile = 1;
+
+  task automatic hold_large_beat();
+    int limit;
+    limit = cycle + 4000;
+    while (cycle < limit) begin
+      if (res_index >= res_limit) begin
+        stop_streams();
+        start_tile(large_next_tile);
+        large_next_tile = 1 - large_next_tile;
+      end
+      while (res_valid !== 1'b1 && cycle < limit)
+        tick();
+      if ((beat_flags(res_index) & FLAG_LARGE) != FLAGS_NONE)
+        return;
+      take_beat();
+    end
+    report_error("no large result beat presented");
+  endtask
+
+  // A clear of bit 2 sent from the next ring edge, against the held large
+  // beat transferred at the clk edge that place names: -1 the last edge
+  // before the window of the clear opens, 0 inside it, 1 the first edge
+  // after it closes. The window opens at the ring edge that takes byte 5
+  // and closes at the one at which the data byte of the response leaves,
+  // six ring cycles later (specification section 8.3).
+  task automatic clear_against_beat(input int place, output logic [7:0] flags);
+    realtime    opens;
+    realtime    closes;
+    realtime    target;
+    logic [7:0] status;
+    int         mark;
+
+    ring_idle(1);
+    opens  = ring_edge_time + 6.0 * RING_PERIOD_NS;
+    closes = opens + 6.0 * RING_PERIOD_NS;
+    if (place < 0)
+      target = opens - period_ns;
+    else if (place == 0)
+      target = opens + 3.0 * RING_PERIOD_NS;
+    else
+      target = closes + 0.001;
+
+    mark = response_count;
+    fork
+      ring_send(8'h81, 8'h00, 8'h00, REG_NONFINITE, FLAG_LARGE, 8'h00);
+      take_beat_at(target);
+    join
+    ring_wait_responses(mark + 1);
+    wait_cycles(4);
+    if (response_count != mark + 1
+        || response_status[mark % MAX_RESPONSES] !== ST_DONE
+        || response_data[mark % MAX_RESPONSES] !== FLAG_LARGE)
+      report_error("the clear of bit 2 against a beat was not answered 04 00");
+    if (beat_credit != 0
+        || (place < 0 && (beat_time >= opens || beat_time < opens - period_ns))
+        || (place > 0 && (beat_time <= closes || beat_time > closes + period_ns))
+        || (place == 0 && (beat_time <= opens || beat_time >= closes)))
+      report_error($sformatf("beat for place %0d taken at %0.3f ns, window %0.3f to %0.3f ns",
+                             place, beat_time, opens, closes));
+    ring_access(1'b0, REG_NONFINITE, 8'hFF, 1'b1, flags, status);
+    if (status !== ST_DONE)
+      report_error($sformatf("read 14 after a clear against a beat: status %02h", status));
+  endtask
+
+  task automatic test_large_clear();
+    logic [7:0] flags;
+    int         places [3];
+
+    large_start();
+    start_tile(1);
+    large_next_tile = 0;
+    places = '{-1, 1, 0};
+
+    // At four ring phases against clk
+    for (int phase = 0; phase < 4; phase++)
+      foreach (places[p]) begin
+        hold_large_beat();
+        ring_idle(phase);
+        clear_against_beat(places[p], flags);
+        if (places[p] < 0 && flags !== FLAGS_NONE)
+          report_error($sformatf("large beat on the last edge before a clear: flags %02h, expected 00",
+                                 flags));
+        else if (places[p] > 0 && flags !== FLAG_LARGE)
+          report_error($sformatf("large beat on the first edge after a clear: flags %02h, expected 04",
+                                 flags));
+        else if (places[p] == 0 && flags !== FLAGS_NONE && flags !== FLAG_LARGE)
+          report_error($sformatf("large beat inside the window of a clear: flags %02h", flags));
+        if (places[p] == 0)
+          $display("INFO  large beat inside the window of a clear left flags %02h", flags);
+        if (flags != FLAGS_NONE)
+          clear_flags(FLAG_LARGE);
+      end
+    expect_flags(FLAGS_NONE);
+    large_finish();
+  endtask
+
+  task automatic test_large_write_bits();
+    nonfinite_start();
+    if (tile_count == 0)
+      return;
+
+    // Bit 2 alone clears only bit 2
+    run_tile(NF_BOTH, FLAGS_BOTH | FLAG_LARGE);
+    clear_flags(FLAG_LARGE);
+    expect_flags(FLAGS_BOTH);
+
+    // Bits 0 and 1, alone and together, and bits 7 to 3 leave bit 2
+    run_tile(NF_FINITE, FLAG_LARGE);
+    expect_flags(FLAGS_BOTH | FLAG_LARGE);
+    clear_flags(FLAG_NAN);
+    expect_flags(FLAG_INFINITY | FLAG_LARGE);
+    clear_flags(FLAG_INFINITY);
+    expect_flags(FLAG_LARGE);
+    run_tile(NF_BOTH, FLAGS_BOTH | FLAG_LARGE);
+    clear_flags(FLAGS_BOTH);
+    expect_flags(FLAG_LARGE);
+    clear_flags(8'hF8);
+    expect_flags(FLAG_LARGE);
+    clear_flags(8'hFB);
+    expect_flags(FLAG_LARGE);
+    clear_flags(FLAG_LARGE);
+    expect_flags(FLAGS_NONE);
+
+    // All other bits set, bit 2 alone in the data
+    run_tile(NF_BOTH, FLAGS_BOTH | FLAG_LARGE);
+    clear_flags(8'hFC);
+    expect_flags(FLAGS_BOTH);
+    clear_flags(FLAGS_BOTH);
+    expect_flags(FLAGS_NONE);
+  endtask
+
+  task automatic test_large_nonfinite();
+    logic [7:0] flags;
+    int         tiles [8];
+    int         first;
+    int         found;
+
+    nonfinite_start();
+    if (tile_count == 0)
+      return;
+    ready_percent = 0;
+    beat_credit   = 0;
+
+    // A NaN, then an infinity, in each word in turn, beat by beat up to the
+    // first beat that holds one
+    tiles = '{NF_NAN_LANES, NF_NAN_LANES + 1, NF_NAN_LANES + 2, NF_NAN_LANES + 3,
+              NF_INF_LANES, NF_INF_LANES + 1, NF_INF_LANES + 2, NF_INF_LANES + 3};
+    foreach (tiles[t]) begin
+      first = tiles[t] * BEATS_PER_TILE;
+      found = 0;
+      start_tile(tiles[t]);
+      for (int b = 0; b < BEATS_PER_TILE && found == 0; b++) begin
+        flags = beat_flags(first + b);
+        take_beat();
+        if ((flags & FLAGS_BOTH) == FLAGS_NONE) begin
+          expect_flags(FLAGS_NONE);
+          continue;
+        end
+        found = 1;
+        if (flags !== ((t < 4 ? FLAG_NAN : FLAG_INFINITY) | FLAG_LARGE) || large_words_in(first + b) != 1)
+          report_error($sformatf("nonfinite tile %0d beat %0d: flags %02h from %0d words in the case",
+                                 tiles[t], b, flags, large_words_in(first + b)));
+        expect_flags(flags);
+        clear_flags(FLAGS_BOTH);
+        expect_flags(FLAG_LARGE);
+        clear_flags(FLAG_LARGE);
+        expect_flags(FLAGS_NONE);
+      end
+      if (found == 0)
+        report_error($sformatf("nonfinite tile %0d holds no NaN or infinity", tiles[t]));
+      take_rest();
+      clear_flags(FLAGS_BOTH | FLAG_LARGE);
+    end
+    expect_flags(FLAGS_NONE);
+    large_finish();
+  endtask
+
+  task automatic test_large_core_reset();
+    int first;
+    int limit;
+
+    nonfinite_start();
+    if (tile_count == 0)
+      return;
+
+    // Core reset during a tile whose first beat set bit 2
+    first = NF_FINITE * BEATS_PER_TILE;
+    if (beat_flags(first) !== FLAG_LARGE)
+      report_error("the first beat of the finite nonfinite tile does not set bit 2 alone");
+    start_tile(NF_FINITE);
+    limit = cycle + 2000;
+    while (res_index == first && cycle < limit)
+      tick();
+    ready_percent = 0;
+    wait_cycles(2);
+    expect_flags(FLAG_LARGE);
+    if (res_index >= first + BEATS_PER_TILE)
+      report_error("the tile ended before the core reset meant to cut it");
+    nonfinite_core_reset();
+    expect_flags(FLAGS_NONE);
+
+    // A large beat held by res_ready low across a core reset
+    ready_percent = 0;
+    start_tile(NF_FINITE);
+    limit = cycle + 2000;
+    while (res_valid !== 1'b1 && cycle < limit)
+      tick();
+    wait_cycles(4);
+    nonfinite_core_reset();
+    expect_flags(FLAGS_NONE);
+
+    // Set again, then a core reset between tiles
+    run_tile(NF_FINITE, FLAG_LARGE);
+    expect_flags(FLAG_LARGE);
+    nonfinite_core_reset();
+    expect_flags(FLAGS_NONE);
+    run_tile(NF_FINITE, FLAG_LARGE);
+    expect_flags(FLAG_LARGE);
+    clear_flags(FLAG_LARGE);
+    expect_flags(FLAGS_NONE);
+  endtask
+
+  task automatic test_large_ring_reset();
+    logic [7:0] read_data;
+    logic [7:0] status;
+    string      outcome;
+    int         first;
+    int         limit;
+
+    nonfinite_start();
+    if (tile_count == 0)
+      return;
+    ring_expect(1'b1, REG_SCRATCH, 8'h3E, 8'h3E, ST_DONE);
+
+    // A ring reset leaves bit 2, with an access in its first ring cycle
+    run_tile(NF_FINITE, FLAG_LARGE);
+    ring_reset_assert();
+    ring_idle(5);
+    ring_rst_n = 1'b1;
+    optional_outcome = 0;
+    ring_access(1'b0, REG_NONFINITE, 8'hFF, 1'b0, read_data, status);
+    outcome = optional_outcome == 1 ? "answered" : "dropped";
+    $display("INFO  flags read in the first ring cycle after the release %s, %02h %02h", outcome,
+             read_data, status);
+    if (status !== ST_NONE && (status !== ST_DONE || read_data !== FLAG_LARGE))
+      report_error($sformatf("flags read after a ring reset: data %02h status %02h", read_data,
+                             status));
+    expect_flags(FLAG_LARGE);
+    ring_expect(1'b0, REG_SCRATCH, 8'h00, 8'h00, ST_DONE);
+    clear_flags(FLAG_LARGE);
+    expect_flags(FLAGS_NONE);
+
+    // A whole tile of large beats taken inside a ring reset
+    first = NF_FINITE * BEATS_PER_TILE;
+    ready_percent = 0;
+    start_tile(NF_FINITE);
+    limit = cycle + 2000;
+    while (res_valid !== 1'b1 && cycle < limit)
+      tick();
+    ring_reset_assert();
+    ready_percent = 100;
+    ring_idle(6);
+    if (res_index != first + BEATS_PER_TILE)
+      report_error($sformatf("%0d result beats taken in the ring reset, expected %0d",
+                             res_index - first, BEATS_PER_TILE));
+    ring_rst_n = 1'b1;
+    ring_idle(4);
+    stop_streams();
+    expect_flags(FLAG_LARGE);
+    clear_flags(FLAG_LARGE);
+    expect_flags(FLAGS_NONE);
+  endtask
+
+  // ==========================================================================
   // Main sequence and watchdog
   // ==========================================================================
 
@@ -2281,6 +2799,20 @@ module mxu_tile_tb;
       test_busy();
     else if (name == "ring_replay")
       test_ring_replay();
+    else if (name == "large_words")
+      test_large_words();
+    else if (name == "large_hold")
+      test_large_hold();
+    else if (name == "large_clear")
+      test_large_clear();
+    else if (name == "large_write_bits")
+      test_large_write_bits();
+    else if (name == "large_nonfinite")
+      test_large_nonfinite();
+    else if (name == "large_core_reset")
+      test_large_core_reset();
+    else if (name == "large_ring_reset")
+      test_large_ring_reset();
     else
       report_error({"unknown test ", name});
   endtask
