@@ -60,13 +60,20 @@ xcheck: $(XCHECK_CASE_DIR)/$(XCHECK_CASE).len.hex
 # Each fault patch is applied to a copy of rtl/ and run on the check of
 # its own level, which must fail. The skid fault belongs to skid-check, the
 # non-finite faults to nonfinite-selftest and the bench faults to
-# bench-selftest.
-NONFINITE_FAULTS := nonfinite_clear_wins nonfinite_presented_beat
+# bench-selftest. The lost reset of NONFINITE bit 2 is run by both the
+# non-finite self-test and this check.
+NONFINITE_FAULTS := nonfinite_clear_wins nonfinite_presented_beat nonfinite_large_clear_wins \
+                    nonfinite_large_threshold nonfinite_large_word_left_out \
+                    nonfinite_large_presented_beat nonfinite_large_clear_held \
+                    nonfinite_large_clear_any_write nonfinite_large_finite_only \
+                    nonfinite_large_reset_lost nonfinite_large_ring_reset revision_unchanged
 BENCH_FAULTS     := accumulate_zero_sign ring_clock_select wgt_dist_early_beat \
                     sequencer_busy_drift ring_reset_replay
-XCHECK_FAULTS := $(filter-out cmd_queue_skid_fill $(NONFINITE_FAULTS) $(BENCH_FAULTS),$(basename $(notdir $(wildcard tests/faults/*.patch))))
-XCHECK_FAULT_TB_cmd_queue_pointer_reset := reset_xcheck_tb
-XCHECK_FAULT_TB_pe_tile_start_reset     := reset_xcheck_strip_tb
+XCHECK_FAULTS := $(filter-out cmd_queue_skid_fill $(NONFINITE_FAULTS) $(BENCH_FAULTS),$(basename $(notdir $(wildcard tests/faults/*.patch)))) \
+                 nonfinite_large_reset_lost
+XCHECK_FAULT_TB_cmd_queue_pointer_reset    := reset_xcheck_tb
+XCHECK_FAULT_TB_pe_tile_start_reset        := reset_xcheck_strip_tb
+XCHECK_FAULT_TB_nonfinite_large_reset_lost := reset_xcheck_tb
 
 xcheck-selftest: $(XCHECK_FAULTS:%=$(SIM_DIR)/xcheck-fault/%.done)
 
@@ -185,19 +192,47 @@ define sim_expect_message
 	fi
 endef
 
-# A clear that wins over a set in its own cycle must fail clear_during_set
-# in the unit bench, and flags set by a beat that is only presented must
-# fail nonfinite_clear in the top-level bench
-nonfinite-selftest: $(NONFINITE_FAULTS:%=tests/faults/%.patch)
-	rm -rf $(NONFINITE_FAULT_DIR)
-	for fault in $(NONFINITE_FAULTS); do \
-	  mkdir -p $(NONFINITE_FAULT_DIR)/$$fault && cp -r rtl $(NONFINITE_FAULT_DIR)/$$fault/rtl && \
-	  patch -s -p1 -d $(NONFINITE_FAULT_DIR)/$$fault < tests/faults/$$fault.patch || exit 1; \
-	done
-	$(call sim_expect_message,$(SIM_CMD) $(NONFINITE_FAULT_DIR)/nonfinite_clear_wins/rtl/mxu_ring_node.v \
-	  rtl/mxu_sync.v tests/unit/mxu_ring_node_tb.sv --top tb,$(NONFINITE_FAULT_DIR)/clear_wins.log,clear_during_set: pulse)
-	$(call sim_expect_message,$(SIM_CMD) tb/mxu_tile_tb.sv $(NONFINITE_FAULT_DIR)/nonfinite_presented_beat/rtl/*.v \
-	  $(MODEL_FILES) --top mxu_tile_tb +test=nonfinite_clear +period_ns=1.25,$(NONFINITE_FAULT_DIR)/presented_beat.log,read 14: data 05 status 00)
+# The test of the top-level bench that each fault must fail, or none for
+# the ring node unit bench, and a message of that failure
+NONFINITE_TEST_nonfinite_presented_beat            := nonfinite_clear
+NONFINITE_TEST_nonfinite_large_threshold           := large_words
+NONFINITE_TEST_nonfinite_large_word_left_out       := large_words
+NONFINITE_TEST_nonfinite_large_presented_beat      := large_hold
+NONFINITE_TEST_nonfinite_large_clear_held          := large_clear
+NONFINITE_TEST_nonfinite_large_clear_any_write     := large_write_bits
+NONFINITE_TEST_nonfinite_large_finite_only         := large_nonfinite
+NONFINITE_TEST_nonfinite_large_reset_lost          := large_core_reset
+NONFINITE_TEST_nonfinite_large_ring_reset          := large_ring_reset
+NONFINITE_TEST_revision_unchanged                  := ring_map
+NONFINITE_MESSAGE_nonfinite_clear_wins             := clear_during_set: pulse
+NONFINITE_MESSAGE_nonfinite_presented_beat         := read 14: data 05 status 00
+NONFINITE_MESSAGE_nonfinite_large_clear_wins       := clear_during_set_large: pulse
+NONFINITE_MESSAGE_nonfinite_large_threshold        := read 14: data 04 status 00
+NONFINITE_MESSAGE_nonfinite_large_word_left_out    := read 14: data 00 status 00
+NONFINITE_MESSAGE_nonfinite_large_presented_beat   := read 14: data 04 status 00
+NONFINITE_MESSAGE_nonfinite_large_clear_held       := large beat on the first edge after a clear
+NONFINITE_MESSAGE_nonfinite_large_clear_any_write  := read 14: data 02 status 00
+NONFINITE_MESSAGE_nonfinite_large_finite_only      := read 14: data 01 status 00
+NONFINITE_MESSAGE_nonfinite_large_reset_lost       := read 14: data 04 status 00
+NONFINITE_MESSAGE_nonfinite_large_ring_reset       := read 14: data 00 status 00
+NONFINITE_MESSAGE_revision_unchanged               := read 01: data 02 status 00
+
+NONFINITE_UNIT_RUN  = $(SIM_CMD) $(1)/mxu_ring_node.v rtl/mxu_sync.v tests/unit/mxu_ring_node_tb.sv --top tb
+NONFINITE_TOP_RUN   = $(SIM_CMD) tb/mxu_tile_tb.sv $(1)/*.v $(MODEL_FILES) --top mxu_tile_tb \
+                      +test=$(2) +period_ns=1.25
+NONFINITE_FAULT_RUN = $(if $(NONFINITE_TEST_$(1)), \
+                        $(call NONFINITE_TOP_RUN,$(NONFINITE_FAULT_DIR)/$(1)/rtl,$(NONFINITE_TEST_$(1))), \
+                        $(call NONFINITE_UNIT_RUN,$(NONFINITE_FAULT_DIR)/$(1)/rtl))
+
+nonfinite-selftest: $(NONFINITE_FAULTS:%=$(NONFINITE_FAULT_DIR)/%.done)
+
+$(NONFINITE_FAULT_DIR)/%.done: tests/faults/%.patch FORCE
+	@test -n "$(NONFINITE_MESSAGE_$*)" || { echo "no message named for fault $*"; exit 1; }
+	rm -rf $(NONFINITE_FAULT_DIR)/$* && mkdir -p $(NONFINITE_FAULT_DIR)/$*
+	cp -r rtl $(NONFINITE_FAULT_DIR)/$*/rtl
+	patch -s -p1 -d $(NONFINITE_FAULT_DIR)/$* < $<
+	$(call sim_expect_message,$(call NONFINITE_FAULT_RUN,$*),$(NONFINITE_FAULT_DIR)/$*.log,$(NONFINITE_MESSAGE_$*))
+	@touch $@
 
 # ----------------------------------------------------------------------------
 # Bench tests on their deliberate faults
