@@ -67,12 +67,12 @@
       "+test=mixed",
       "+test=k32 +then=test_mode,load_order,busy,ring_replay",
       "+test=pairing +then=edges",
-      "+test=arith +then=nonfinite_nan,nonfinite_infinity,nonfinite_both",
+      "+test=arith +then=nonfinite_nan,nonfinite_infinity,nonfinite_both,large_words,large_nonfinite",
       "+test=flow",
-      "+test=core_reset +then=nonfinite_reset",
+      "+test=core_reset +then=nonfinite_reset,large_core_reset,large_ring_reset",
       "+test=short_reset",
       "+test=ring_reset",
-      "+test=ring_map +then=nonfinite_clear",
+      "+test=ring_map +then=nonfinite_clear,large_hold,large_clear,large_write_bits",
       "+test=errors"
     ],
     "timescale": "1ns/1ps"
