@@ -24,6 +24,8 @@ module reset_xcheck_tb;
 
   localparam logic [7:0] REG_ID     = 8'h00;
   localparam logic [7:0] REG_STATUS = 8'h10;
+  localparam logic [7:0] REG_NONFINITE = 8'h14;
+  localparam logic [7:0] FLAG_LARGE    = 8'h04;
 
   // ==========================================================================
   // Clocks and DUT
@@ -202,6 +204,43 @@ module reset_xcheck_tb;
     repeat (2) @(posedge ring_clk);
   endtask
 
+  task automatic ring_write(input logic [7:0] address, input logic [7:0] data);
+    logic [7:0] request [0:5];
+    int         taken;
+    int         waited;
+
+    request = '{8'h81, 8'h00, 8'h00, address, data, 8'h00};
+    taken   = 0;
+    fork
+      begin
+        for (int i = 0; i < 6; i++) begin
+          @(posedge ring_clk);
+          ring_in_valid <= 1'b1;
+          ring_in_data  <= request[i];
+        end
+        @(posedge ring_clk);
+        ring_in_valid <= 1'b0;
+        ring_in_data  <= '0;
+      end
+      begin
+        for (waited = 0; waited < 40 && taken < 6; waited++) begin
+          @(negedge ring_clk);
+          if (ring_out_valid === 1'b1)
+            response[taken++] = ring_out_data;
+        end
+      end
+    join
+
+    if (taken != 6)
+      fail($sformatf("ring write of %02h: %0d response bytes", address, taken));
+    else if (response[0] !== 8'hC1 || response[3] !== address || response[4] !== data
+             || response[5] !== 8'h00)
+      fail($sformatf("ring write of %02h: response %02h %02h %02h %02h %02h %02h", address,
+                     response[0], response[1], response[2], response[3], response[4],
+                     response[5]));
+    repeat (2) @(posedge ring_clk);
+  endtask
+
   // ==========================================================================
   // Short traffic from a case file
   // ==========================================================================
@@ -291,11 +330,85 @@ module reset_xcheck_tb;
   endtask
 
   // ==========================================================================
+  // One tile of large results
+  // ==========================================================================
+
+  // Tile 0 of the nonfinite case has finite results only, with biased
+  // exponents of 0xF0 and more in its first beat, so it sets bit 2 of
+  // NONFINITE alone
+  logic [63:0]  large_cmd [0:15];
+  logic [127:0] large_act [0:MAX_BEATS-1];
+  logic [127:0] large_wgt [0:MAX_BEATS-1];
+
+  int large_act_count;
+  int large_wgt_count;
+  int large_results;
+
+  task automatic load_large_tile(input string base);
+    large_cmd[0] = 'x;
+    $readmemh({base, ".cmd.hex"}, large_cmd);
+    $readmemh({base, ".act.hex"}, large_act);
+    $readmemh({base, ".wgt.hex"}, large_wgt);
+    if ($isunknown(large_cmd[0]))
+      $fatal(1, "reset_xcheck: case %s is missing", base);
+    large_act_count = act_beats(large_cmd[0][12:8]);
+    large_wgt_count = wgt_beats(large_cmd[0][12:8]);
+    if ($isunknown(large_act[large_act_count - 1]) || $isunknown(large_wgt[large_wgt_count - 1]))
+      $fatal(1, "reset_xcheck: case %s is too short", base);
+  endtask
+
+  task automatic send_large_tile();
+    fork
+      begin
+        cmd_valid <= 1'b1;
+        cmd_data  <= large_cmd[0];
+        do
+          @(posedge clk);
+        while (cmd_ready !== 1'b1);
+        cmd_valid <= 1'b0;
+        cmd_data  <= '0;
+      end
+      begin
+        for (int i = 0; i < large_act_count; i++) begin
+          act_valid <= 1'b1;
+          act_data  <= large_act[i];
+          do
+            @(posedge clk);
+          while (act_ready !== 1'b1);
+        end
+        act_valid <= 1'b0;
+        act_data  <= '0;
+      end
+      begin
+        for (int i = 0; i < large_wgt_count; i++) begin
+          wgt_valid <= 1'b1;
+          wgt_data  <= large_wgt[i];
+          do
+            @(posedge clk);
+          while (wgt_ready !== 1'b1);
+        end
+        wgt_valid <= 1'b0;
+        wgt_data  <= '0;
+      end
+      begin
+        large_results = 0;
+        res_ready <= 1'b1;
+        while (large_results < BEATS_PER_TILE) begin
+          @(posedge clk);
+          if (res_valid === 1'b1 && res_ready === 1'b1)
+            large_results++;
+        end
+      end
+    join
+  endtask
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
 
   string case_dir;
   string case_name;
+  string large_case_name;
 
   initial begin
     if (!$value$plusargs("case_dir=%s", case_dir))
@@ -303,6 +416,9 @@ module reset_xcheck_tb;
     if (!$value$plusargs("case=%s", case_name))
       case_name = "k32";
     load_case({case_dir, case_name});
+    if (!$value$plusargs("large_case=%s", large_case_name))
+      large_case_name = "nonfinite";
+    load_large_tile({case_dir, large_case_name});
 
     // reset
     repeat (RESET_RING_CYCLES) @(posedge ring_clk);
@@ -342,11 +458,32 @@ module reset_xcheck_tb;
       end
     join
 
+    // near-overflow flag set by a tile and cleared over the ring
+    phase = "large";
+    ring_read(REG_NONFINITE, 8'h00);
+    fork
+      begin : large_traffic
+        send_large_tile();
+        disable large_watchdog;
+      end
+      begin : large_watchdog
+        repeat (TRAFFIC_LIMIT) @(posedge clk);
+        fail($sformatf("large tile: %0d of %0d result beats after %0d cycles", large_results,
+                       BEATS_PER_TILE, TRAFFIC_LIMIT));
+        disable large_traffic;
+      end
+    join
+    repeat (8) @(posedge clk);
+    ring_read(REG_NONFINITE, FLAG_LARGE);
+    ring_write(REG_NONFINITE, FLAG_LARGE);
+    ring_read(REG_NONFINITE, 8'h00);
+
     phase = "drained";
     repeat (IDLE_CYCLES) @(posedge clk);
 
     $display("reset_xcheck: %0d clk checks, %0d ring_clk checks, %0d result beats",
              core_checks, ring_checks, results_seen);
+    $display("reset_xcheck: %0d result beats of the large tile", large_results);
     if (errors != 0)
       $error("reset_xcheck: FAIL, %0d errors", errors);
     else
