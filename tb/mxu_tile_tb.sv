@@ -282,6 +282,11 @@ module mxu_tile_tb;
   int  ready_percent    = 100;
   int  restart_request  = 0;
 
+  // Result beats granted one at a time while not negative, and the time of
+  // the last transfer
+  int      beat_credit    = -1;
+  realtime beat_time      = 0.0;
+
   // Expected-idle windows and the malformed command, set by the tests
   int  ready_quiet_until = -1;
   int  res_quiet_from    = -1;
@@ -372,6 +377,8 @@ module mxu_tile_tb;
       res_ready = 1'b0;
     else
       res_ready = (next_driver_random() % 100) < ready_percent;
+    if (beat_credit >= 0)
+      res_ready = beat_credit > 0;
   end
 
   // ==========================================================================
@@ -480,6 +487,9 @@ module mxu_tile_tb;
       if (res_index % BEATS_PER_TILE == 0 && tile < MAX_TILES && res_first_valid[tile] < 0)
         res_first_valid[tile] = cycle;
       if (res_ready) begin
+        if (beat_credit > 0)
+          beat_credit--;
+        beat_time = $realtime;
         if (res_index >= res_limit)
           report_error($sformatf("unexpected result beat %0d: %032h", res_index, res_data));
         else if (res_data !== res_mem[res_index])
@@ -534,6 +544,7 @@ module mxu_tile_tb;
   logic [7:0] response_data    [MAX_RESPONSES];
   logic [7:0] response_status  [MAX_RESPONSES];
   int         response_count = 0;
+  realtime    ring_edge_time = 0.0;
 
   initial
     for (int i = 0; i < RING_SLOTS; i++)
@@ -681,6 +692,7 @@ module mxu_tile_tb;
 
   always @(posedge ring_clk) begin
     ring_cycle++;
+    ring_edge_time = $realtime;
     if (ring_out_valid === 1'b1) begin
       out_run_length++;
     end else if (out_run_length > 0) begin
@@ -1277,7 +1289,7 @@ module mxu_tile_tb;
     ring_idle(5);
     ring_rst_n = 1'b1;
     ring_idle(3);
-    ring_expect(1'b0, REG_REVISION, 8'h00, 8'h02, ST_DONE);
+    ring_expect(1'b0, REG_REVISION, 8'h00, 8'h03, ST_DONE);
     ring_expect(1'b0, REG_SCRATCH,  8'h00, 8'h00, ST_DONE);
 
     // Core registers through the crossing while tiles run
@@ -1351,7 +1363,7 @@ module mxu_tile_tb;
     ring_drive(1'b1, 8'h80);
     ring_drive(1'b1, 8'h00);
     ring_idle(1);
-    ring_expect(1'b0, REG_REVISION, 8'h00, 8'h02, ST_DONE);
+    ring_expect(1'b0, REG_REVISION, 8'h00, 8'h03, ST_DONE);
     ring_drive(1'b1, 8'h81);
     ring_drive(1'b1, 8'h00);
     ring_idle(1);
@@ -1550,7 +1562,7 @@ module mxu_tile_tb;
 
     // Reset values
     ring_expect(1'b0, REG_ID,           8'h00, 8'h4D, ST_DONE);
-    ring_expect(1'b0, REG_REVISION,     8'h00, 8'h02, ST_DONE);
+    ring_expect(1'b0, REG_REVISION,     8'h00, 8'h03, ST_DONE);
     ring_expect(1'b0, REG_SCRATCH,      8'h00, 8'h00, ST_DONE);
     ring_expect(1'b0, REG_STATUS,       8'h00, 8'h00, ST_DONE);
     ring_expect(1'b0, REG_ERROR,        8'h00, 8'h00, ST_DONE);
@@ -1574,7 +1586,7 @@ module mxu_tile_tb;
     ring_expect(1'b1, REG_ERROR,        8'h03, 8'h03, ST_READ_ONLY);
     ring_expect(1'b1, REG_TILES_DONE,   8'h21, 8'h21, ST_READ_ONLY);
     ring_expect(1'b0, REG_ID,           8'h00, 8'h4D, ST_DONE);
-    ring_expect(1'b0, REG_REVISION,     8'h00, 8'h02, ST_DONE);
+    ring_expect(1'b0, REG_REVISION,     8'h00, 8'h03, ST_DONE);
     ring_expect(1'b0, REG_STATUS,       8'h00, 8'h00, ST_DONE);
     ring_expect(1'b0, REG_ERROR,        8'h00, 8'h00, ST_DONE);
     ring_expect(1'b0, REG_TILES_DONE,   8'h00, 8'h00, ST_DONE);
@@ -1877,11 +1889,17 @@ module mxu_tile_tb;
   localparam logic [7:0] FLAG_NAN      = 8'h01;
   localparam logic [7:0] FLAG_INFINITY = 8'h02;
   localparam logic [7:0] FLAGS_BOTH    = 8'h03;
+  localparam logic [7:0] FLAG_LARGE    = 8'h04;
 
   function automatic logic [7:0] word_flags(input logic [31:0] word);
     if (word[30:23] != 8'hFF)
       return FLAGS_NONE;
     return word[22:0] != 23'd0 ? FLAG_NAN : FLAG_INFINITY;
+  endfunction
+
+  // A biased exponent of 0xF0 or more, infinities and NaNs included
+  function automatic logic [7:0] word_large(input logic [31:0] word);
+    return word[30:23] >= 8'hF0 ? FLAG_LARGE : FLAGS_NONE;
   endfunction
 
   // Flags that the expected result beats of tile n set
@@ -1890,7 +1908,8 @@ module mxu_tile_tb;
     flags = FLAGS_NONE;
     for (int b = 0; b < BEATS_PER_TILE; b++)
       for (int c = 0; c < 4; c++)
-        flags |= word_flags(res_mem[n * BEATS_PER_TILE + b][32 * c +: 32]);
+        flags |= word_flags(res_mem[n * BEATS_PER_TILE + b][32 * c +: 32])
+                 | word_large(res_mem[n * BEATS_PER_TILE + b][32 * c +: 32]);
     return flags;
   endfunction
 
@@ -1949,16 +1968,16 @@ module mxu_tile_tb;
     expect_flags(FLAGS_NONE);
 
     // Exponent fields one bit short of 0xFF in every lane
-    run_tile(NF_FINITE, FLAGS_NONE);
-    expect_flags(FLAGS_NONE);
+    run_tile(NF_FINITE, FLAG_LARGE);
+    expect_flags(FLAG_LARGE);
 
     // NaN in lanes 0 to 3 in turn, then in a whole row
     clears = '{8'h01, 8'h03, 8'hFD, 8'hFF, 8'h05};
     for (int n = NF_NAN_LANES; n <= NF_NAN_ROW; n++) begin
-      run_tile(n, FLAG_NAN);
-      expect_flags(FLAG_NAN);
+      run_tile(n, FLAG_NAN | FLAG_LARGE);
+      expect_flags(FLAG_NAN | FLAG_LARGE);
       clear_flags(clears[n - NF_NAN_LANES]);
-      expect_flags(FLAGS_NONE);
+      expect_flags((FLAG_NAN | FLAG_LARGE) & ~clears[n - NF_NAN_LANES]);
     end
   endtask
 
@@ -1968,16 +1987,16 @@ module mxu_tile_tb;
     nonfinite_start();
     if (tile_count == 0)
       return;
-    run_tile(NF_FINITE, FLAGS_NONE);
-    expect_flags(FLAGS_NONE);
+    run_tile(NF_FINITE, FLAG_LARGE);
+    expect_flags(FLAG_LARGE);
 
     // Infinities in lanes 0 to 3 in turn, then from the add in a whole row
     clears = '{8'h02, 8'hFE, 8'h03, 8'h06, 8'hFF};
     for (int n = NF_INF_LANES; n <= NF_INF_ADD; n++) begin
-      run_tile(n, FLAG_INFINITY);
-      expect_flags(FLAG_INFINITY);
+      run_tile(n, FLAG_INFINITY | FLAG_LARGE);
+      expect_flags(FLAG_INFINITY | FLAG_LARGE);
       clear_flags(clears[n - NF_INF_LANES]);
-      expect_flags(FLAGS_NONE);
+      expect_flags((FLAG_INFINITY | FLAG_LARGE) & ~clears[n - NF_INF_LANES]);
     end
   endtask
 
@@ -1987,18 +2006,18 @@ module mxu_tile_tb;
       return;
 
     // NaN in lane 1 and an infinity in lane 2 of the same beats
-    run_tile(NF_BOTH, FLAGS_BOTH);
-    expect_flags(FLAGS_BOTH);
+    run_tile(NF_BOTH, FLAGS_BOTH | FLAG_LARGE);
+    expect_flags(FLAGS_BOTH | FLAG_LARGE);
     clear_flags(8'h03);
-    expect_flags(FLAGS_NONE);
+    expect_flags(FLAG_LARGE);
 
     // Flags of separate tiles add up and stay through a finite tile
-    run_tile(NF_NAN_LANES + 3, FLAG_NAN);
-    expect_flags(FLAG_NAN);
-    run_tile(NF_INF_LANES + 1, FLAG_INFINITY);
-    expect_flags(FLAGS_BOTH);
-    run_tile(NF_FINITE, FLAGS_NONE);
-    expect_flags(FLAGS_BOTH);
+    run_tile(NF_NAN_LANES + 3, FLAG_NAN | FLAG_LARGE);
+    expect_flags(FLAG_NAN | FLAG_LARGE);
+    run_tile(NF_INF_LANES + 1, FLAG_INFINITY | FLAG_LARGE);
+    expect_flags(FLAGS_BOTH | FLAG_LARGE);
+    run_tile(NF_FINITE, FLAG_LARGE);
+    expect_flags(FLAGS_BOTH | FLAG_LARGE);
     clear_flags(8'hFF);
     expect_flags(FLAGS_NONE);
   endtask
@@ -2018,11 +2037,11 @@ module mxu_tile_tb;
       return;
 
     // Reads, and writes of zero, clear nothing
-    run_tile(NF_BOTH, FLAGS_BOTH);
-    expect_flags(FLAGS_BOTH);
-    ring_expect(1'b0, REG_NONFINITE, 8'h03, FLAGS_BOTH, ST_DONE);
+    run_tile(NF_BOTH, FLAGS_BOTH | FLAG_LARGE);
+    expect_flags(FLAGS_BOTH | FLAG_LARGE);
+    ring_expect(1'b0, REG_NONFINITE, 8'h03, FLAGS_BOTH | FLAG_LARGE, ST_DONE);
     clear_flags(8'h00);
-    expect_flags(FLAGS_BOTH);
+    expect_flags(FLAGS_BOTH | FLAG_LARGE);
     clear_flags(8'hFC);
     expect_flags(FLAGS_BOTH);
 
@@ -2035,14 +2054,14 @@ module mxu_tile_tb;
     expect_flags(FLAGS_NONE);
     clear_flags(8'h03);
     expect_flags(FLAGS_NONE);
-    run_tile(NF_BOTH, FLAGS_BOTH);
+    run_tile(NF_BOTH, FLAGS_BOTH | FLAG_LARGE);
     clear_flags(8'hFE);
     expect_flags(FLAG_NAN);
     clear_flags(8'hFD);
     expect_flags(FLAGS_NONE);
 
     // Other registers and unmapped neighbours leave the flags alone
-    run_tile(NF_BOTH, FLAGS_BOTH);
+    run_tile(NF_BOTH, FLAGS_BOTH | FLAG_LARGE);
     ring_expect(1'b1, REG_CORE_SCRATCH, 8'h03, 8'h03, ST_DONE);
     ring_expect(1'b1, REG_STATUS,       8'h03, 8'h03, ST_READ_ONLY);
     ring_expect(1'b1, REG_SCRATCH,      8'h03, 8'h03, ST_DONE);
@@ -2051,7 +2070,7 @@ module mxu_tile_tb;
       ring_expect(1'b1, neighbours[i], 8'hFF, 8'hFF, ST_UNMAPPED);
       ring_expect(1'b0, neighbours[i], 8'hFF, 8'h00, ST_UNMAPPED);
     end
-    expect_flags(FLAGS_BOTH);
+    expect_flags(FLAGS_BOTH | FLAG_LARGE);
     ring_expect(1'b1, REG_CORE_SCRATCH, 8'h5A, 8'h5A, ST_DONE);
     clear_flags(8'hFF);
     ring_expect(1'b0, REG_CORE_SCRATCH, 8'h00, 8'h5A, ST_DONE);
@@ -2063,7 +2082,7 @@ module mxu_tile_tb;
     // behind a DONE or taken over by the read.
     for (int i = 0; i < 4; i++) begin
       clear = i % 2 == 0 ? FLAG_NAN : FLAG_INFINITY;
-      run_tile(NF_BOTH, FLAGS_BOTH);
+      run_tile(NF_BOTH, FLAGS_BOTH | FLAG_LARGE);
       ring_idle(i);
       mark = response_count;
       ring_send(8'h80, 8'h00, 8'h00, REG_NONFINITE, 8'hFF, 8'h00);
@@ -2080,20 +2099,20 @@ module mxu_tile_tb;
         status_write = response_status[(mark + 1) % MAX_RESPONSES];
         flags_after  = response_data[(mark + 2) % MAX_RESPONSES];
         $display("INFO  clear %02h behind a read of the flags answered %02h", clear, status_write);
-        if (response_status[mark % MAX_RESPONSES] !== ST_DONE || flags_read !== FLAGS_BOTH)
-          report_error($sformatf("flags read %02h status %02h ahead of a clear, expected 03 00",
+        if (response_status[mark % MAX_RESPONSES] !== ST_DONE || flags_read !== (FLAGS_BOTH | FLAG_LARGE))
+          report_error($sformatf("flags read %02h status %02h ahead of a clear, expected 07 00",
                                  flags_read, response_status[mark % MAX_RESPONSES]));
         if (status_write !== ST_DONE && status_write !== ST_TIMEOUT)
           report_error($sformatf("clear behind a read answered %02h", status_write));
         if (response_status[(mark + 2) % MAX_RESPONSES] !== ST_DONE
-            || flags_after !== (status_write === ST_DONE ? FLAGS_BOTH & ~clear : FLAGS_BOTH))
+            || flags_after !== (status_write === ST_DONE ? (FLAGS_BOTH | FLAG_LARGE) & ~clear : FLAGS_BOTH | FLAG_LARGE))
           report_error($sformatf("flags %02h status %02h after a clear of %02h answered %02h",
                                  flags_after, response_status[(mark + 2) % MAX_RESPONSES],
                                  clear, status_write));
       end
       clear_flags(8'h03);
     end
-    expect_flags(FLAGS_NONE);
+    expect_flags(FLAG_LARGE);
 
     // A NaN beat held by res_ready low for the whole read sets nothing
     first = NF_NAN_LANES * BEATS_PER_TILE;
@@ -2105,24 +2124,24 @@ module mxu_tile_tb;
     while (res_valid !== 1'b1 && cycle < limit)
       tick();
     wait_cycles(8);
-    expect_flags(FLAGS_NONE);
+    expect_flags(FLAG_LARGE);
     if (res_valid !== 1'b1 || res_index != first)
       report_error("the NaN beat was not held through the read of the flags");
     ready_percent = 100;
     wait_results(first + BEATS_PER_TILE, 2000);
     wait_cycles(20);
     stop_streams();
-    expect_flags(FLAG_NAN);
+    expect_flags(FLAG_NAN | FLAG_LARGE);
     clear_flags(8'h01);
 
     // The last beat, a NaN, stays in the output register with res_valid low
     // and res_ready high, which sets nothing
-    run_tile(NF_NAN_ROW, FLAG_NAN);
+    run_tile(NF_NAN_ROW, FLAG_NAN | FLAG_LARGE);
     if (word_flags(res_mem[(NF_NAN_ROW + 1) * BEATS_PER_TILE - 1][127:96]) !== FLAG_NAN)
       report_error("the last beat of the NaN row tile holds no NaN in the case");
     clear_flags(8'h01);
     wait_cycles(40);
-    expect_flags(FLAGS_NONE);
+    expect_flags(FLAG_LARGE);
   endtask
 
   // Core reset with accesses to the flags inside it and in the first ring
@@ -2175,7 +2194,7 @@ module mxu_tile_tb;
       tick();
     ready_percent = 0;
     wait_cycles(2);
-    expect_flags(FLAG_NAN);
+    expect_flags(FLAG_NAN | FLAG_LARGE);
     if (res_index >= first + BEATS_PER_TILE)
       report_error("the tile ended before the core reset meant to cut it");
     nonfinite_core_reset();
@@ -2183,13 +2202,13 @@ module mxu_tile_tb;
     ring_expect(1'b0, REG_SCRATCH, 8'h00, 8'h3E, ST_DONE);
 
     // Set again after the reset, then a core reset between tiles
-    run_tile(NF_NAN_ROW, FLAG_NAN);
-    expect_flags(FLAG_NAN);
+    run_tile(NF_NAN_ROW, FLAG_NAN | FLAG_LARGE);
+    expect_flags(FLAG_NAN | FLAG_LARGE);
     nonfinite_core_reset();
     expect_flags(FLAGS_NONE);
 
     // A ring reset leaves the flags, with an access in its first ring cycle
-    run_tile(NF_BOTH, FLAGS_BOTH);
+    run_tile(NF_BOTH, FLAGS_BOTH | FLAG_LARGE);
     ring_reset_assert();
     ring_idle(5);
     ring_rst_n = 1'b1;
@@ -2198,10 +2217,10 @@ module mxu_tile_tb;
     outcome = optional_outcome == 1 ? "answered" : "dropped";
     $display("INFO  flags read in the first ring cycle after the release %s, %02h %02h", outcome,
              read_data, status);
-    if (status !== ST_NONE && (status !== ST_DONE || read_data !== FLAGS_BOTH))
+    if (status !== ST_NONE && (status !== ST_DONE || read_data !== (FLAGS_BOTH | FLAG_LARGE)))
       report_error($sformatf("flags read after a ring reset: data %02h status %02h", read_data,
                              status));
-    expect_flags(FLAGS_BOTH);
+    expect_flags(FLAGS_BOTH | FLAG_LARGE);
     ring_expect(1'b0, REG_SCRATCH, 8'h00, 8'h00, ST_DONE);
     clear_flags(8'h03);
 
@@ -2223,8 +2242,514 @@ module mxu_tile_tb;
     wait_results(first + BEATS_PER_TILE, 2000);
     wait_cycles(20);
     stop_streams();
-    expect_flags(FLAG_INFINITY);
+    expect_flags(FLAG_INFINITY | FLAG_LARGE);
     clear_flags(8'h02);
+    expect_flags(FLAG_LARGE);
+  endtask
+
+  // ==========================================================================
+  // Tests: near-overflow flag
+  // ==========================================================================
+  // Bit 2 of NONFINITE flags a transferred beat with a word whose biased
+  // exponent is 0xF0 or more. The tests take result beats one at a time and
+  // read the flags after each.
+
+  localparam int LARGE_TILES = 2;
+
+  // Directed case of two K = 32 tiles. Beat b holds the product 127 x 1 in
+  // word b % 4 and zero in the other words, from K step b of output
+  // (b / 2, 4 (b % 2) + b % 4). Column scales of 186 with row scales of 186
+  // or 187 give V = 127 x 2^106 or 2^107, biased exponents 0xEF and 0xF0
+  // (specification section 5). Tile 0 holds 0xEF, negative, in beats 0 to
+  // 3 and 0xF0 in beats 4 to 7, tile 1 the reverse with the signs swapped.
+  task automatic load_large_case();
+    int  row;
+    int  column;
+    bit  high;
+    bit  negative;
+
+    for (int i = 0; i < MAX_CMD; i++)
+      case_cmd[i] = FILL_64;
+    tile_count   = LARGE_TILES;
+    act_first[0] = 0;
+    wgt_first[0] = 0;
+    for (int n = 0; n < LARGE_TILES; n++) begin
+      tile_blocks[n]   = 1;
+      case_cmd[n]      = 64'h0000_0000_0000_0101;
+      cmd_mem[n]       = case_cmd[n];
+      act_first[n + 1] = act_first[n] + act_beats(1);
+      wgt_first[n + 1] = wgt_first[n] + wgt_beats(1);
+      for (int i = act_first[n]; i < act_first[n + 1]; i++)
+        act_mem[i] = '0;
+      for (int i = wgt_first[n]; i < wgt_first[n + 1]; i++)
+        wgt_mem[i] = '0;
+
+      for (int r = 0; r < 4; r++)
+        act_mem[act_first[n]][8 * r +: 8] = 8'(186 + int'((r >= 2) == (n == 0)));
+      for (int j = 0; j < 8; j++)
+        wgt_mem[wgt_first[n]][8 * j +: 8] = 8'd186;
+
+      for (int b = 0; b < BEATS_PER_TILE; b++) begin
+        row      = b / 2;
+        column   = 4 * (b % 2) + b % 4;
+        high     = (b >= 4) == (n == 0);
+        negative = high == (n == 1);
+        act_mem[act_first[n] + 1 + b / 4][32 * (b % 4) + 8 * row +: 8] = negative ? -8'sd127 : 8'sd127;
+        wgt_mem[wgt_first[n] + 1 + b / 2][64 * (b % 2) + 8 * column +: 8] = 8'd1;
+        res_mem[n * BEATS_PER_TILE + b] = '0;
+        res_mem[n * BEATS_PER_TILE + b][32 * (b % 4) +: 32] =
+          {negative, high ? 8'hF0 : 8'hEF, 23'h7E_0000};
+      end
+    end
+    act_total = act_first[LARGE_TILES];
+    wgt_total = wgt_first[LARGE_TILES];
+    res_total = LARGE_TILES * BEATS_PER_TILE;
+    $display("CASE large (directed)  tiles %0d  act beats %0d  wgt beats %0d  result beats %0d",
+             tile_count, act_total, wgt_total, res_total);
+  endtask
+
+  // Flags that one expected result beat sets
+  function automatic logic [7:0] beat_flags(input int index);
+    logic [7:0] flags;
+    flags = FLAGS_NONE;
+    for (int c = 0; c < 4; c++)
+      flags |= word_flags(res_mem[index][32 * c +: 32]) | word_large(res_mem[index][32 * c +: 32]);
+    return flags;
+  endfunction
+
+  // Words of one expected beat that set bit 2
+  function automatic int large_words_in(input int index);
+    int count;
+    count = 0;
+    for (int c = 0; c < 4; c++)
+      if (word_large(res_mem[index][32 * c +: 32]) != FLAGS_NONE)
+        count++;
+    return count;
+  endfunction
+
+  task automatic large_start();
+    stop_streams();
+    load_large_case();
+    reset_both();
+    set_gaps(0, 0);
+    ready_percent  = 0;
+    beat_credit    = 0;
+    res_quiet_from = -1;
+  endtask
+
+  task automatic large_finish();
+    beat_credit   = -1;
+    ready_percent = 100;
+    wait_cycles(4);
+    stop_streams();
+  endtask
+
+  // Transfer the presented beat alone
+  task automatic take_beat();
+    int mark;
+    int limit;
+    mark  = res_index;
+    limit = cycle + 2000;
+    while (res_valid !== 1'b1 && cycle < limit)
+      tick();
+    beat_credit = 1;
+    while (res_index == mark && cycle < limit)
+      tick();
+    if (res_index != mark + 1)
+      report_error($sformatf("result beat %0d was not taken alone", mark));
+  endtask
+
+  // The rest of the tile in delivery at full rate, then beats one at a time again
+  task automatic take_rest();
+    beat_credit   = -1;
+    ready_percent = 100;
+    wait_results(res_limit, 2000);
+    wait_cycles(20);
+    stop_streams();
+    ready_percent = 0;
+    beat_credit   = 0;
+  endtask
+
+  // The presented beat is transferred at the first clk edge at or after
+  // target. Its credit is given in the cycle before, so that res_ready rises
+  // at the falling edge ahead of it.
+  task automatic take_beat_at(input realtime target);
+    @(posedge clk);
+    while ($realtime + period_ns < target)
+      @(posedge clk);
+    #(period_ns / 4.0);
+    beat_credit = 1;
+  endtask
+
+  // Every word position has an exponent of exactly 0xEF and of exactly 0xF0
+  // in a beat whose other words stay below 0xF0
+  task automatic check_large_case();
+    int at_ef [4];
+    int at_f0 [4];
+    logic [7:0] exponent;
+
+    for (int c = 0; c < 4; c++) begin
+      at_ef[c] = 0;
+      at_f0[c] = 0;
+    end
+    for (int i = 0; i < res_total; i++)
+      for (int c = 0; c < 4; c++) begin
+        exponent = res_mem[i][32 * c + 23 +: 8];
+        if (exponent == 8'hEF && large_words_in(i) == 0)
+          at_ef[c]++;
+        if (exponent == 8'hF0 && large_words_in(i) == 1)
+          at_f0[c]++;
+      end
+    for (int c = 0; c < 4; c++)
+      if (at_ef[c] == 0 || at_f0[c] == 0)
+        report_error($sformatf("large case: word %0d has %0d beats at 0xEF and %0d at 0xF0 alone",
+                               c, at_ef[c], at_f0[c]));
+  endtask
+
+  task automatic test_large_words();
+    logic [7:0] flags;
+
+    large_start();
+    check_large_case();
+    expect_flags(FLAGS_NONE);
+
+    // Exponent 0xEF against 0xF0 in each word, one beat at a time
+    for (int n = 0; n < LARGE_TILES; n++) begin
+      start_tile(n);
+      for (int b = 0; b < BEATS_PER_TILE; b++) begin
+        flags = beat_flags(n * BEATS_PER_TILE + b);
+        take_beat();
+        expect_flags(flags);
+        if (flags != FLAGS_NONE) begin
+          clear_flags(FLAG_LARGE);
+          expect_flags(FLAGS_NONE);
+        end
+      end
+      wait_cycles(20);
+      stop_streams();
+    end
+    large_finish();
+  endtask
+
+  task automatic test_large_hold();
+    int first;
+    int last;
+    int limit;
+
+    large_start();
+
+    // Tile 1 starts with two large beats, each held through a read
+    first = BEATS_PER_TILE;
+    if (beat_flags(first) !== FLAG_LARGE || beat_flags(first + 1) !== FLAG_LARGE)
+      report_error("the first two beats of large tile 1 do not set bit 2 alone");
+    start_tile(1);
+    limit = cycle + 2000;
+    while (res_valid !== 1'b1 && cycle < limit)
+      tick();
+    wait_cycles(8);
+    expect_flags(FLAGS_NONE);
+    if (res_valid !== 1'b1 || res_index != first)
+      report_error("the large beat was not held through the read of the flags");
+    take_beat();
+    expect_flags(FLAG_LARGE);
+    clear_flags(FLAG_LARGE);
+    wait_cycles(8);
+    expect_flags(FLAGS_NONE);
+    if (res_valid !== 1'b1 || res_index != first + 1)
+      report_error("the second large beat was not held through the clear and the read");
+    take_rest();
+    expect_flags(FLAG_LARGE);
+    clear_flags(FLAG_LARGE);
+
+    // The last beat of tile 0, large, stays in the output register with
+    // res_valid low and res_ready high
+    last = BEATS_PER_TILE - 1;
+    if (beat_flags(last) !== FLAG_LARGE)
+      report_error("the last beat of large tile 0 does not set bit 2 alone");
+    start_tile(0);
+    take_rest();
+    clear_flags(FLAG_LARGE);
+    beat_credit   = -1;
+    ready_percent = 100;
+    wait_cycles(40);
+    if (res_valid === 1'b0 && word_large(res_data[32 * (last % 4) +: 32]) != FLAGS_NONE)
+      $display("INFO  large beat left in the output register with res_valid low");
+    expect_flags(FLAGS_NONE);
+    large_finish();
+  endtask
+
+  // Take beats until a large one is presented, the tiles alternating
+  int large_next_tile = 1;
+
+  task automatic hold_large_beat();
+    int limit;
+    limit = cycle + 4000;
+    while (cycle < limit) begin
+      if (res_index >= res_limit) begin
+        stop_streams();
+        start_tile(large_next_tile);
+        large_next_tile = 1 - large_next_tile;
+      end
+      while (res_valid !== 1'b1 && cycle < limit)
+        tick();
+      if ((beat_flags(res_index) & FLAG_LARGE) != FLAGS_NONE)
+        return;
+      take_beat();
+    end
+    report_error("no large result beat presented");
+  endtask
+
+  // A clear of bit 2 sent from the next ring edge, against the held large
+  // beat transferred at the clk edge that place names: -1 the last edge
+  // before the window of the clear opens, 0 inside it, 1 the first edge
+  // after it closes. The window opens at the ring edge that takes byte 5
+  // and closes at the one at which the data byte of the response leaves,
+  // six ring cycles later (specification section 8.3).
+  task automatic clear_against_beat(input int place, output logic [7:0] flags);
+    realtime    opens;
+    realtime    closes;
+    realtime    target;
+    logic [7:0] status;
+    int         mark;
+
+    ring_idle(1);
+    opens  = ring_edge_time + 6.0 * RING_PERIOD_NS;
+    closes = opens + 6.0 * RING_PERIOD_NS;
+    if (place < 0)
+      target = opens - period_ns;
+    else if (place == 0)
+      target = opens + 3.0 * RING_PERIOD_NS;
+    else
+      target = closes + 0.001;
+
+    mark = response_count;
+    fork
+      ring_send(8'h81, 8'h00, 8'h00, REG_NONFINITE, FLAG_LARGE, 8'h00);
+      take_beat_at(target);
+    join
+    ring_wait_responses(mark + 1);
+    wait_cycles(4);
+    if (response_count != mark + 1
+        || response_status[mark % MAX_RESPONSES] !== ST_DONE
+        || response_data[mark % MAX_RESPONSES] !== FLAG_LARGE)
+      report_error("the clear of bit 2 against a beat was not answered 04 00");
+    if (beat_credit != 0
+        || (place < 0 && (beat_time >= opens || beat_time < opens - period_ns))
+        || (place > 0 && (beat_time <= closes || beat_time > closes + period_ns))
+        || (place == 0 && (beat_time <= opens || beat_time >= closes)))
+      report_error($sformatf("beat for place %0d taken at %0.3f ns, window %0.3f to %0.3f ns",
+                             place, beat_time, opens, closes));
+    ring_access(1'b0, REG_NONFINITE, 8'hFF, 1'b1, flags, status);
+    if (status !== ST_DONE)
+      report_error($sformatf("read 14 after a clear against a beat: status %02h", status));
+  endtask
+
+  task automatic test_large_clear();
+    logic [7:0] flags;
+    int         places [3];
+
+    large_start();
+    start_tile(1);
+    large_next_tile = 0;
+    places = '{-1, 1, 0};
+
+    // At four ring phases against clk
+    for (int phase = 0; phase < 4; phase++)
+      foreach (places[p]) begin
+        hold_large_beat();
+        ring_idle(phase);
+        clear_against_beat(places[p], flags);
+        if (places[p] < 0 && flags !== FLAGS_NONE)
+          report_error($sformatf("large beat on the last edge before a clear: flags %02h, expected 00",
+                                 flags));
+        else if (places[p] > 0 && flags !== FLAG_LARGE)
+          report_error($sformatf("large beat on the first edge after a clear: flags %02h, expected 04",
+                                 flags));
+        else if (places[p] == 0 && flags !== FLAGS_NONE && flags !== FLAG_LARGE)
+          report_error($sformatf("large beat inside the window of a clear: flags %02h", flags));
+        if (places[p] == 0)
+          $display("INFO  large beat inside the window of a clear left flags %02h", flags);
+        if (flags != FLAGS_NONE)
+          clear_flags(FLAG_LARGE);
+      end
+    expect_flags(FLAGS_NONE);
+    large_finish();
+  endtask
+
+  task automatic test_large_write_bits();
+    nonfinite_start();
+    if (tile_count == 0)
+      return;
+
+    // Bit 2 alone clears only bit 2
+    run_tile(NF_BOTH, FLAGS_BOTH | FLAG_LARGE);
+    clear_flags(FLAG_LARGE);
+    expect_flags(FLAGS_BOTH);
+
+    // Bits 0 and 1, alone and together, and bits 7 to 3 leave bit 2
+    run_tile(NF_FINITE, FLAG_LARGE);
+    expect_flags(FLAGS_BOTH | FLAG_LARGE);
+    clear_flags(FLAG_NAN);
+    expect_flags(FLAG_INFINITY | FLAG_LARGE);
+    clear_flags(FLAG_INFINITY);
+    expect_flags(FLAG_LARGE);
+    run_tile(NF_BOTH, FLAGS_BOTH | FLAG_LARGE);
+    clear_flags(FLAGS_BOTH);
+    expect_flags(FLAG_LARGE);
+    clear_flags(8'hF8);
+    expect_flags(FLAG_LARGE);
+    clear_flags(8'hFB);
+    expect_flags(FLAG_LARGE);
+    clear_flags(FLAG_LARGE);
+    expect_flags(FLAGS_NONE);
+
+    // All other bits set, bit 2 alone in the data
+    run_tile(NF_BOTH, FLAGS_BOTH | FLAG_LARGE);
+    clear_flags(8'hFC);
+    expect_flags(FLAGS_BOTH);
+    clear_flags(FLAGS_BOTH);
+    expect_flags(FLAGS_NONE);
+  endtask
+
+  task automatic test_large_nonfinite();
+    logic [7:0] flags;
+    int         tiles [8];
+    int         first;
+    int         found;
+
+    nonfinite_start();
+    if (tile_count == 0)
+      return;
+    ready_percent = 0;
+    beat_credit   = 0;
+
+    // A NaN, then an infinity, in each word in turn, beat by beat up to the
+    // first beat that holds one
+    tiles = '{NF_NAN_LANES, NF_NAN_LANES + 1, NF_NAN_LANES + 2, NF_NAN_LANES + 3,
+              NF_INF_LANES, NF_INF_LANES + 1, NF_INF_LANES + 2, NF_INF_LANES + 3};
+    foreach (tiles[t]) begin
+      first = tiles[t] * BEATS_PER_TILE;
+      found = 0;
+      start_tile(tiles[t]);
+      for (int b = 0; b < BEATS_PER_TILE && found == 0; b++) begin
+        flags = beat_flags(first + b);
+        take_beat();
+        if ((flags & FLAGS_BOTH) == FLAGS_NONE) begin
+          expect_flags(FLAGS_NONE);
+          continue;
+        end
+        found = 1;
+        if (flags !== ((t < 4 ? FLAG_NAN : FLAG_INFINITY) | FLAG_LARGE) || large_words_in(first + b) != 1)
+          report_error($sformatf("nonfinite tile %0d beat %0d: flags %02h from %0d words in the case",
+                                 tiles[t], b, flags, large_words_in(first + b)));
+        expect_flags(flags);
+        clear_flags(FLAGS_BOTH);
+        expect_flags(FLAG_LARGE);
+        clear_flags(FLAG_LARGE);
+        expect_flags(FLAGS_NONE);
+      end
+      if (found == 0)
+        report_error($sformatf("nonfinite tile %0d holds no NaN or infinity", tiles[t]));
+      take_rest();
+      clear_flags(FLAGS_BOTH | FLAG_LARGE);
+    end
+    expect_flags(FLAGS_NONE);
+    large_finish();
+  endtask
+
+  task automatic test_large_core_reset();
+    int first;
+    int limit;
+
+    nonfinite_start();
+    if (tile_count == 0)
+      return;
+
+    // Core reset during a tile whose first beat set bit 2
+    first = NF_FINITE * BEATS_PER_TILE;
+    if (beat_flags(first) !== FLAG_LARGE)
+      report_error("the first beat of the finite nonfinite tile does not set bit 2 alone");
+    start_tile(NF_FINITE);
+    limit = cycle + 2000;
+    while (res_index == first && cycle < limit)
+      tick();
+    ready_percent = 0;
+    wait_cycles(2);
+    expect_flags(FLAG_LARGE);
+    if (res_index >= first + BEATS_PER_TILE)
+      report_error("the tile ended before the core reset meant to cut it");
+    nonfinite_core_reset();
+    expect_flags(FLAGS_NONE);
+
+    // A large beat held by res_ready low across a core reset
+    ready_percent = 0;
+    start_tile(NF_FINITE);
+    limit = cycle + 2000;
+    while (res_valid !== 1'b1 && cycle < limit)
+      tick();
+    wait_cycles(4);
+    nonfinite_core_reset();
+    expect_flags(FLAGS_NONE);
+
+    // Set again, then a core reset between tiles
+    run_tile(NF_FINITE, FLAG_LARGE);
+    expect_flags(FLAG_LARGE);
+    nonfinite_core_reset();
+    expect_flags(FLAGS_NONE);
+    run_tile(NF_FINITE, FLAG_LARGE);
+    expect_flags(FLAG_LARGE);
+    clear_flags(FLAG_LARGE);
+    expect_flags(FLAGS_NONE);
+  endtask
+
+  task automatic test_large_ring_reset();
+    logic [7:0] read_data;
+    logic [7:0] status;
+    string      outcome;
+    int         first;
+    int         limit;
+
+    nonfinite_start();
+    if (tile_count == 0)
+      return;
+    ring_expect(1'b1, REG_SCRATCH, 8'h3E, 8'h3E, ST_DONE);
+
+    // A ring reset leaves bit 2, with an access in its first ring cycle
+    run_tile(NF_FINITE, FLAG_LARGE);
+    ring_reset_assert();
+    ring_idle(5);
+    ring_rst_n = 1'b1;
+    optional_outcome = 0;
+    ring_access(1'b0, REG_NONFINITE, 8'hFF, 1'b0, read_data, status);
+    outcome = optional_outcome == 1 ? "answered" : "dropped";
+    $display("INFO  flags read in the first ring cycle after the release %s, %02h %02h", outcome,
+             read_data, status);
+    if (status !== ST_NONE && (status !== ST_DONE || read_data !== FLAG_LARGE))
+      report_error($sformatf("flags read after a ring reset: data %02h status %02h", read_data,
+                             status));
+    expect_flags(FLAG_LARGE);
+    ring_expect(1'b0, REG_SCRATCH, 8'h00, 8'h00, ST_DONE);
+    clear_flags(FLAG_LARGE);
+    expect_flags(FLAGS_NONE);
+
+    // A whole tile of large beats taken inside a ring reset
+    first = NF_FINITE * BEATS_PER_TILE;
+    ready_percent = 0;
+    start_tile(NF_FINITE);
+    limit = cycle + 2000;
+    while (res_valid !== 1'b1 && cycle < limit)
+      tick();
+    ring_reset_assert();
+    ready_percent = 100;
+    ring_idle(6);
+    if (res_index != first + BEATS_PER_TILE)
+      report_error($sformatf("%0d result beats taken in the ring reset, expected %0d",
+                             res_index - first, BEATS_PER_TILE));
+    ring_rst_n = 1'b1;
+    ring_idle(4);
+    stop_streams();
+    expect_flags(FLAG_LARGE);
+    clear_flags(FLAG_LARGE);
     expect_flags(FLAGS_NONE);
   endtask
 
@@ -2274,6 +2799,20 @@ module mxu_tile_tb;
       test_busy();
     else if (name == "ring_replay")
       test_ring_replay();
+    else if (name == "large_words")
+      test_large_words();
+    else if (name == "large_hold")
+      test_large_hold();
+    else if (name == "large_clear")
+      test_large_clear();
+    else if (name == "large_write_bits")
+      test_large_write_bits();
+    else if (name == "large_nonfinite")
+      test_large_nonfinite();
+    else if (name == "large_core_reset")
+      test_large_core_reset();
+    else if (name == "large_ring_reset")
+      test_large_ring_reset();
     else
       report_error({"unknown test ", name});
   endtask
@@ -2513,14 +3052,14 @@ module mxu_tile_tb;
     if (tile_count == 0)
       return;
     clear_flags(8'h03);
-    run_tile(NF_BOTH, FLAGS_BOTH);
+    run_tile(NF_BOTH, FLAGS_BOTH | FLAG_LARGE);
     ring_reset_assert();
     ring_idle(5);
     ring_rst_n = 1'b1;
     ring_idle(4);
-    expect_flags(FLAGS_BOTH);
+    expect_flags(FLAGS_BOTH | FLAG_LARGE);
     clear_flags(8'h03);
-    expect_flags(FLAGS_NONE);
+    expect_flags(FLAG_LARGE);
     stop_streams();
   endtask
 
