@@ -347,3 +347,14 @@ unit:
 	  tests/unit/mxu_ring_node_tb.sv --top tb,ring_node)
 	$(call unit_run,$(SIM_CMD) $(STRIP_FILES) $(MODEL_FILES) tests/unit/mxu_strip_tb.v \
 	  --top mxu_strip_tb,strip)
+
+# ----------------------------------------------------------------------------
+# Hand-made mutants of release 1.4's new logic
+# ----------------------------------------------------------------------------
+
+# Each is run through every bench run, and every one must be caught
+.PHONY: new-logic-mutants
+new-logic-mutants:
+	rm -rf $(SIM_DIR)/new-logic-mutants
+	SIM="$(SIM_TOOL) sim --threads 1 --timescale 1ns/1ps --seed $(SIM_SEED)" \
+	  $(PYTHON) tests/new_logic_mutants.py $(SIM_DIR)/new-logic-mutants
