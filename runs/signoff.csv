@@ -20,13 +20,13 @@ mxu_tile,bench_result_latency_cycles,36
 mxu_tile,cell_area_um2,1785.1
 mxu_tile,core_area_um2,56327.1
 mxu_tile,die_area_um2,57368.1
-mxu_tile,excepted_endpoints,2382
+mxu_tile,excepted_endpoints,2386
 mxu_tile,exceptions,8
 mxu_tile,hold_slack_ns,0.009301
 mxu_tile,max_delays_ns,11.25
 mxu_tile,period_ns,1.25
-mxu_tile,power_mw,44.8229
-mxu_tile,setup_slack_ns,0.11754
-mxu_tile,synth_cells,7456
-mxu_tile,timed_endpoints,11470
-mxu_tile,wire_length_um,109996
+mxu_tile,power_mw,44.8252
+mxu_tile,setup_slack_ns,0.110475
+mxu_tile,synth_cells,7469
+mxu_tile,timed_endpoints,11475
+mxu_tile,wire_length_um,110723

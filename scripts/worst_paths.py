@@ -2,11 +2,12 @@
 # ============================================================================
 # worst_paths.py   Worst path of each timing report, for run records
 # ============================================================================
-"""Usage: worst_paths.py LABEL=REPORT ...
+"""Usage: worst_paths.py LABEL=REPORT[:ns] ...
 
-Each REPORT is a report_checks listing. For each, the path of least slack
-is printed with its start, end, slack and the three stages of largest
-delay. Fails on a report that holds no path with a slack.
+Each REPORT is a report_checks listing in ps, or in ns where ':ns' follows
+its name. For each, the path of least slack is printed with its start,
+end, slack and the three stages of largest delay, in ps. Fails on a report
+that holds no path with a slack.
 """
 
 import re
@@ -34,14 +35,17 @@ def main():
         raise SystemExit(__doc__)
     for item in sys.argv[1:]:
         label, path = item.split("=", 1)
+        scale = 1.0
+        if path.endswith(":ns"):
+            path, scale = path[:-3], 1000.0
         with open(path) as stream:
             found = list(paths(stream.read()))
         if not found:
             raise SystemExit(f"worst_paths: no path with a slack in {path}")
         slack, start, end, stages = min(found, key=lambda entry: entry[0])
         largest = sorted(stages, reverse=True)[:3]
-        stage_text = ", ".join(f"{pin} ({cell}) {delay:.1f}" for delay, pin, cell in largest)
-        print(f"{label}: {slack:.1f} ps from {start} to {end}; largest stages {stage_text}")
+        stage_text = ", ".join(f"{pin} ({cell}) {delay * scale:.1f}" for delay, pin, cell in largest)
+        print(f"{label}: {slack * scale:.1f} ps from {start} to {end}; largest stages {stage_text}")
 
 
 if __name__ == "__main__":
