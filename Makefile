@@ -154,7 +154,9 @@ FINAL_NETLISTS := NETLIST_mxu_strip=$(BUILD)/mxu_strip/final/mxu_strip.v \
 signoff-strip: mxu_strip-gds strip-views
 	$(SIGNOFF) run signoff/mxu_strip.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mxu_strip
 
-signoff-tile: mxu_tile-gds bumps-check
+# The top's sign-off compares its final netlist with a synthesis of the
+# current RTL, which the metal-only change's build does not otherwise make
+signoff-tile: mxu_tile-gds mxu_tile-synth bumps-check
 	$(SIGNOFF) run signoff/mxu_tile.toml -j $(JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mxu_tile
 
 scan-shift-final: mxu_strip-final mxu_tile-final
