@@ -339,3 +339,43 @@ the specification's derates and uncertainty. Area is the die.
      - 0
      - 0
      - 57,368
+   * - r19
+     - ``0c1f2cf``
+     - strip
+     - release PASS
+     - +99.0 ps
+     - 0
+     - +2.5 ps
+     - 0
+     - 0
+     - 7,679
+   * - r19
+     - ``0c1f2cf``
+     - top
+     - metal-only change; release FAIL, the sign-off found no synthesis of the new RTL
+     - +100.9 ps (ECO stage report)
+     - 0
+     - +9.3 ps (ECO stage report)
+     - n/a
+     - 0
+     - 57,368
+   * - r20
+     - ``8ffb222``
+     - strip
+     - release PASS
+     - +99.0 ps
+     - 0
+     - +2.5 ps
+     - 0
+     - 0
+     - 7,679
+   * - r20
+     - ``8ffb222``
+     - top
+     - metal-only change, release PASS
+     - +110.5 ps
+     - 0
+     - +9.3 ps
+     - n/a
+     - 0
+     - 57,368
