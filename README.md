@@ -9,31 +9,34 @@ is built as four identical hardened partitions (`mxu_strip`, 4 x 2 PEs and
 three SRAMs each) under the top level `mxu_tile`, which holds five SRAMs, the
 load distribution, the sequencer, the drain collection and an 8-bit register
 ring on its own clock. From release 1.2 the ring's `NONFINITE` register
-flags every NaN and infinity in the result stream, and from release 1.3
-both levels carry spare cells for changes made in metal alone.
+flags every NaN and infinity in the result stream, from release 1.3 both
+levels carry spare cells for changes made in metal alone, and release 1.4
+adds a near-overflow flag, `NONFINITE` bit 2, made in metal alone on
+release 1.3's spares.
 
-![mxu_tile, routed: four strips, the west, north and south bands and the south-east keep-out](runs/r18_tile_final.png)
+![mxu_tile after release 1.4's metal-only change: used spares in teal, unused spares in olive, the change's wires in green](runs/r20_tile_eco.png)
 
 ## Targets and results
 
-This is release 1.3 of the tile, release commit `0e0b27b`. Every figure
-below comes from its release run (run r18), a `make release` of that
+This is release 1.4 of the tile, release commit `8ffb222`. Every figure
+below comes from its release run (run r20), a `make release` of that
 commit from a clean clone with an empty build folder, which gave SIGNOFF
-PASS at both levels (see Status); the runs are
-recorded in [runs/](runs/runs.rst). Sign-off is the machine's `signoff`
-command with the specification's limits in `signoff/*.limits.toml`.
-Release 1.2 is commit `f2fbab1` (run r15), release 1.1 commit `69dc733`
-(run r13) and release 1.0 commit `f13a903` (run r10). Each is built by
-`make release` at its own commit; release 1.2's build rebuilds release 1.1
-from its commit as its ECO base.
+PASS at both levels (see Status); the runs are recorded in
+[runs/](runs/runs.rst). Sign-off is the machine's `signoff` command with
+the specification's limits in `signoff/*.limits.toml`. Release 1.3 is
+commit `0e0b27b` (run r18), release 1.2 commit `f2fbab1` (run r15),
+release 1.1 commit `69dc733` (run r13) and release 1.0 commit `f13a903`
+(run r10). Each is built by `make release` at its own commit; release
+1.4's build rebuilds release 1.3 from its commit as the base of its
+metal-only change, and release 1.2's rebuilds release 1.1.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, end-of-life derates, 1.25 ns | met; release goal at least +60 ps in the strip, at the top and flat | +99.0 ps strip, +117.5 ps top, +99.0 ps flat | sign-off, flat timing |
-| Hold at SS and FF, both modes | met | +2.5 ps strip, +9.3 ps top, +2.5 ps flat | sign-off, flat timing |
-| Clock skew across the hierarchy | at most 100 ps; release goal at most 52.8 ps at SS | 36.1 ps at SS, 25.0 ps at FF | flat timing |
-| Strip skew, top sinks against the strips' mean arrival | 40 ps, 40 ps | 27.3 ps; top sinks -15.1 to +9.8 ps at SS, -3.9 to +10.0 ps at FF | sign-off, final stage report |
-| Maximum transition at SS, data and clock nets | 90 ps, 60 ps | no pin over, clock pins at most 29.2 ps | sign-off |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, end-of-life derates, 1.25 ns | met; release 1.4 goal at least +60 ps at the top and flat | +99.0 ps strip, +110.5 ps top, +99.0 ps flat; the change's own paths +195.5 ps, from `res_ready` to the new flag | sign-off, flat timing, ECO stage report |
+| Hold at SS and FF, both modes | met | +2.5 ps strip, +9.3 ps top, +2.5 ps flat; the change's own paths +15.3 ps at FF, from the new flag to the scan input of `command_data[0]` | sign-off, flat timing, ECO stage report |
+| Clock skew across the hierarchy | at most 100 ps; release 1.4 goal at most 40 ps at SS | 36.1 ps at SS, 25.0 ps at FF | flat timing |
+| Strip skew, top sinks against the strips' mean arrival | 40 ps, 40 ps | 27.3 ps; top sinks -15.0 to +9.8 ps at SS (release 1.3: -15.1), -3.9 to +10.0 ps at FF | sign-off, ECO stage report |
+| Maximum transition at SS, data and clock nets | 90 ps, 60 ps; release 1.4: the change's long wires included | no pin over; the worst data pin is the far end of the change's 102 um leg, 89.3 ps; clock pins at most 26.3 ps at TT | sign-off |
 | Clock trunks above the last buffer stage | strip M5-M6, top M6-M7 | no segment off its layers | clock-layer check |
 | SLVT share of cells | at most 35% | 2.9% of the tile (strip 3.2%, top 0.2%) | Vt check |
 | Static IR drop per rail | 1.0% strip, 2.0% top, 3% in all | 0.32% strip, 0.92% top, 1.23% in all | sign-off, IR summary |
@@ -43,57 +46,71 @@ from its commit as its ECO base.
 | Channels between strips | at most 10 um | 8.08 to 8.12 um | Vt and floorplan check |
 | Keep-out, 40 x 40 um in the south-east corner | no cells, no routing on M1-M7 | none | Vt and floorplan check |
 | Size | about 26,000 cells a strip, 9,000 top, 113,000 in all | 23,151 a strip, 12,539 top, 105,143 in all, spares and their tie cells included | cells by class |
-| Spare cells, release 1.3 goal | about 2% of each level's placed cells (1.5% to 3%), as planned | strip 456 in 19 groups (2.02%), top 324 in 17 groups (2.68%); plan, ties, places and sizes held | spare check |
-| Outline, pins and pin order, release 1.3 goal | as release 1.2 | equal at both levels | pin comparison |
-| Hold buffers in the tile, release goal | at most 3,700 | 2,481: 279 a strip, 1,365 top | hold buffers by class |
-| Tile power at TT, bench activity, release 1.3 goal | at most 1% above release 1.2's 45.12 mW | 44.82 mW (-0.7%), spares and ties included | sign-off |
-| Final netlists against RTL `161889a` | equal | equal at both levels | sign-off `equiv` and `rtl` |
+| Metal-only change, release 1.4 | no cell added, removed, moved or resized at either level | top: 0 added, 0 removed, 0 resized, 0 moved; 77 nets rerouted, the ECO file's 77; strip files equal run r18's by SHA-256 | sign-off `frozen`, strip check |
+| Spares, release 1.4 | used spares per the ECO file, the rest per the plan | 22 of the top's 324 used, in 7 groups; the strip's 456 untouched | spare check, ECO check |
+| Masks re-cut, release 1.4 | the fewest that the connections allow | M1-M4 and V1-V3 on 69 to 77 nets; V4, M5, V5, M6, V6 and M7 on one net; M8, M9, V7-V9 and Pad unchanged | mask changes, sign-off `frozen` |
+| Outline, pins and pin order | as release 1.3 | equal at both levels | pin comparison |
+| Hold buffers in the tile, release 1.3 goal | at most 3,700 | 2,481: 279 a strip, 1,365 top | hold buffers by class |
+| Tile power at TT, bench activity, release 1.4 goal | at most 0.5% above release 1.3's 44.82 mW | 44.825 mW (+0.005%), spares and ties included | sign-off |
+| Final netlists against the RTL | top equal to RTL `54eb8b1`, strip to `161889a` | equal at both levels | sign-off `equiv` and `rtl` |
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 implements release 1.2's RTL (commit `161889a`) again from
-the RTL at both levels, with no change of function, and adds spare cells
-for metal-only changes. `flow/spares.tcl` inserts them after global
-placement from the plan in `flow/spare_plan.txt`: groups of 24 cells
-(inverters, NAND2, NOR2, NAND3, NOR3, AOI21, OAI21, AOI22, an AO22 as the
-2:1 mux, XOR2, XNOR2, AND4, OR4, a buffer and two SDFHx1 scan flops) at the
-registers that later fixes are likeliest to touch, and light groups of 12
-wherever a point of the standard-cell area would lie more than 45 um from a
-group. Inputs are tied low through the group's tie cells, outputs are open,
-and the spare flops are off the clock tree and the scan chains. Section 13
-of the floorplan document gives the plan and its reasons, section 10 of the
-integration notes how a metal-only change uses the spares, and the hand-off
-carries a spare-cell map of each level. `make spare-check` holds the final
-layouts to the plan. The respin also takes out the hold cells that the
-routed wires do not need (`flow/hold_recovery.tcl`), which traces the one
-delay cell that the strip's load inputs took in release 1.2, ends the top's
-scan chain 1 on a named register, and keeps both levels' outlines, pins and
-pin order those of release 1.2 (`make pin-compare`).
-[runs/r16_spare_respin.rst](runs/r16_spare_respin.rst) tells how the
-respin was brought up, [runs/r17_release.rst](runs/r17_release.rst)
-a first release run that failed on a recorded figure, and
-[runs/r18_release.rst](runs/r18_release.rst) the release run, with
-pictures of both levels with their spares marked.
+Release 1.4 adds bit 2 of `NONFINITE` (`0x14`), large: it is set at a
+transferred result beat in which any of the four FP32 words has a biased
+exponent of `0xF0` or more, that is a magnitude of at least 2^113, an
+infinity or a NaN, so that training software that scales its loss can lower
+the scale before a step overflows. `REVISION` reads `0x03`. Section 8 of the
+interface specification gives the register. The RTL change is commit
+`54eb8b1`; the strip's RTL is unchanged.
+
+The change is made in metal alone on release 1.3's layout, which the build
+rebuilds from commit `0e0b27b` in `build/base/src` and checks against the
+SHA-256 of run r18's file list before anything else runs (`make
+base-check`). `eco/near_overflow.eco` maps it by hand onto 22 of the top's
+spares in seven groups: the word compares, the transferred-beat term and
+the first repeater in the result stream's groups, four repeaters along the
+west band, and the flag register, a spare scan flop, with its set, clear,
+reset and read at the ring node. `REVISION` takes no spare: two pins of
+one gate move to other nets. `make eco-check` holds the ECO file to the
+base. The stage `mxu_tile-eco` (`flow/eco_connect.tcl`,
+`flow/eco_route.tcl`, `flow/eco_finish.tcl`) connects the spares on the
+base's routed database, routes only the 77 changed nets with every other
+wire held, and writes the views; `make eco-masks` lists the layers that
+change and `make eco-picture` draws the top with the change marked. The
+top's sign-off configuration freezes the base in `[frozen]`. The strip
+keeps no `[frozen]`, because the sign-off command refuses a start equal
+to the final layout: `make strip-unchanged` matches its GDS, netlist,
+SPEF, abstract and timing models to run r18's SHA-256 instead. Section
+13.7 of the floorplan document and section 10 of the integration notes
+tell how the spares are used. [runs/r20_release.rst](runs/r20_release.rst)
+records the release run, with the ECO file's summary, the masks re-cut,
+release 1.3's figures beside 1.4's and the worst paths of each level, and
+[runs/r19_release.rst](runs/r19_release.rst) the first release run, which
+failed on a missing dependency.
 
 ## Status
 
-Release 1.3 is signed off. Its release run r18, `make release` of commit
-`0e0b27b` from a clean clone placed beside the locked limits (so that the
-lock check ran and passed), gave SIGNOFF PASS for `mxu_strip` and for
-`mxu_tile` with the release bars, and every project check passed with its
-planted faults: 20 checks passed, none failed, in 84 minutes. The hand-off
-files are listed in [runs/r18_release_files.rst](runs/r18_release_files.rst);
-each equals that of the earlier release run r17 (commit `a399476`), whose
-top failed only the sign-off command's `record` check on a tile power that
-an `--only` run had recorded without the strips loaded, and whose pin
-comparison ran before the top's views existed. Both were fixed before the
-release commit.
+Release 1.4 is signed off. Its release run r20, `make release` of commit
+`8ffb222` from a clean clone placed beside the locked limits (so that the
+lock check ran and passed), rebuilt release 1.3 as the base and matched it
+to run r18's checksums, made the metal-only change, gave SIGNOFF PASS for
+`mxu_strip` and for `mxu_tile` with the release bars, and every project
+check passed with its planted faults: 29 checks passed and none failed,
+in 48 minutes. The
+hand-off files are listed in
+[runs/r20_release_files.rst](runs/r20_release_files.rst); the strip's
+equal release 1.3's. The first release run r19 (commit `0c1f2cf`) failed
+only the top's sign-off, which found no synthesis of the new RTL to
+compare with, and the IR summary that reads its report; the release
+commit adds that dependency.
 
 CI (`.ci/run`, which calls `make test`) passed on a clean clone of
-`0e0b27b` with a bare environment and an empty home folder, 20 checks in
-about 7 minutes. The commits after the release commit add run records and
-documents only. The RTL is frozen at commit `161889a`, which release 1.3
-shares with release 1.2.
+`8ffb222` with a bare environment and an empty home folder, 20 checks
+in 5.6 minutes.
+The commits after the release commit add run records and documents only.
+The RTL is frozen at commit `54eb8b1` for release 1.4; the strip's RTL is
+that of release 1.3 (`161889a`).
 
 What rests on an estimate or an assumption, or is left open:
 
@@ -108,32 +125,46 @@ What rests on an estimate or an assumption, or is left open:
   other seeds draw others. The kit has no LVS deck, so LVS traces metal and
   vias to the cell pins and extracts no device. The SRAMs are black boxes in
   both.
-- Four mutants survive the default draws, within the sign-off bars (one at
-  the top, 29 of 30 caught, and three in the strip, 27 of 30); none can be
-  seen at the tile's ports, and the reasons are
-  in [tb/README.rst](tb/README.rst). With the bench of release 1.2, four of
-  the 17 seeds tried missed the bar of the draw over all modules (23 to 25
-  of 30) on survivors in logic that release 1.2 did not change. With the
-  bench tests added since, every seed meets both bars (26 to 30 of 30 over
-  all modules, 17 to 20 of 20 in control logic), and the four seeds'
-  survivors are listed in [tb/README.rst](tb/README.rst) with the test that
-  catches each or the reason that no port can see it.
-- The strip's hold slack is +2.5 ps at sign-off and in flat timing
-  (release 1.2: +5.1 ps), below the routed repair's 3 ps aim; the hold
-  recovery takes cells out to 10 ps by the flow's own extraction, and the
-  routed repair puts back what it then finds short.
+- Release 1.4's one long connection, the set's leg of 102 um from
+  `grid03` to `row_skew`, runs on M5 to M7, so V4 to M7 are re-cut for
+  that one net. No spare lies between the two groups, where the
+  activation SRAMs fill the west band; on M3 or M5 the leg broke the
+  90 ps slew limit in development. A spare group in that stretch would keep a later
+  change of this kind on M1 to M4.
+- The router reroutes each tapped net whole rather than adding a branch,
+  so the change re-cuts M1 to M4 along the 33 tapped nets' existing
+  routes too (run r20's mask list).
+- The far end of the set's long leg, the input of the `row_skew`
+  repeater, has the top's worst data slew at SS, 89.3 ps against the
+  90 ps limit. A stronger repeater or a spare between `grid03` and
+  `row_skew` would widen the margin, and neither is on hand among the
+  spares placed; the change's any-word NAND3 drives its net at 87.7 ps by
+  the flow's own report.
+- The top's setup slack at SS fell from +117.5 to +110.5 ps: `res_ready`'s
+  input buffer now also drives the change's NAND3, on the path from
+  `res_ready` to `NONFINITE` bit 1. Section 9 of run r20's record gives
+  each level's worst paths with what limits them.
+- Mutants: the default draws leave one survivor at the top (29 of 30, 20
+  of 20 in control logic) and three in the strip (27 of 30), none of them
+  visible at the tile's ports, with the reasons in
+  [tb/README.rst](tb/README.rst). The 17 seeds tried for release 1.3 were
+  drawn again at the top on release 1.4's RTL and bench, and each meets
+  both bars (26 to 30 of 30 over all modules, 17 to 20 of 20 in control
+  logic; section 9 of the testbench notes). Of all these draws only seed
+  14's holds a mutant in release 1.4's new logic, and it is caught; the
+  new logic's 38 hand-made mutants are all caught as well (`make
+  new-logic-mutants`).
+- The strip's hold slack is +2.5 ps at sign-off and in flat timing, from a
+  weight bank register to the scale SRAM's enable at FF, below the routed
+  repair's 3 ps aim; the hold recovery takes cells out to 10 ps by the
+  flow's own extraction, and the routed repair puts back what it then
+  finds short. Release 1.4 leaves the strip's layout unchanged.
 - The constraint check passes an unclocked register pin only where a tie
   cell drives it, and the floorplan check counts spare flops apart from the
   chains; both exceptions go by the tie and the `spare_` prefix, and an
   undriven spare clock is planted as a fault (`make check-sdc-selftest`).
-- The spares are sized for small fixes. Release 1.2's change, mapped by
-  hand, would take about 106 gates and 4 flops, about eight full groups,
-  while the result stream has three full groups near it (section 13.1 of
-  the floorplan document).
-- In the committed picture of the top with its spares marked
-  (`runs/r18_tile_spares.png`, scaled to 900 pixels), the spare groups show
-  only as small grey marks; the full-size picture from
-  `make mxu_tile-spares-picture` shows them more clearly.
+- The spares are sized for small fixes. Release 1.4 used 22 of the top's
+  324, seven of the 24 in `result_data` and eight in `ring_node_core`.
 - SRAM clock pins were not scheduled earlier, because no SRAM read path
   gains from it (every one keeps more than 790 ps of setup slack at SS);
   the two ways tried for the SRAM input hold cells are in run r16.
@@ -177,14 +208,22 @@ the floorplan and constraint checks of both placed levels, the constraint
 check's fault, and the early sign-off of both levels, and ends with a count
 of the checks passed and failed.
 
-`make signoff` builds both levels from their RTL through the flow, runs
-the sign-off command on each level, and then the project's own checks:
+`make signoff` rebuilds release 1.3 from commit `0e0b27b` in
+`build/base/src` and checks it against run r18's checksums (`make
+base-check`), builds the strip from its RTL through the flow and checks
+its files against release 1.3's (`make strip-unchanged`), makes the top
+as the metal-only change on the base's routed database (`make
+mxu_tile-eco`), checks the ECO file (`make eco-check`), lists the masks
+that the change re-cuts (`make eco-masks`) and draws it (`make
+eco-picture`), each with its planted fault where it is a check. It then
+runs the sign-off command on each level, and the project's own checks:
 clock layers, flat timing across the hierarchy, the strip edges on the strip models beside flat timing, Vt
 share and floorplan, routed cells by class, hold buffers by the endpoint
 they protect, IR drop per rail, the scan shift through every chain, the
 four-state simulation of the final netlists, the spare cells against their
-plan (`make spare-check`), the outlines, pins and pin order against release
-1.2 (`make pin-compare`), and each of these checks on its deliberate fault.
+plan (`make spare-check`), the outlines, pins and pin order against those
+of releases 1.2 and 1.3 (`make pin-compare`), and each of these checks on
+its deliberate fault.
 `make release` runs the same with the sign-off command's release bars and
 then `make handoff`, which collects GDS, LEF, Liberty at SS, TT and FF,
 netlist, SPEF, SDC by mode and corner, pin order, scan chains, spare-cell
@@ -201,7 +240,10 @@ changes; `build/` holds every result.
 uses. `make eco-check-selftest` runs it on its planted faults. With the
 ECO file set, `make spare-check` holds the used spares to their ECO
 connections, and the hand-off's spare map gives each used spare's
-function (section 10 of the integration notes).
+function (section 10 of the integration notes). `make new-logic-mutants`
+runs the 38 hand-made mutants of release 1.4's new logic through the
+bench in the simulator and fails if one survives; it is not part of
+`make test` (section 10.5 of the testbench notes).
 
 The project needs the sign-off command `signoff`, OpenROAD with `sta`,
 Verilator, KLayout, Python 3, and the synthesis, layout, simulation and
