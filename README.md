@@ -89,6 +89,32 @@ release 1.3's figures beside 1.4's and the worst paths of each level, and
 [runs/r19_release.rst](runs/r19_release.rst) the first release run, which
 failed on a missing dependency.
 
+## Release 1.3
+
+Release 1.3 implements release 1.2's RTL (commit `161889a`) again from
+the RTL at both levels, with no change of function, and adds spare cells
+for metal-only changes. `flow/spares.tcl` inserts them after global
+placement from the plan in `flow/spare_plan.txt`: groups of 24 cells
+(inverters, NAND2, NOR2, NAND3, NOR3, AOI21, OAI21, AOI22, an AO22 as the
+2:1 mux, XOR2, XNOR2, AND4, OR4, a buffer and two SDFHx1 scan flops) at the
+registers that later fixes are likeliest to touch, and light groups of 12
+wherever a point of the standard-cell area would lie more than 45 um from a
+group. Inputs are tied low through the group's tie cells, outputs are open,
+and the spare flops are off the clock tree and the scan chains. Section 13
+of the floorplan document gives the plan and its reasons, section 10 of the
+integration notes how a metal-only change uses the spares, and the hand-off
+carries a spare-cell map of each level. `make spare-check` holds the final
+layouts to the plan. The respin also takes out the hold cells that the
+routed wires do not need (`flow/hold_recovery.tcl`), which traces the one
+delay cell that the strip's load inputs took in release 1.2, ends the top's
+scan chain 1 on a named register, and keeps both levels' outlines, pins and
+pin order those of release 1.2 (`make pin-compare`).
+[runs/r16_spare_respin.rst](runs/r16_spare_respin.rst) tells how the
+respin was brought up, [runs/r17_release.rst](runs/r17_release.rst)
+a first release run that failed on a recorded figure, and
+[runs/r18_release.rst](runs/r18_release.rst) the release run, with
+pictures of both levels with their spares marked.
+
 ## Status
 
 Release 1.4 is signed off. Its release run r20, `make release` of commit
