@@ -133,17 +133,19 @@ One command starts one tile. Its fields are given in the following table.
      - Ignored
 
 The command queue holds four commands, counting the port's skid buffer.
-``cmd_ready`` is low while four commands are held.
+``cmd_ready`` is low while four commands are held. A command leaves the
+queue when its tile starts (section 7.1).
 A tile's load beats are accepted only after its command has been accepted, so
 a sender must never hold back a command until the loads of the same tile have
 been taken.
 
 A malformed command is not executed. It sets its error bit in the ``ERROR``
-register and the error bit of ``STATUS``. From the second cycle after its
-acceptance, ``cmd_ready``, ``act_ready`` and ``wgt_ready`` are low and stay
-low until a core reset, because the beats that follow can no longer be
-assigned to tiles. Commands and beats accepted up to and including the cycle
-after it are processed normally. Tiles whose command and load beats have all
+register, both bits when both fields are wrong, and the error bit of
+``STATUS``. From the second cycle after its acceptance, ``cmd_ready``,
+``act_ready`` and ``wgt_ready`` are low and stay low until a core reset,
+because the beats that follow can no longer be assigned to tiles. Commands
+and beats accepted up to and including the cycle after it are processed
+normally. Tiles whose command and load beats have all
 been accepted complete and deliver their results. After the core reset the
 senders restart at a tile boundary.
 
@@ -255,16 +257,18 @@ C[i][j] is the accumulator after the tile's last block.
 =========
 
 A tile gives eight result beats, two for each row of C in row order 0 to 3.
-The result stream sends at most two beats in any four cycles, which is 16
-cycles a tile and enough for every K.
+While ``res_ready`` stays high, the result stream sends at most two beats in
+any four cycles, which is 16 cycles a tile and enough for every K. Beats held
+while ``res_ready`` was low can then follow in up to four consecutive cycles,
+and any n consecutive cycles carry at most n / 2 + 2 beats.
 Beat 2r + h carries C[r][4h+c] in bits ``[32c+31:32c]`` for c = 0 to 3. Tiles
 deliver their results in command order.
 
 The output buffer holds the results of 16 tiles. A tile starts only when a
-slot is free, and its slot is freed when its last result beat has been
-transferred. The drain writes of a tile and the reads of the result stream
-share the single port of the output buffer. A drain write always wins the
-port. A tile's first result beat is read only once all four of its drain
+slot is free, and its slot is free again 4 cycles after its last result beat
+has been transferred. The drain writes of a tile and the reads of the result
+stream share the single port of the output buffer. A drain write always wins
+the port. A tile's first result beat is read only once all four of its drain
 writes are done.
 
 7 Throughput and latency
@@ -282,6 +286,8 @@ first cycle that meets all of the following:
   where K\ :sub:`prev` is that tile's K;
 - a slot of the output buffer is free.
 
+A slot is free again once 4 cycles have passed since the last result beat of
+the tile that held it was transferred.
 D\ :sub:`start` is 8. The tile then reads one activation word every second
 cycle, and its last K step is read K - 2 cycles after its start.
 
@@ -293,9 +299,10 @@ beat in every cycle and the result stream always ready, start every K cycles,
 which is 32 MACs per cycle. More generally, a tile starts K\ :sub:`prev`
 cycles after the previous one whenever its loads fit in the previous tile's
 compute time. A deeper tile after a shallow one waits for its weights, since
-the 128-bit weight stream needs K / 2 + ceil(K / 64) cycles for a tile. For
-example, a K = 512 tile after a K = 64 tile starts D\ :sub:`start` cycles after
-its last weight beat.
+with a beat offered in every cycle a tile's weight beats take
+K / 2 + 2 ceil(K / 64) - 1 cycles from the first to the last, both included
+(271 cycles at K = 512). For example, a K = 512 tile after a K = 64 tile
+starts D\ :sub:`start` cycles after its last weight beat.
 
 7.3 Latency
 -----------
@@ -335,11 +342,13 @@ by at least one idle cycle. The bytes of a packet are given below.
      - Write data (any value for a read)
      - Read data, or the write data
    * - 5
-     - ``0x00``
+     - ``0x00``, ignored by the node
      - Status code
 
 The node passes every byte from ``ring_in`` to ``ring_out`` exactly 8
-``ring_clk`` cycles later, with the changes below.
+``ring_clk`` cycles later, so that a byte taken at a rising edge of
+``ring_clk`` is taken by the next node at the eighth rising edge after it.
+Bytes leave unchanged except as follows.
 
 - A request with a nonzero hop count leaves with the hop count decreased by one.
 - A request with a hop count of zero is served by this node and leaves as its
@@ -381,8 +390,10 @@ several codes apply, the first in the order ``0x02``, ``0x03``, ``0x01``,
 
 Every register is eight bits wide. Registers of the core domain are reached
 through a request and acknowledge handshake between the clocks, which
-carries one access at a time. The access is RO (read only), RW (read and
-write) or W1C (read, and a write clears each bit whose data bit is 1).
+carries one access at a time. Either clock may run slower than its rated
+period. With ``clk`` slower than rated, a core access can be answered with
+status ``0x04``. The access is RO (read only), RW (read and write) or W1C
+(read, and a write clears each bit whose data bit is 1).
 
 .. list-table::
    :header-rows: 1
@@ -418,7 +429,8 @@ write) or W1C (read, and a write clears each bit whose data bit is 1).
      - ``0x00``
      - Bit 0: command error, sticky. Bit 1: busy, high from the acceptance
        of a command until the last result beat of every accepted command has
-       been transferred.
+       been transferred. A malformed command counts only until it is
+       dropped, in the cycle after its acceptance.
    * - ``0x11``
      - ``ERROR``
      - core
@@ -451,6 +463,9 @@ write) or W1C (read, and a write clears each bit whose data bit is 1).
 Bits not named read as zero. Every address not in the table, ``0x03`` to
 ``0x0F`` and ``0x15`` upwards, is not mapped and is answered with status
 ``0x02``.
+
+A read of a core register answered with status ``0x00`` returns its value at
+one rising edge of ``clk`` within the window that section 8.3 gives.
 
 An access to a core register whose last request byte is taken while an
 earlier core access is still in the crossing is answered with status
@@ -540,11 +555,13 @@ them, bit 2 included: a result beat transferred at a rising edge of ``clk``
 while ``rst_n`` is low sets no flag, and a tile whose NaN, infinity or large
 word was transferred before the reset leaves nothing in ``NONFINITE`` after
 it. ``cmd_ready``, ``act_ready`` and ``wgt_ready`` fall as ``rst_n`` falls,
-and rise no earlier than the fifth rising edge of ``clk`` after ``rst_n``
-rises. ``res_valid`` is low from the second rising edge of ``clk`` after
-``rst_n`` falls until the next tile's results. The ring keeps forwarding, and
-an access to a core register during the core reset is answered with status
-``0x01``.
+and are low at each of the first five rising edges of ``clk`` after ``rst_n``
+rises. ``res_valid`` is low at the second and every later rising edge of
+``clk`` after ``rst_n`` falls, until the next tile's results. The ring keeps
+forwarding, and an access to a core register during the core reset is
+answered with status ``0x01``. With both clocks at their rated periods, an
+access whose last request byte is taken 8 or more ``ring_clk`` cycles after
+``rst_n`` rises is answered as usual.
 
 A ring reset alone clears ``SCRATCH`` and leaves the core running. The core
 registers keep their values, and result beats keep setting the ``NONFINITE``
@@ -553,18 +570,21 @@ flags, bit 2 among them, during the ring reset.
 is dropped, and after the release the node forwards nothing until the first
 valid byte that follows an idle cycle. A packet whose first byte arrives in
 the first three ``ring_clk`` cycles after the release is either served or
-dropped whole, and a later one is served. A core write that was inside the
-node when the ring reset came may take effect although its response is
-dropped.
+dropped whole, and a dropped packet accesses nothing. A later one is served.
+A core write that was inside the node when the ring reset came may take
+effect although its response is dropped.
 
 A core register access that is in flight when ``rst_n`` falls is answered
 with status ``0x01`` or ``0x04``, and a write is never performed again after
-the reset.
+the reset. Before the core's first reset, for example while ``clk`` has not
+started, a core register access is answered with status ``0x01`` or
+``0x04``.
 
 A reset of either domain, however short, is held on its own side of the
 crossing until the other side has seen it and cleared its handshake registers.
 Both sides then leave idle together, so that a request is neither replayed nor
-lost.
+lost. Only the crossing waits. The core computes and delivers tiles while
+``ring_clk`` is stopped or the ring domain has not yet been reset.
 
 10 Test mode
 ============
@@ -573,7 +593,10 @@ lost.
 ``clk``. It must be changed only while both resets are asserted and both clocks
 run. ``scan_en`` shifts the chains at up to 100 MHz and enables every clock
 gate. Scan chains hold at most 2,000 flops each. The reset synchronizer flops
-are the only registers left off the chains.
+and the unused spare flops (floorplan, section 13) are the only registers left
+off the chains. In test mode every core register access is answered with
+status ``0x04``, because the crossing cannot answer within the response's
+slot on ``clk``.
 
 11 Strip ports
 ==============

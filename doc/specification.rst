@@ -291,9 +291,10 @@ global placement. Once the clock tree is built, each chain keeps its flops
 and its two ends and is ordered again: flops on one leaf clock net stay
 together, and the leaf groups run from the latest clock arrival at FF to the
 earliest, in bins of 3 ps taken in placed order, so that a hop rarely
-launches earlier than it captures. The reset synchronizer flops are the only registers left off
-the chains. Test mode is entered and left with both resets asserted and both
-clocks running.
+launches earlier than it captures. The reset synchronizer flops and the
+unused spare flops (floorplan document, section 13) are the only registers
+left off the chains. Test mode is entered and left with both resets asserted
+and both clocks running.
 
 6 Timing
 ========
